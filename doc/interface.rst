@@ -1,0 +1,324 @@
+Sirente-BPU interface
+=====================
+
+Sirente-BPU predicts one fetch block per cycle of ``clk`` and offers it to
+instruction fetch from a fetch target queue (FTQ). This document gives what you
+see at the ports and registers, in enough detail to verify the block from them.
+Every output is driven from a register, and every input is sampled on the
+rising edge of its clock.
+
+Addresses and fetch blocks
+--------------------------
+
+Virtual addresses are 39 bits wide. Instructions are 2 or 4 bytes long and
+start on a 2-byte boundary, so bit 0 of every address on the ports is 0. A
+*window* is an aligned 32-byte range, and a *slot* is a 2-byte position in it
+(address bits 4 to 1). A 4-byte instruction is named by the slot of its first
+half.
+
+A fetch block starts at its start address and ends at the first control
+transfer in its window that is predicted taken, or at the end of the window.
+Its next address is the predicted target in the first case, and the start of
+the following window in the second.
+
+Control-transfer kinds
+----------------------
+
+The ``*_kind`` fields use one encoding. Direct calls are always 4 bytes long
+(RV64C has no compressed direct call), so only the indirect call needs two
+codes for the return address.
+
+======  ========================  =========================================
+code    kind                      return-stack action
+======  ========================  =========================================
+0       none                      none
+1       conditional branch        none
+2       direct jump               none
+3       direct call, 4 bytes      push the address 4 bytes after the slot
+4       indirect jump             none
+5       indirect call, 4 bytes    push the address 4 bytes after the slot
+6       return                    pop, and predict the popped address
+7       indirect call, 2 bytes    push the address 2 bytes after the slot
+======  ========================  =========================================
+
+Ports
+-----
+
+Clocks, resets and scan
+^^^^^^^^^^^^^^^^^^^^^^^
+
+============  ===  ==========================================================
+port          dir  description
+============  ===  ==========================================================
+clk           in   core clock, 850 MHz in ``func``
+rst_n         in   active-low reset of the ``clk`` domain, synchronous
+reg_clk       in   register-port clock, 100 MHz, asynchronous to ``clk``
+reg_rst_n     in   active-low reset of the ``reg_clk`` domain, synchronous
+scan_en       in   scan shift enable; hold at 0 in functional mode
+scan_in       in   12 scan chain inputs
+scan_out      out  12 scan chain outputs
+============  ===  ==========================================================
+
+Fetch block output (north edge, ``clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+========================  ===  ====================================================
+port                      dir  description
+========================  ===  ====================================================
+fetch_valid               out  a block is offered
+fetch_ready               in   fetch takes the block in this cycle
+fetch_start[38:0]         out  start address of the block
+fetch_next[38:0]          out  predicted next block address
+fetch_taken               out  the block ends at a predicted-taken transfer
+fetch_taken_slot[3:0]     out  slot of that transfer, 0 when ``fetch_taken`` is 0
+fetch_ftq_index[4:0]      out  FTQ entry that holds the block
+fetch_epoch[2:0]          out  epoch in which the block was predicted
+========================  ===  ====================================================
+
+A block is transferred in a cycle in which ``fetch_valid`` and ``fetch_ready``
+are both 1. While ``fetch_valid`` is 1 and ``fetch_ready`` is 0 the fields hold
+their values. A back-end redirect or an accepted predecode correction withdraws
+an offered block: ``fetch_valid`` is 0 in the following cycle unless a block of
+the new path is already there.
+
+Predecode correction input (north edge, ``clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+============================  ===  ===============================================
+port                          dir  description
+============================  ===  ===============================================
+fetch_pd_valid                in   fetch found a misprediction by predecode
+fetch_pd_ftq_index[4:0]       in   entry of the mispredicted block
+fetch_pd_epoch[2:0]           in   epoch that came with that block
+fetch_pd_slot[3:0]            in   slot of the control transfer, or 15 for none
+fetch_pd_kind[2:0]            in   kind of that transfer
+fetch_pd_target[38:0]         in   address at which fetch must continue
+============================  ===  ===============================================
+
+Back-end redirect (south edge, ``clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==============================  ===  =============================================
+port                            dir  description
+==============================  ===  =============================================
+be_redirect_valid               in   the back end resolved a misprediction
+be_redirect_ftq_index[4:0]      in   entry of the mispredicted block
+be_redirect_slot[3:0]           in   slot of the resolved transfer
+be_redirect_kind[2:0]           in   its kind
+be_redirect_taken               in   it was taken
+be_redirect_target[38:0]        in   address at which fetch must continue
+==============================  ===  =============================================
+
+Commit update (south edge, ``clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================  ===  ===========================================
+port                              dir  description
+================================  ===  ===========================================
+be_commit_valid                   in   the oldest uncommitted block is retired
+be_commit_taken                   in   it ended at a taken transfer
+be_commit_slot[3:0]               in   slot of that transfer
+be_commit_kind[2:0]               in   its kind
+be_commit_branch_mask[15:0]       in   slots that hold a conditional branch
+be_commit_mispredict              in   the block was redirected by the back end
+be_commit_target[38:0]            in   target of the taken transfer
+================================  ===  ===========================================
+
+Register port (west edge, ``reg_clk``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=================  ===  =========================================================
+port               dir  description
+=================  ===  =========================================================
+reg_req            in   request, held until ``reg_ack`` rises
+reg_write          in   1 for a write, 0 for a read
+reg_addr[5:0]      in   word address
+reg_wdata[31:0]    in   write data
+reg_ack            out  acknowledge
+reg_rdata[31:0]    out  read data, valid while ``reg_ack`` is 1
+=================  ===  =========================================================
+
+Prediction
+----------
+
+Prediction starts at the first back-end redirect after ``rst_n`` rises, which
+names no entry (the FTQ is empty) and gives the boot address as its target. From
+then on the block predicts one block after the other. The next address of each
+block is the start address of the next block of the same epoch, and the FTQ
+index counts up by one for each block, modulo ``FTQ_DEPTH``.
+
+Timing of a block
+^^^^^^^^^^^^^^^^^
+
+The pipeline has four stages (F0 to F3). A block whose start address is
+selected in F0 in cycle *c* is offered to fetch in cycle *c* + 4 at the
+earliest. The micro-BTB predicts the next start address in F1, so a new block
+enters every cycle. The main predictor's result is known in F3. Where it
+differs from the micro-BTB's, the main result is taken, the two younger blocks
+in F1 and F2 are discarded, and the next block appears three cycles after the
+overriding one (two empty cycles). This is an *override*.
+
+Throughput is one block per cycle while the micro-BTB and the main predictor
+agree, ``fetch_ready`` is 1, the FTQ has room and the update buffer holds fewer
+than three rows.
+
+Back-end redirect
+^^^^^^^^^^^^^^^^^
+
+A redirect in cycle *r* names the entry *i* of the mispredicted block. The
+block accepts it in every cycle in which ``rst_n`` is 1. Its effects are:
+
+- The entries younger than *i* are removed. Entry *i* stays, to be committed.
+- The block starting at ``be_redirect_target`` is offered in cycle *r* + 4,
+  with FTQ index *i* + 1 and the next epoch.
+- No block of the old path is offered from cycle *r* + 1 on.
+- The history and the return stack are those of entry *i* with the resolved
+  transfer applied.
+
+If the FTQ holds ``FTQ_DEPTH`` entries after the removal (a redirect on the
+youngest entry of a full queue), the new block waits until a commit frees an
+entry, and is offered in the cycle after that commit at the earliest.
+
+The boot redirect's ``be_redirect_ftq_index`` is ignored, and the first block
+gets entry 0.
+
+Predecode correction
+^^^^^^^^^^^^^^^^^^^^
+
+A correction in cycle *c* is registered, and acts in cycle *c* + 1 like a
+back-end redirect on entry ``fetch_pd_ftq_index``: the block at
+``fetch_pd_target`` is offered in cycle *c* + 5 with the next epoch. A
+correction is dropped, with no effect, when any of these holds:
+
+- ``fetch_pd_epoch`` is not the current epoch in cycle *c*.
+- ``be_redirect_valid`` is 1 in cycle *c* or in cycle *c* + 1.
+- ``rst_n`` is 0 in cycle *c* or *c* + 1.
+
+Only an accepted correction advances the epoch and counts as a correction.
+
+Epoch
+^^^^^
+
+The epoch is 0 after ``rst_n`` and advances by one, modulo 8, for every
+back-end redirect and every accepted correction. Each block carries the epoch in
+which it was predicted.
+
+Commit and update
+^^^^^^^^^^^^^^^^^
+
+A commit retires the oldest entry that has been offered to fetch and not yet
+committed. A commit that finds no such entry, or comes while ``rst_n`` is 0, is
+ignored and not counted. A commit is never refused otherwise. It frees the entry
+at once, and the block queues a table update only where the committed outcome
+changes a row. The update buffer holds four rows; a commit that needs a row
+while the buffer is full drops its update and counts it. Two updates to one row
+merge in the buffer, so the second sees the first. A prediction may read a row
+before a pending update to it is written, so the order of an update and a
+prediction of the same row is free.
+
+From three buffered rows on, the update engine takes the table ports and
+prediction stalls for that cycle, except in the first F1 after a redirect, a
+correction or an override.
+
+Initialization
+^^^^^^^^^^^^^^
+
+When ``rst_n`` rises, and when ``1`` is written to ``INIT``, the block clears
+every row of the twelve table macros in 256 cycles and empties the update
+buffer. During that time every table lookup misses, there is no override,
+blocks follow the micro-BTB or fall through, redirects and commits are accepted
+with their usual timing, and every update is dropped and counted.
+``STATUS.init_busy`` is 1 until the last row is written. A write of ``1`` to
+``INIT`` while initialization runs starts it again.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and keep
+them until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1. You
+then lower ``reg_req``, and ``reg_ack`` falls some cycles later. The next request
+may start in the cycle after ``reg_ack`` is seen at 0. The request crosses to
+``clk`` through a two-flop synchronizer each way, so an access takes about six
+``reg_clk`` cycles.
+
+Registers
+^^^^^^^^^
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Counters count up by one for each event and wrap at 2\ :sup:`32`. A write to a
+counter loads it with the written value.
+
+=======  ============  ====  =========  ==========================================
+address  name          type  reset      description
+=======  ============  ====  =========  ==========================================
+0x00     CTRL          RW    0x0000003F enables: bit 0 micro-BTB, 1 TAGE, 2
+                                        corrector, 3 ITTAGE, 4 return stack,
+                                        5 updates; bits 31 to 6 read 0
+0x01     INIT          W     0          write bit 0 as 1 to start initialization;
+                                        reads 0
+0x02     STATUS        R     0x00000001 bit 0 ``init_busy``; bits 12 to 8 the
+                                        ``FTQ_DEPTH`` value minus one
+0x08     CNT_BLOCKS    RW    0          blocks transferred to fetch
+0x09     CNT_OVERRIDE  RW    0          overrides
+0x0A     CNT_REDIRECT  RW    0          back-end redirects, the boot one too
+0x0B     CNT_PREDECODE RW    0          accepted predecode corrections
+0x0C     CNT_COMMIT    RW    0          commits that retired an entry
+0x0D     CNT_STALL     RW    0          cycles in which prediction stalled for
+                                        the update engine
+0x0E     CNT_DROP      RW    0          updates dropped, for a full buffer or
+                                        during initialization
+=======  ============  ====  =========  ==========================================
+
+With an enable at 0 the unit is left out of the prediction: without the
+micro-BTB every F1 prediction falls through; without TAGE the bimodal counter
+gives the direction; without the corrector TAGE's direction stands; without
+ITTAGE an indirect target comes from the BTB; without the return stack a return
+target comes from the BTB; without updates no commit queues an update, and none
+is counted as dropped.
+
+Resets
+------
+
+Each reset acts on its own domain only.
+
+While ``rst_n`` is 0, ``fetch_valid`` is 0, redirects, corrections and commits
+are ignored, and no register request is served. When it rises, the FTQ is
+empty, the epoch is 0, the registers of the ``clk`` domain hold their reset
+values and initialization starts. A redirect in the first cycle after ``rst_n``
+rises is accepted as the boot redirect.
+
+A register request that has reached the ``clk`` side and is not yet served when
+``rst_n`` falls is served after ``rst_n`` rises, on the reset values. One that
+was served before ``rst_n`` fell completes, with the read data captured before
+the reset, because ``rst_n`` does not clear the acknowledge or the read data.
+The written value of such a write is then replaced by the reset value.
+
+While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and ``reg_req`` is ignored. A
+request in progress is abandoned; the ``clk`` side completes it alone, so a
+write reaches its register and a read has no effect. After ``reg_rst_n`` rises
+the front end waits until the ``clk`` side has lowered its acknowledge, and a
+request in the first cycle after the reset is then served normally.
+
+Where requests meet
+-------------------
+
+================================================  ===========================================
+case                                              outcome
+================================================  ===========================================
+redirect and correction in the same cycle         the redirect acts, the correction is dropped
+correction in cycle *c*, redirect in *c* + 1      the redirect acts, the correction is dropped
+correction after a redirect, old epoch            dropped, with no effect
+redirect in an override's F3 cycle                the redirect acts, the override is discarded
+two redirects in consecutive cycles               each acts, and the second decides the path
+commit and redirect in the same cycle             both act; the commit retires the oldest entry
+commit of the entry that a redirect names         both act; the entry is retired
+commit while the FTQ is full and F3 waits         the waiting block enters in the next cycle
+two updates to one row                            merged, the second sees the first
+prediction of a row with a pending update         free: old or new row
+redirect or commit during initialization          accepted as usual; the update is dropped
+``INIT`` written during initialization            initialization starts again
+full FTQ, redirect on its youngest entry          new block waits for the next commit
+register access across ``rst_n``                  see Resets
+register access across ``reg_rst_n``              see Resets
+================================================  ===========================================
