@@ -239,36 +239,40 @@ The register port is a four-phase handshake on ``reg_clk``. You raise
 them until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1. You
 then lower ``reg_req``, and ``reg_ack`` falls some cycles later. The next request
 may start in the cycle after ``reg_ack`` is seen at 0. The request crosses to
-``clk`` through a two-flop synchronizer each way, so an access takes about six
-``reg_clk`` cycles.
+``clk`` through a two-flop synchronizer each way, so an access takes about eight
+``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling. ``reg_rdata``
+is defined only for a read; after a write it keeps the data of the last read,
+and it is 0 after ``reg_rst_n``.
 
 Registers
 ^^^^^^^^^
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 Counters count up by one for each event and wrap at 2\ :sup:`32`. A write to a
-counter loads it with the written value.
+counter loads it with the written value. An event reaches its counter two
+cycles after it happens at the ports, so a read shows the count of about two
+cycles before it is served.
 
-=======  ============  ====  =========  ==========================================
-address  name          type  reset      description
-=======  ============  ====  =========  ==========================================
-0x00     CTRL          RW    0x0000003F enables: bit 0 micro-BTB, 1 TAGE, 2
-                                        corrector, 3 ITTAGE, 4 return stack,
-                                        5 updates; bits 31 to 6 read 0
-0x01     INIT          W     0          write bit 0 as 1 to start initialization;
-                                        reads 0
-0x02     STATUS        R     0x00000001 bit 0 ``init_busy``; bits 12 to 8 the
-                                        ``FTQ_DEPTH`` value minus one
-0x08     CNT_BLOCKS    RW    0          blocks transferred to fetch
-0x09     CNT_OVERRIDE  RW    0          overrides
-0x0A     CNT_REDIRECT  RW    0          back-end redirects, the boot one too
-0x0B     CNT_PREDECODE RW    0          accepted predecode corrections
-0x0C     CNT_COMMIT    RW    0          commits that retired an entry
-0x0D     CNT_STALL     RW    0          cycles in which prediction stalled for
-                                        the update engine
-0x0E     CNT_DROP      RW    0          updates dropped, for a full buffer or
-                                        during initialization
-=======  ============  ====  =========  ==========================================
+==========  ==============  ====  ============  =============================================
+address     name            type  reset         description
+==========  ==============  ====  ============  =============================================
+0x00        CTRL            RW    0x0000003F    enables: bit 0 micro-BTB, 1 TAGE, 2 corrector,
+                                                3 ITTAGE, 4 return stack, 5 updates; bits 31
+                                                to 6 read 0
+0x01        INIT            W     0             write bit 0 as 1 to start initialization;
+                                                reads 0
+0x02        STATUS          R     see text      bit 0 ``init_busy``; bits 12 to 8 hold
+                                                ``FTQ_DEPTH`` minus one
+0x08        CNT_BLOCKS      RW    0             blocks transferred to fetch
+0x09        CNT_OVERRIDE    RW    0             overrides
+0x0A        CNT_REDIRECT    RW    0             back-end redirects, the boot one too
+0x0B        CNT_PREDECODE   RW    0             accepted predecode corrections
+0x0C        CNT_COMMIT      RW    0             commits that retired an entry
+0x0D        CNT_STALL       RW    0             cycles in which prediction stalled for the
+                                                update engine
+0x0E        CNT_DROP        RW    0             updates dropped, for a full buffer or during
+                                                initialization
+==========  ==============  ====  ============  =============================================
 
 With an enable at 0 the unit is left out of the prediction: without the
 micro-BTB every F1 prediction falls through; without TAGE the bimodal counter
@@ -288,37 +292,64 @@ empty, the epoch is 0, the registers of the ``clk`` domain hold their reset
 values and initialization starts. A redirect in the first cycle after ``rst_n``
 rises is accepted as the boot redirect.
 
-A register request that has reached the ``clk`` side and is not yet served when
-``rst_n`` falls is served after ``rst_n`` rises, on the reset values. One that
-was served before ``rst_n`` fell completes, with the read data captured before
-the reset, because ``rst_n`` does not clear the acknowledge or the read data.
-The written value of such a write is then replaced by the reset value.
+A register access whose request is pending when ``rst_n`` falls always
+completes, because ``rst_n`` clears neither the acknowledge nor the read data.
+Which value it leaves is free: a write leaves its register at the written value
+(served after ``rst_n`` rises) or at the reset value (served before ``rst_n``
+fell), and a read returns the value before the reset or the reset value. A
+request raised while ``rst_n`` is 0 is acknowledged only after ``rst_n`` rises,
+on the reset values.
 
 While ``reg_rst_n`` is 0, ``reg_ack`` is 0 and ``reg_req`` is ignored. A
 request in progress is abandoned; the ``clk`` side completes it alone, so a
 write reaches its register and a read has no effect. After ``reg_rst_n`` rises
-the front end waits until the ``clk`` side has lowered its acknowledge, and a
-request in the first cycle after the reset is then served normally.
+the front end takes no request in the first three ``reg_clk`` cycles, and none
+until the ``clk`` side has lowered its acknowledge. A request raised in the
+first cycle after the reset is therefore acknowledged normally, only later.
+This relies on ``clk`` running, because the ``clk`` side follows a change of the
+request level within five ``clk`` cycles.
+
+Both resets are synchronous, so an output takes its reset value from the first
+edge of its clock that samples the reset at 0.
 
 Where requests meet
 -------------------
 
-================================================  ===========================================
-case                                              outcome
-================================================  ===========================================
-redirect and correction in the same cycle         the redirect acts, the correction is dropped
-correction in cycle *c*, redirect in *c* + 1      the redirect acts, the correction is dropped
-correction after a redirect, old epoch            dropped, with no effect
-redirect in an override's F3 cycle                the redirect acts, the override is discarded
-two redirects in consecutive cycles               each acts, and the second decides the path
-commit and redirect in the same cycle             both act; the commit retires the oldest entry
-commit of the entry that a redirect names         both act; the entry is retired
-commit while the FTQ is full and F3 waits         the waiting block enters in the next cycle
-two updates to one row                            merged, the second sees the first
-prediction of a row with a pending update         free: old or new row
-redirect or commit during initialization          accepted as usual; the update is dropped
-``INIT`` written during initialization            initialization starts again
-full FTQ, redirect on its youngest entry          new block waits for the next commit
-register access across ``rst_n``                  see Resets
-register access across ``reg_rst_n``              see Resets
-================================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - redirect and correction in the same cycle
+     - the redirect acts, the correction is dropped
+   * - correction in cycle *c*, redirect in *c* + 1
+     - the redirect acts, the correction is dropped
+   * - correction after a redirect, with the old epoch
+     - dropped, with no effect
+   * - redirect in an override's F3 cycle
+     - the redirect acts, the override is discarded
+   * - two redirects in consecutive cycles
+     - each acts, and the second decides the path
+   * - commit and redirect in the same cycle
+     - both act, and the commit retires the oldest entry
+   * - commit of the entry that a redirect names
+     - both act, and the entry is retired
+   * - commit while the FTQ is full and F3 waits
+     - the waiting block enters in the next cycle
+   * - two updates to one row
+     - merged, the second sees the first
+   * - prediction of a row with a pending update
+     - free: the old or the new row
+   * - redirect or commit during initialization
+     - accepted as usual, and the update is dropped
+   * - ``INIT`` written during initialization
+     - initialization starts again
+   * - full FTQ, redirect on its youngest entry
+     - the new block waits for the next commit
+   * - counter write and an event of that counter
+     - the written value is loaded and the event is lost, so a testbench allows one lost event
+   * - register write and ``rst_n``
+     - the written value or the reset value, free
+   * - register access across either reset
+     - see Resets

@@ -1,0 +1,558 @@
+Sirente-BPU specification
+=========================
+
+Sirente-BPU is the branch-prediction unit of one core of the server CPU. Each
+cycle of the 850 MHz core clock it predicts one 32-byte fetch block and writes
+it to a fetch target queue (FTQ) that runs ahead of instruction fetch. It is one
+flat level (``sirente_bpu``) on ASAP7 with about 50,000 cells and 13 SRAM
+macros. The ports, the registers and every outcome seen at them are given in
+"Sirente-BPU interface". This document gives how the block is built, placed and
+clocked, and derives its main sizes and margins.
+
+The predictor follows the decoupled front end described in "XiangShan: An
+Open-Source Project for High-Performance RISC-V Processors Meeting
+Industrial-Grade Standards", slide "Kunminghu μArch Overview" (micro-BTB, BTB,
+TAGE-SC, ITTAGE and return stack in front of an FTQ). Every table is scaled
+down to the sizes below.
+
+Function
+--------
+
+A fetch block lies inside one aligned 32-byte window. It ends at the first
+control transfer predicted taken, or at the end of the window. The units below
+predict it.
+
+==================  ==========================================================  ==========================
+module              function                                                    storage
+==================  ==========================================================  ==========================
+bpu_ubtb            32-entry fully associative micro-BTB, pseudo-LRU            flops
+bpu_predict_pipe    next-address select, stage valids, stalls, override         flops
+bpu_btb             main BTB, 4 ways of 256 sets, one branch per way            4 x 256x64
+bpu_tage            four tagged tables and the bimodal base                     4 x 256x64, 1 x 256x32
+bpu_sc              statistical corrector on the TAGE result                    1 x 256x32
+bpu_ittage          two tagged indirect-target tables                           2 x 256x64
+bpu_ras             32-entry return stack with a checkpoint per FTQ entry       flops
+bpu_history         128-bit global history and its folded copies                flops
+bpu_ftq             FTQ, addresses in flops, metadata in the macro              flops, 1 x 32x46 1R1W
+bpu_update          commit decode, update buffer, row updates, initialization   flops
+bpu_reg_port        ``reg_clk`` front end of the register port                  flops
+bpu_control         enables, initialization command, event counters             flops
+==================  ==========================================================  ==========================
+
+The SRAMs, the register file, the clock gate and the synchronizer are used only
+through the wrappers ``bpu_sram_256x64``, ``bpu_sram_256x32``,
+``bpu_regfile_32x46``, ``bpu_clock_gate`` and ``bpu_sync``.
+
+Prediction pipeline
+-------------------
+
+The pipeline has four stages. One signal advances F1, F2 and F3 together. It is
+low when the F3 block can't enter the FTQ, or when the update engine takes the
+table ports and the F1 block is not protected.
+
+=====  ============================================================================
+stage  work
+=====  ============================================================================
+F0     Select the next start address, in this order of priority: the back-end
+       redirect target straight from the port, the registered predecode
+       correction, the F3 override, the micro-BTB prediction from F1, hold.
+       Register it as ``pc``.
+F1     Look ``pc`` up in the micro-BTB, which gives F0 the next address in the
+       same cycle. Hash ``pc`` and the folded histories into the SRAM addresses
+       and start the reads. Update the history speculatively with the
+       micro-BTB's direction.
+F2     Take the SRAM read data. Compare the tags of the BTB ways, the TAGE
+       tables and the ITTAGE tables, and read the bimodal counters. Precompute
+       the corrector result for each candidate counter value and compare each
+       candidate target with the F1 prediction. Register the hit vectors, the
+       selected fields and the compare results.
+F3     Make the final prediction from one-hot selects of provider, alternate,
+       corrector result, ITTAGE target, return-stack top and BTB target. Where it
+       differs from the F1 prediction, override. Write the block to the FTQ.
+=====  ============================================================================
+
+A block is offered to fetch in the cycle after its F3. An override squashes the
+two younger blocks in F1 and F2 and costs two bubbles. If the F3 selects miss
+timing, the override moves to an added F4 stage and costs exactly three bubbles,
+which is the specification's limit.
+
+A back-end redirect in cycle *r* loads ``pc`` at the end of *r*. Only the
+redirect's valid and target use the port unregistered. The rest of it is
+registered at the south edge, and the history pointer, the folded copies and the
+return stack are restored in *r* + 1 from the FTQ entry it names. The restored
+history reaches the F1 hash through a bypass. The redirect's block is in F3 in
+*r* + 3 and is offered in *r* + 4. The first F1 after a redirect, a correction
+or an override always gets the table ports.
+
+When prediction stalls with a block in F2, each table module captures its F2
+compare results in the first stall cycle. The macro outputs change with the
+next read, which may be the update engine's.
+
+Global history
+--------------
+
+The history is a 128-bit circular buffer with a 7-bit pointer. One bit enters
+for each block that holds a conditional branch (1 when the block ends at a taken
+conditional branch). Up to ``FTQ_DEPTH`` + 3 blocks are in flight, and each
+needs its history restorable, so the longest history must not exceed
+128 - (``FTQ_DEPTH`` + 3) bits. That is 93 bits at the planned depth of 32 and
+101 bits at 24. The longest history used is 64 bits.
+
+Each folded copy is updated with the bit that enters its window and the bit
+that leaves it. The copies together form a 124-bit vector.
+
+========  =============  ==============  ===============
+bits      table          history length  fold
+========  =============  ==============  ===============
+7:0       TAGE 1         8               index, 8 bits
+18:8      TAGE 1         8               tag, 11 bits
+26:19     TAGE 2         16              index
+37:27     TAGE 2         16              tag
+45:38     TAGE 3         32              index
+56:46     TAGE 3         32              tag
+64:57     TAGE 4         64              index
+75:65     TAGE 4         64              tag
+83:76     ITTAGE 1       16              index, 8 bits
+95:84     ITTAGE 1       16              tag, 12 bits
+103:96    ITTAGE 2       64              index
+115:104   ITTAGE 2       64              tag
+123:116   corrector      8               index, 8 bits
+========  =============  ==============  ===============
+
+A fold of length *L* into *W* bits is the XOR of the *L* newest history bits cut
+into *W*-bit chunks, with the newest bit at bit 0 of the fold.
+
+Memories
+--------
+
+The 256-row macros are single-port with no write mask, so every update is a
+read-modify-write of a whole row. The macros have a typical view only, so
+timing derates them by 10%, and every figure that rests on them is an
+estimate. None has a GDS, and the decks treat them as black boxes.
+
+=============  ==================  =====  ================================  ============================
+table          macro               count  instance                          row
+=============  ==================  =====  ================================  ============================
+BTB            fakeram_256x64      4      ``u_btb/u_way0`` to ``u_way3``    one branch per way
+TAGE tagged    fakeram_256x64      4      ``u_tage/u_table1`` to ``4``      four 16-bit entries
+bimodal base   fakeram7_256x32     1      ``u_tage/u_base``                 sixteen 2-bit counters
+corrector      fakeram7_256x32     1      ``u_sc/u_table``                  four 8-bit signed counters
+ITTAGE         fakeram_256x64      2      ``u_ittage/u_table1``, ``2``      one target
+FTQ metadata   fakeregfile_32x46   1      ``u_ftq/u_meta``                  update metadata
+=============  ==================  =====  ================================  ============================
+
+Row formats
+^^^^^^^^^^^
+
+The RTL modules define the row fields, and the tables below follow them as they
+stand. If a module changes a field, its header is the reference.
+
+BTB way row (``bpu_btb``):
+
+=======  ======  ==========================================
+bits     field   content
+=======  ======  ==========================================
+63       valid   entry holds a branch
+62:45    tag     18-bit tag of the block address
+44:41    slot    slot of the branch in the window
+40:38    kind    transfer kind, interface encoding
+37:0     target  target address bits 38 to 1
+=======  ======  ==========================================
+
+TAGE tagged row (``bpu_tage``). Entry *w* (bits 16\ *w* + 15 to 16\ *w*) belongs
+to BTB way *w*.
+
+=========  ========  =====================================
+bits       field     content
+=========  ========  =====================================
+15         valid     entry in use
+14         useful    useful bit
+13:11      counter   3-bit direction counter, taken from 4
+10:0       tag       11-bit tag
+=========  ========  =====================================
+
+The bimodal row holds one 2-bit counter for each slot, slot *s* in bits
+2\ *s* + 1 to 2\ *s*. The corrector row holds one 8-bit signed counter for each
+BTB way, way *w* in bits 8\ *w* + 7 to 8\ *w*.
+
+ITTAGE row (``bpu_ittage``):
+
+=======  ==========  ===============================
+bits     field       content
+=======  ==========  ===============================
+63       valid       entry in use
+62       useful      useful bit
+61:60    confidence  2-bit confidence
+59:38    tag         22-bit tag
+37:0     target      target address bits 38 to 1
+=======  ==========  ===============================
+
+FTQ metadata (``bpu_update``) holds what the update of a committed block needs
+to know, such as whether a correct outcome would leave each row unchanged. Its
+layout is not fixed yet. At present bits 15 to 0 mark, per slot, that a correct
+outcome changes no direction row, bit 16 marks the same for the ITTAGE row, and
+bits 45 to 17 are unused.
+
+Updates
+-------
+
+A commit can't be refused. It frees the oldest FTQ entry and queues an update
+only for rows that the committed outcome changes, so a correctly predicted block
+with saturated counters queues nothing. The update buffer holds four rows. The
+engine reads a row in a cycle in which prediction leaves the port idle, merges
+the change, and writes the row back in the next idle cycle. Two updates to one
+row merge in the buffer, so the second sees the first. From three buffered rows
+on, the engine takes the ports and prediction stalls, except in a protected F1
+cycle. A commit that still finds the buffer full drops its update and counts it
+in ``CNT_DROP``.
+
+Initialization
+--------------
+
+When ``rst_n`` rises, and on a write of 1 to ``INIT``, the engine empties the
+update buffer and clears every row of the 12 table macros in 256 cycles.
+``bpu_control`` gives the command as the one-cycle pulse ``init_start``, and
+``bpu_update`` starts itself when ``rst_n`` rises. Prediction keeps running with
+every table lookup forced to miss and the override off, so blocks follow the
+micro-BTB or fall through and redirects keep their four-cycle latency. Updates
+are dropped and counted until the last row is written. The FTQ metadata macro is
+written before it is read and is not cleared.
+
+Register port and control
+-------------------------
+
+``bpu_reg_port`` runs on ``reg_clk`` and ``bpu_control`` on ``clk``. The external
+handshake is four-phase, and so is the one between the two modules, with one
+level crossing each way.
+
+1. The front end takes a request when ``reg_req`` is 1, it has no request of its
+   own open and the synchronized acknowledge is 0. It loads the request fields
+   into registers and raises ``request_level``.
+2. ``bpu_control`` synchronizes the level, captures the fields one cycle later
+   through a clock gate, and serves the access in the next cycle. It then raises
+   ``acknowledge_level`` with the read data held in registers.
+3. The front end sees the synchronized acknowledge, captures the read data,
+   raises ``reg_ack`` and lowers ``request_level``.
+4. ``bpu_control`` lowers the acknowledge when the synchronized request falls.
+   The front end lowers ``reg_ack`` when ``reg_req`` is 0 and the synchronized
+   acknowledge is 0, so the next request can start at once.
+
+At the functional clock rates an access takes seven to eight ``reg_clk``
+cycles, from ``reg_req`` rising to ``reg_ack`` seen at 0. Each level change
+costs two ``reg_clk`` cycles of synchronizer and one of logic, and the ``clk``
+side answers within five ``clk`` cycles (5.9 ns).
+
+``bpu_control`` registers the seven event pulses once on entry, because they
+come from the center of the block, so a counter moves one cycle after its event.
+A counter write in the same cycle as a registered event of that counter loads
+the written value and the event is lost. Each counter sits behind its own clock
+gate, which opens only for reset, a write or an event. ``STATUS`` bits 12 to 8
+hold ``FTQ_DEPTH`` - 1 from the parameter.
+
+Resets
+------
+
+Each reset is synchronous and acts on its own domain. ASAP7 scan flops have no
+asynchronous reset. Control registers are reset, and data registers that need no
+reset (table payloads, addresses, held request fields and read data) have none.
+
+The outcome of every reset case is given in "Sirente-BPU interface", section
+"Resets". The RTL reaches it as follows.
+
+- The ``clk`` side serves a request only while ``rst_n`` is 1. A captured request
+  that ``rst_n`` meets is dropped and captured again after the reset, so it is
+  served on the reset values.
+- The acknowledge level and the held read data have no reset. The acknowledge
+  falls only when the synchronized request falls, so a request served just
+  before ``rst_n`` completes with the read data captured before the reset.
+- ``reg_rst_n`` clears ``request_level``, ``reg_ack``, ``reg_rdata`` and the
+  front end's state. A request level that was raised has been 1 for at least one
+  ``reg_clk`` period, and the ``clk`` side follows a change of the level within
+  five ``clk`` cycles, so it always serves that request once.
+- After ``reg_rst_n`` the front end takes no request for three ``reg_clk``
+  cycles and then waits for the synchronized acknowledge to be 0. Without this
+  wait a request raised right after the reset could take the acknowledge of the
+  abandoned request as its own.
+
+Note that the last two points rest on ``clk`` running at its functional rate
+while the register port is used.
+
+Clock-domain crossings
+----------------------
+
+Every crossing is between ``bpu_reg_port`` and ``bpu_control``. Each
+synchronizer is a ``bpu_sync`` in the receiving module.
+
+======================================  ========================  ============  =============================
+from                                    to                        scheme        enable
+======================================  ========================  ============  =============================
+``u_reg_port.request_level``            ``u_control``             synchronizer  ``u_request_sync``, two flops
+                                                                                on ``clk``
+``u_control.acknowledge_level``         ``u_reg_port``            synchronizer  ``u_acknowledge_sync``, two
+                                                                                flops on ``reg_clk``
+``u_reg_port.request_write``,           ``u_control.held_*``      qualified     gate ``u_held_gate``, opened
+``request_address``, ``request_wdata``                                          from the synchronized request
+``u_control.read_data``                 ``u_reg_port.reg_rdata``  qualified     gate ``u_rdata_gate``, opened
+                                                                                from the synchronized
+                                                                                acknowledge
+======================================  ========================  ============  =============================
+
+The request fields are stable at least two ``clk`` cycles before they are
+captured, and the read data at least one ``reg_clk`` cycle. The constraints bound
+each crossing to one ``clk`` period and skip hold on it.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop on one of 12 chains of nearly equal length. The flops
+are swapped for scan flops after the floorplan and stitched by location after
+the first global placement. The ``reg_clk`` flops form a chain of their own or
+join one through a lockup latch. In ``shift`` both clocks run at 10 ns. The
+chain length is the flop count divided by 12 and will be measured at the first
+synthesis.
+
+Register groups with a common enable sit behind ``bpu_clock_gate``, an ICG whose
+test enable is ``scan_en``. The gated groups are the micro-BTB entries, the FTQ
+entries, the return-stack entries, the event counters, the held register-port
+fields and read data, and pipeline stage registers where a stage holds for many
+cycles.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+The outline is 1.5 times as wide as it is high, and the core is sized so that
+the synthesized cells and the macros fill 52% of it. The macro area is fixed.
+
+==================  ===============  ============  =====  ============
+macro               size (um)        area (um2)    count  total (um2)
+==================  ===============  ============  =====  ============
+fakeram_256x64      16.72 x 42.0     702.24        10     7,022.4
+fakeram7_256x32     8.36 x 42.0      351.12        2      702.2
+fakeregfile_32x46   6.08 x 16.8      102.14        1      102.1
+total                                              13     7,826.8
+==================  ===============  ============  =====  ============
+
+The cell area is estimated at 8,000 um2 (50,000 cells at an average of
+0.16 um2). The core area is then (8,000 + 7,827) / 0.52 = 30,436 um2, its height
+is (30,436 / 1.5)\ :sup:`1/2` = 142.4 um and its width 1.5 x 142.4 = 213.7 um.
+The floorplan script repeats this with the synthesized cell area, rounds the
+height to whole rows (0.27 um) and the width to whole sites (0.054 um), and adds
+a margin of 1.08 um on each side for the die.
+
+Regions
+^^^^^^^
+
+The data flow runs from the tables at the sides to the loop in the center, so
+the block is divided into five regions from west to east.
+
+================  ===========  ========================================================
+region            width (um)   contents
+================  ===========  ========================================================
+west strip        16.2         clock and reset entry, ``bpu_reg_port``, ``bpu_control``,
+                               scan ports
+west macro pair   55.44        BTB ways 0 to 3 and ITTAGE 1 and 2 in two columns of
+                               three, facing a 22 um logic channel
+center            86.6         micro-BTB and next-address loop in the middle, FTQ
+                               between the fetch and back-end pins, return stack,
+                               history, update engine, FTQ metadata macro at the south
+east macro pair   55.44        TAGE 1 to 4, bimodal base and corrector in two columns
+                               of three, facing a 22 um logic channel
+================  ===========  ========================================================
+
+Each macro pair is 16.72 + 22 + 16.72 = 55.44 um wide, because the 256x32
+macros share the column width of the 256x64 macros. The center takes the rest,
+213.7 - 16.2 - 2 x 55.44 = 86.6 um. Three macros stack to 126 um in a column,
+which leaves 142.4 - 126 = 16.4 um for the two gaps between them (8.2 um each).
+
+Every macro has its 139 signal pins on one 42 um edge, on M4. The outer columns
+are mirrored (``MY``) and the inner columns are not, so that the pins of both
+columns face their channel. The F2 compares sit in the channel, beside the read
+data, so only hit vectors and selected fields cross to the center. Macros block
+M1 to M4 only, and those wires cross the inner column on M5 to M7. The
+placement scripts find each macro by its instance name.
+
+The channel width is set by taps and by routing. The tap placement leaves a row
+beside a macro without taps when the row is shorter than 14 um, and each macro
+has a 2.16 um halo, so a channel must be at least 14 + 2 x 2.16 = 18.3 um wide. About 250 wires run
+along a channel (the engine's write data and addresses for its macros and the
+results that leave it). The vertical layers give about 31 tracks per um (M5 at
+0.048 um with every fourth track reserved, and M7 at 0.064 um). Holding these
+wires to 40% of the tracks, which leaves the rest to pin escapes and the
+channel's own cells, takes 250 / (0.4 x 31) = 20 um. A channel is therefore
+22 um wide. Its cells (about 600 flops and 2,000 gates, about 500 um2) fill
+less than 20% of it, so cell area does not bind. The rest is room for the hold
+buffers that the macro inputs need at every corner (about five on each input).
+
+The same tap rule sets the west strip. Its rows end at the halo of the outer
+west column, so the strip must be at least 14 + 2.16 = 16.2 um wide. Its cells
+(about 400 flops of the register port and counters, about 260 um2) fill about
+11% of it.
+
+Pins
+^^^^
+
+============  ==================  =====  ======================================
+edge          ports               count  spread
+============  ==================  =====  ======================================
+north         ``fetch_*``         148    over the center, about 0.59 um apart
+south         ``be_*``            118    over the center, about 0.73 um apart
+west          ``reg_*``, clocks,  102    over the full height
+              resets, ``scan_*``
+============  ==================  =====  ======================================
+
+Signal pins are on M4 (horizontal) and M5 (vertical), at least two tracks
+apart. Fetch pins face the instruction cache and back-end pins the back end, so
+each port meets a register near its pin.
+
+Clocking
+--------
+
+Both clocks enter on the west edge. The ``clk`` tree starts at its pin, runs its
+trunk on M6 and M7 over the macros to the clock gates and the leaf buffers, and
+reaches every flop and the clock pins of the 13 macros. Insertion delay must not
+exceed 350 ps and skew 80 ps, at every corner and with the macro clock pins
+included. The project's own script measures both, because the sign-off command
+leaves the macro pins out.
+
+The farthest sinks, in the east channel, are about 190 um from the clock pin. A
+minimum-width M6 wire of that length has about 2.3 kOhm and 33 fF, under 40 ps
+of wire delay unbuffered. The insertion budget is therefore spent in the buffer
+levels (about six, at 30 to 40 ps each at SS), which leaves margin for the
+detours that padding and the reserved tracks force near the flops. ``reg_clk``
+drives only the west strip and has no insertion target.
+
+Power grid
+----------
+
+The power grid has straps on M8 (horizontal) and M9 (vertical) only, because M1
+to M7 carry signals. The M1 and M2 rails follow the rows, and via stacks join
+them to the M9 straps. Each macro gets its own M9 straps, stacked down to its
+M4 supply bars. The M9 straps are the block's supply pins, and the parent grid
+continues them, so current enters along their whole length. The static drop
+inside the block is then in the rails, the via stacks and the M8 straps that
+feed the macros.
+
+The pitch is derived from these assumptions:
+
+- Supply 0.7 V at the typical corner, where the drop is analysed, so 2% is
+  14 mV on VDD and 14 mV on VSS.
+- SRAM power as the specification gives it: 10 x 1.5 + 2 x 1.0 + 0.6 = 17.6 mW.
+- Logic power estimated at 15 mW. The clock tree takes about 5.4 mW (13 pF of
+  clock pins, wire and buffers switched every cycle at 0.7 V and 850 MHz),
+  data switching about 3 mW (75 pF at an activity of 0.1), and flop internal
+  power, leakage and short-circuit current the rest. The sign-off power figure
+  replaces this estimate.
+- Logic current density of 1.4 uA/um2 at the densest place, which is 1.5 times
+  the average of 21.4 mA over 22,609 um2 of logic area.
+- Sheet resistance of 0.36 Ohm/sq for M8 and M9 (the kit's technology LEF gives
+  none). Rails of 18 nm on M1 and M2, 70.4 and 46.2 Ohm/um, joined to
+  27.9 Ohm/um. A single-cut stack from M2 to M9 of 80.7 Ohm.
+
+With a pitch *p* (um) for the M9 straps of one net and for the M8 straps, the
+drops are:
+
+=================================  =======================================  ==============
+part                               drop                                     at p = 21.6 um
+=================================  =======================================  ==============
+rail between two stacks            i r p\ :sup:`2` / 8, i = 1.4 uA/um2 x     1.2 mV
+                                   0.54 um
+via stack at each rail crossing    80.7 Ohm x i p                           1.3 mV
+M8 strap feeding a 256x64 macro    (2.14 mA x p / 42) x (0.36 p / 0.8) / 4  2.7 mV
+macro M9 strap between M8 straps   (0.54 mA x p / 42) x (0.36 p / 0.4) / 8  0.7 mV
+total                                                                       5.9 mV
+=================================  =======================================  ==============
+
+A 256x64 macro draws 1.5 mW / 0.7 V = 2.14 mA, and each of its four M9
+straps per net carries a quarter of it. The M8 term takes the macro current as a
+load in the middle of its span, which is pessimistic. The total stays within 14 mV up to *p* = 35 um. The grid uses
+0.8 um straps at 21.6 um (40 row pairs), which keeps the drop at about 0.85% and
+leaves room for the logic estimate to double and for single-cut stacks. The
+straps take 2 x 0.8 / 21.6 = 7.4% of M8 and M9.
+
+Timing budgets
+--------------
+
+The core clock period is 1,176 ps. A register-to-register path at SS keeps, from
+the period:
+
+==================================================  =====
+item                                                ps
+==================================================  =====
+period                                              1,176
+setup uncertainty                                   -35
+skew, worst case against the path                   -80
+5% clock derate on 350 ps at launch and at capture  -35
+flop setup at SS, about                             -30
+flop clock-to-output at SS, about                   -60
+left for logic and wire before the data derate      936
+left after the 5% data derate (936 / 1.05)          891
+==================================================  =====
+
+About 900 ps of logic and wire remain. An ASAP7 LVT NAND2 takes about 30 ps at
+SS, so the next-address loop (32 tag compares, hit select, target mux and
+redirect mux) must stay under about 25 gate levels, leaving about 150 ps for
+wire.
+
+Port budgets count from the mean clock arrival at the registers, so insertion
+delay cancels and only the deviation from the mean (up to half the skew, 40 ps)
+is charged. Every signal port is driven by a BUFx2 LVT cell and loaded with
+5 fF, and the driver's delay is part of the path inside.
+
+=============  ============  ==================================  ======================
+port group     outside (ps)  inside, before deductions (ps)      logic and wire (ps)
+=============  ============  ==================================  ======================
+fetch          470           1,176 - 470 - 35 = 671              about 560
+back end       640           1,176 - 640 - 35 = 501              about 390
+``rst_n``      640           501                                 about 390
+register port  4,500         10,000 - 4,500 - 300 = 5,200        about 4,900
+=============  ============  ==================================  ======================
+
+The deductions are setup 30 ps, clock deviation 40 ps, 5% derate on 350 ps of
+clock (17.5 ps) and the 5% data derate. For the fetch inputs that is
+(671 - 30 - 40 - 17.5) / 1.05 = 556 ps. For an output, the clock-to-output time
+of 60 ps replaces the setup and leaves about 530 ps for a fetch output. Each port
+therefore meets a register close to its pin. The back-end redirect's path
+straight to ``pc`` is only the target's 2:1 mux (about 175 ps). Restoring the
+history in that cycle would take about 445 ps, more than the 390 ps available,
+so the restore waits for *r* + 1.
+
+Keep the SLVT share under 35% of cells. LVT is unrestricted.
+
+Manufacturability rules
+-----------------------
+
+The rules are applied by script from the installed kit at build time, and they
+only add restrictions. A script on the routed database reports zero violations
+of each.
+
+- Clock nets, from the root down to the last buffer level above the leaf
+  drivers, route only on M6 and M7.
+- Every cell with five or more signal pins, scan flops among them, gets one
+  placement site of padding on each side.
+- Every fourth track on M5 and M6 is blocked, to leave it to the core's routes
+  over the block.
+
+Timing across levels
+--------------------
+
+The block is one flat level with no hardened partition, so the check of flat
+timing across a hierarchy does not apply to it.
+
+Size
+----
+
+============================  ==========================================
+item                          value
+============================  ==========================================
+cell count                    to be measured at the first synthesis
+cell area                     to be measured at the first synthesis
+flop count and chain length   to be measured at the first synthesis
+``FTQ_DEPTH``                 to be set at the first synthesis (24 to 32)
+============================  ==========================================
+
+The FTQ depth moves the size most. It is chosen at the first synthesis so that
+the block comes to about 50,000 cells, and the outline is then derived again
+from the synthesized cell area.
