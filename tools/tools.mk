@@ -1,0 +1,33 @@
+# Tool commands and their targets
+
+SYNTH = gatesyn
+PNR = laypnr -no_init -no_splash -exit -threads 4
+EQUIV = tools/equiv.sh
+
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/sirente_bpu.v
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+SYNTH_SDC = $(SYNTH_DIR)/sirente_bpu.sdc
+
+# List the RTL from design.json once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("macros/")))')
+else
+RTL_FILES := $(wildcard rtl/*.v)
+endif
+
+.PHONY: synth equiv equiv-placed
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+	mkdir -p $(SYNTH_DIR)
+	bash -o pipefail -c '$(SYNTH) tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+
+equiv: $(SYNTH_NETLIST)
+	$(EQUIV) synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
+
+# Prove a later netlist, given as PLACED_NETLIST
+equiv-placed:
+	test -n "$(PLACED_NETLIST)"
+	$(EQUIV) placed $(PLACED_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
