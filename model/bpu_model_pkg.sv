@@ -1,0 +1,400 @@
+// Branch prediction reference model
+
+package bpu_model_pkg;
+
+  typedef logic [38:0] address_t;
+
+  // Control-transfer kinds
+  localparam logic [2:0] KIND_NONE = 3'd0;
+  localparam logic [2:0] KIND_BRANCH = 3'd1;
+  localparam logic [2:0] KIND_JUMP = 3'd2;
+  localparam logic [2:0] KIND_CALL = 3'd3;
+  localparam logic [2:0] KIND_INDIRECT = 3'd4;
+  localparam logic [2:0] KIND_INDIRECT_CALL = 3'd5;
+  localparam logic [2:0] KIND_RETURN = 3'd6;
+  localparam logic [2:0] KIND_INDIRECT_CALL_SHORT = 3'd7;
+
+  // Direction rules of conditional branches
+  localparam int RULE_ALWAYS = 0;
+  localparam int RULE_NEVER = 1;
+  localparam int RULE_LOOP = 2;
+  localparam int RULE_PATTERN = 3;
+  localparam int RULE_FLAG = 4;
+
+  // Agents that repair a misprediction
+  localparam int AGENT_NONE = 0;
+  localparam int AGENT_PREDECODE = 1;
+  localparam int AGENT_BACKEND = 2;
+
+  // Program layout
+  localparam address_t CODE_BASE = 39'h12_3400_0000;
+  localparam int MOST_TRANSFERS = 160;
+  localparam int STACK_DEPTH = 16;
+  localparam int FRESH_LENGTH = 24;
+  localparam int FRESH_A_WINDOW = 128;
+  localparam int FRESH_B_WINDOW = 320;
+  localparam int EXIT_TRAINING = 1;
+  localparam int EXIT_FRESH_A = 2;
+  localparam int EXIT_FRESH_B = 3;
+
+  // Register map
+  localparam logic [5:0] REG_CTRL = 6'h00;
+  localparam logic [5:0] REG_INIT = 6'h01;
+  localparam logic [5:0] REG_STATUS = 6'h02;
+  localparam logic [5:0] REG_BLOCKS = 6'h08;
+  localparam logic [5:0] REG_OVERRIDE = 6'h09;
+  localparam logic [5:0] REG_REDIRECT = 6'h0A;
+  localparam logic [5:0] REG_PREDECODE = 6'h0B;
+  localparam logic [5:0] REG_COMMIT = 6'h0C;
+  localparam logic [5:0] REG_STALL = 6'h0D;
+  localparam logic [5:0] REG_DROP = 6'h0E;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_003F;
+
+  // True outcome of one fetch block
+  typedef struct packed {
+    logic mispredict;
+    logic implausible;
+    logic [1:0] agent;
+    logic [3:0] slot;
+    logic [2:0] kind;
+    logic taken;
+    address_t target;
+    address_t next;
+    logic [15:0] branch_mask;
+  } outcome_t;
+
+  function automatic address_t place(int window, int slot);
+    return CODE_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic address_t window_end(address_t start);
+    return {start[38:5], 5'b0} + 39'd32;
+  endfunction
+
+  // Deterministic random numbers, independent of the simulator's own
+  class bench_random;
+    bit [31:0] state;
+
+    function new(int seed);
+      state = 32'h9E37_79B9 ^ seed;
+      if (state == 0) state = 32'h1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function bit percent(int chance);
+      return int'(next() % 100) < chance;
+    endfunction
+  endclass
+
+  class transfer;
+    address_t address;
+    logic [2:0] kind;
+    int length;
+    int rule;
+    int period;
+    int pattern;
+    address_t targets[4];
+    int target_count;
+  endclass
+
+  // Architectural state that decides the true path
+  class arch_state;
+    int count[MOST_TRANSFERS];
+    address_t stack[STACK_DEPTH];
+    int depth;
+
+    function arch_state copy();
+      copy = new();
+      copy.count = count;
+      copy.stack = stack;
+      copy.depth = depth;
+    endfunction
+  endclass
+
+  // One block that fetch took from the block
+  class block_record;
+    longint serial;
+    longint cycle;
+    logic [4:0] index;
+    logic [2:0] epoch;
+    address_t start;
+    address_t next;
+    logic taken;
+    logic [3:0] taken_slot;
+    bit on_path;
+    outcome_t outcome;
+    arch_state state_after;
+    bit repair_sent;
+    bit repaired;
+    bit backend_redirected;
+  endclass
+
+  // The program that the bench executes
+  class program_model;
+    transfer transfers[$];
+    int index_of[address_t];
+    arch_state state;
+    int exit_flag;
+    int outer_iterations;
+    address_t boot_address;
+    address_t steady_address;
+    address_t fresh_a_address;
+    address_t fresh_b_address;
+
+    function new(int outer);
+      outer_iterations = outer;
+      state = new();
+      exit_flag = 0;
+      build();
+    endfunction
+
+    function void add(address_t address, logic [2:0] kind, int length, address_t target,
+                      int rule = RULE_ALWAYS, int period = 0, int pattern = 0);
+      transfer item = new();
+      item.address = address;
+      item.kind = kind;
+      item.length = length;
+      item.rule = rule;
+      item.period = period;
+      item.pattern = pattern;
+      item.targets[0] = target;
+      item.target_count = 1;
+      index_of[address] = transfers.size();
+      transfers.push_back(item);
+    endfunction
+
+    function void add_target(address_t address, address_t target);
+      transfer item = transfers[index_of[address]];
+      item.targets[item.target_count] = target;
+      item.target_count++;
+    endfunction
+
+    function void add_fresh_chain(int first_window);
+      for (int k = 0; k < FRESH_LENGTH; k++) begin
+        int entry = (k == 0) ? 0 : k % 4;
+        int jump_slot = entry + 2 + k % 7;
+        address_t target;
+        if (k == FRESH_LENGTH - 1) target = steady_address;
+        else target = place(first_window + 5 * (k + 1), (k + 1) % 4);
+        add(place(first_window + 5 * k, jump_slot), KIND_JUMP, 2, target);
+      end
+    endfunction
+
+    function void build();
+      address_t function_one = place(16, 0);
+      address_t function_two = place(17, 0);
+      address_t function_three = place(18, 2);
+      address_t function_steady = place(44, 2);
+      boot_address = place(8, 0);
+      steady_address = place(40, 0);
+      fresh_a_address = place(FRESH_A_WINDOW, 0);
+      fresh_b_address = place(FRESH_B_WINDOW, 0);
+
+      // Outer training loop
+      add(place(8, 3), KIND_BRANCH, 2, place(8, 12), RULE_PATTERN, 4, 4'b0110);
+      add(place(8, 6), KIND_CALL, 4, function_one);
+      add(place(8, 8), KIND_BRANCH, 2, place(8, 5), RULE_LOOP, 3);
+      add(place(8, 10), KIND_JUMP, 2, place(9, 0));
+      add(place(8, 12), KIND_JUMP, 2, place(9, 4));
+      add(place(9, 2), KIND_INDIRECT_CALL_SHORT, 2, function_two);
+      add_target(place(9, 2), function_three);
+      add(place(9, 6), KIND_BRANCH, 2, place(12, 0), RULE_NEVER);
+      add(place(9, 9), KIND_INDIRECT, 2, place(10, 0));
+      add_target(place(9, 9), place(10, 6));
+      add_target(place(9, 9), place(11, 1));
+      add(place(10, 3), KIND_INDIRECT_CALL, 4, function_one);
+      add(place(10, 8), KIND_BRANCH, 2, place(10, 6), RULE_LOOP, 5);
+      add(place(10, 10), KIND_JUMP, 2, place(11, 1));
+      add(place(11, 4), KIND_CALL, 4, function_three);
+      add(place(11, 7), KIND_BRANCH, 2, boot_address, RULE_LOOP, outer_iterations);
+      add(place(12, 5), KIND_JUMP, 2, steady_address);
+
+      // Called functions
+      add(place(16, 4), KIND_BRANCH, 2, place(16, 8), RULE_PATTERN, 2, 2'b10);
+      add(place(16, 6), KIND_RETURN, 2, 0);
+      add(place(16, 10), KIND_RETURN, 2, 0);
+      add(place(17, 1), KIND_CALL, 4, function_one);
+      add(place(17, 5), KIND_RETURN, 2, 0);
+      add(place(18, 9), KIND_RETURN, 4, 0);
+
+      // Steady loop, six blocks that every unit predicts alike
+      add(place(40, 3), KIND_CALL, 4, function_steady);
+      add(place(40, 8), KIND_INDIRECT, 2, place(41, 1));
+      add(place(41, 6), KIND_BRANCH, 2, place(41, 10), RULE_NEVER);
+      add(place(41, 11), KIND_BRANCH, 2, boot_address, RULE_FLAG, EXIT_TRAINING);
+      add(place(41, 13), KIND_BRANCH, 2, fresh_a_address, RULE_FLAG, EXIT_FRESH_A);
+      add(place(41, 14), KIND_BRANCH, 2, fresh_b_address, RULE_FLAG, EXIT_FRESH_B);
+      add(place(42, 7), KIND_BRANCH, 2, place(43, 0));
+      add(place(43, 2), KIND_JUMP, 2, steady_address);
+      add(place(44, 9), KIND_RETURN, 2, 0);
+
+      // Chains of jumps that no table has seen
+      add_fresh_chain(FRESH_A_WINDOW);
+      add_fresh_chain(FRESH_B_WINDOW);
+    endfunction
+
+    function void restart();
+      state = new();
+      exit_flag = 0;
+    endfunction
+
+    function void push(address_t value);
+      if (state.depth < STACK_DEPTH) begin
+        state.stack[state.depth] = value;
+        state.depth++;
+      end
+    endfunction
+
+    function address_t pop();
+      if (state.depth == 0) return 0;
+      state.depth--;
+      return state.stack[state.depth];
+    endfunction
+
+    // Execute one transfer and give its true direction and target
+    function void execute(int id, output bit taken, output address_t target);
+      transfer item = transfers[id];
+      int seen = state.count[id];
+      taken = 1;
+      target = item.targets[0];
+      case (item.kind)
+        KIND_BRANCH: begin
+          case (item.rule)
+            RULE_NEVER: taken = 0;
+            RULE_LOOP: taken = (seen % item.period) != item.period - 1;
+            RULE_PATTERN: taken = item.pattern[seen % item.period];
+            RULE_FLAG: begin
+              taken = exit_flag == item.period;
+              if (taken) exit_flag = 0;
+            end
+            default: taken = 1;
+          endcase
+        end
+        KIND_CALL: push(item.address + 4);
+        KIND_INDIRECT: target = item.targets[seen % item.target_count];
+        KIND_INDIRECT_CALL: begin
+          target = item.targets[seen % item.target_count];
+          push(item.address + 4);
+        end
+        KIND_INDIRECT_CALL_SHORT: begin
+          target = item.targets[seen % item.target_count];
+          push(item.address + 2);
+        end
+        KIND_RETURN: target = pop();
+        default: ;
+      endcase
+      state.count[id] = seen + 1;
+    endfunction
+
+    function int repair_agent(logic [2:0] kind);
+      return (kind == KIND_JUMP || kind == KIND_CALL) ? AGENT_PREDECODE : AGENT_BACKEND;
+    endfunction
+
+    // Walk the window from the start and find the first place where the prediction leaves the true path
+    function outcome_t resolve(address_t start, logic predicted_taken, logic [3:0] predicted_slot, address_t predicted_next);
+      outcome_t result;
+      address_t window = {start[38:5], 5'b0};
+      int slot = start[4:1];
+      result = '0;
+      while (slot < 16) begin
+        address_t here = window + address_t'(slot) * 2;
+        int id;
+        transfer item;
+        bit taken;
+        address_t target;
+
+        // Predicted taken where no transfer starts
+        if (!index_of.exists(here)) begin
+          if (predicted_taken && slot == predicted_slot) begin
+            result.mispredict = 1;
+            result.implausible = 1;
+            result.agent = AGENT_PREDECODE;
+            result.slot = 4'd15;
+            result.kind = KIND_NONE;
+            result.taken = 0;
+            result.target = 0;
+            result.next = here + 2;
+            return result;
+          end
+          slot++;
+          continue;
+        end
+
+        id = index_of[here];
+        item = transfers[id];
+        if (item.kind == KIND_BRANCH) result.branch_mask[slot] = 1'b1;
+        execute(id, taken, target);
+        result.slot = slot;
+        result.kind = item.kind;
+        result.taken = taken;
+        result.target = target;
+
+        // Predicted transfer; a direct one can only have been learned with its own target
+        if (predicted_taken && slot == predicted_slot) begin
+          if (item.kind inside {KIND_BRANCH, KIND_JUMP, KIND_CALL} && predicted_next != item.targets[0]) result.implausible = 1;
+          if (taken) begin
+            result.next = target;
+            if (target != predicted_next) begin
+              result.mispredict = 1;
+              result.agent = repair_agent(item.kind);
+            end
+          end else begin
+            result.next = here + address_t'(item.length);
+            result.mispredict = 1;
+            result.agent = AGENT_BACKEND;
+          end
+          return result;
+        end
+
+        // Taken transfer that the prediction missed
+        if (taken) begin
+          result.next = target;
+          result.mispredict = 1;
+          result.agent = repair_agent(item.kind);
+          return result;
+        end
+
+        // Predicted taken on the second half of a 4-byte instruction
+        if (item.length == 4 && predicted_taken && slot + 1 == predicted_slot) begin
+          result.mispredict = 1;
+          result.implausible = 1;
+          result.agent = AGENT_PREDECODE;
+          result.slot = 4'd15;
+          result.kind = KIND_NONE;
+          result.taken = 0;
+          result.target = 0;
+          result.next = here + 4;
+          return result;
+        end
+        slot += item.length / 2;
+      end
+
+      // Fall through to the next window
+      result.slot = 0;
+      result.kind = KIND_NONE;
+      result.taken = 0;
+      result.target = 0;
+      result.next = window + 39'd32;
+      if (predicted_taken || predicted_next != result.next) begin
+        result.mispredict = 1;
+        result.implausible = 1;
+        result.agent = AGENT_PREDECODE;
+        result.slot = 4'd15;
+      end
+      return result;
+    endfunction
+  endclass
+
+endpackage
