@@ -160,7 +160,7 @@ overriding one (two empty cycles). This is an *override*.
 
 Throughput is one block per cycle while the micro-BTB and the main predictor
 agree, ``fetch_ready`` is 1, the FTQ has room and the update buffer holds fewer
-than three rows.
+than three entries.
 
 Back-end redirect
 ^^^^^^^^^^^^^^^^^
@@ -193,6 +193,7 @@ correction is dropped, with no effect, when any of these holds:
 - ``fetch_pd_epoch`` is not the current epoch in cycle *c*.
 - ``be_redirect_valid`` is 1 in cycle *c* or in cycle *c* + 1.
 - ``rst_n`` is 0 in cycle *c* or *c* + 1.
+- Another correction is accepted in cycle *c* (it was registered in *c* - 1).
 
 Only an accepted correction advances the epoch and counts as a correction.
 
@@ -207,16 +208,20 @@ Commit and update
 ^^^^^^^^^^^^^^^^^
 
 A commit retires the oldest entry that has been offered to fetch and not yet
-committed. A commit that finds no such entry, or comes while ``rst_n`` is 0, is
+committed. A block whose entry a back-end redirect or an accepted
+correction named is learned as mispredicted at its commit, whatever
+``be_commit_mispredict`` says, so a transfer that only predecode found reaches
+the tables. A commit that finds no such entry, or comes while ``rst_n`` is 0, is
 ignored and not counted. A commit is never refused otherwise. It frees the entry
 at once, and the block queues a table update only where the committed outcome
-changes a row. The update buffer holds four rows; a commit that needs a row
-while the buffer is full drops its update and counts it. Two updates to one row
+changes a row. The update buffer holds four entries, each with the whole
+update of one commit (at most one row in each table); a commit that needs an
+update while the buffer is full drops it and counts it. Two updates to one row
 merge in the buffer, so the second sees the first. A prediction may read a row
 before a pending update to it is written, so the order of an update and a
 prediction of the same row is free.
 
-From three buffered rows on, the update engine takes the table ports and
+From three buffered entries on, the update engine takes the table ports and
 prediction stalls for that cycle, except in the first F1 after a redirect, a
 correction or an override.
 
@@ -325,6 +330,8 @@ Where requests meet
      - the redirect acts, the correction is dropped
    * - correction in cycle *c*, redirect in *c* + 1
      - the redirect acts, the correction is dropped
+   * - corrections in cycles *c* and *c* + 1
+     - the first acts, the second is dropped
    * - correction after a redirect, with the old epoch
      - dropped, with no effect
    * - redirect in an override's F3 cycle

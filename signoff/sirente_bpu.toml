@@ -35,3 +35,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after placement, so the RTL and the synthesized netlist have the ports alone"
+
+# Scan ports, with the project's own budget in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Port drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
