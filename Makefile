@@ -1,0 +1,89 @@
+# Sirente-BPU build
+
+THREADS ?= 4
+FLOW_BUILD ?= build/flow
+OPENROAD ?= openroad
+
+include $(wildcard tools/*.mk)
+.DEFAULT_GOAL := place
+
+export FLOW_HOME
+export FLOW_THREADS := $(THREADS)
+export FLOW_BUILD
+export SYNTH_NETLIST
+export FLOW_SDC := constraints/func.sdc
+
+STAMPS := $(FLOW_BUILD)/stamps
+LOGS := $(FLOW_BUILD)/logs
+FLOW_COMMON := flow/config.tcl flow/common.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+.PHONY: floorplan pdn place picture ci-flow check-floorplan check-floorplan-cases FORCE
+FORCE:
+
+# Stamps hold a hash of each stage's inputs and change only when their content does,
+# so new file dates alone rebuild nothing
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Run one stage script and keep its log
+define run_stage
+	@mkdir -p $(LOGS)
+	bash -o pipefail -c '$(PNR) $(1) 2>&1 | tee $(LOGS)/$(basename $(@F)).log'
+endef
+
+# Stage inputs
+$(STAMPS)/1_floorplan: $(SYNTH_NETLIST) $(CONSTRAINTS) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/2_scan: $(STAMPS)/1_floorplan flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/3_pdn: $(STAMPS)/2_scan flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/4_rules: $(STAMPS)/3_pdn flow/rules.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/5_global: $(STAMPS)/4_rules flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/6_stitch: $(STAMPS)/5_global flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/7_place: $(STAMPS)/6_stitch flow/place_repair.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/picture: $(STAMPS)/7_place flow/picture.tcl flow/config.tcl FORCE
+	$(hash_inputs)
+
+# Stages, each redone only when its stamp changes
+$(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan
+	$(call run_stage,flow/floorplan.tcl)
+$(FLOW_BUILD)/2_scan.odb: $(STAMPS)/2_scan | $(FLOW_BUILD)/1_floorplan.odb
+	$(call run_stage,flow/scan_swap.tcl)
+$(FLOW_BUILD)/3_pdn.odb: $(STAMPS)/3_pdn | $(FLOW_BUILD)/2_scan.odb
+	$(call run_stage,flow/pdn.tcl)
+$(FLOW_BUILD)/4_rules.odb: $(STAMPS)/4_rules | $(FLOW_BUILD)/3_pdn.odb
+	$(call run_stage,flow/rules.tcl)
+$(FLOW_BUILD)/5_global.odb: $(STAMPS)/5_global | $(FLOW_BUILD)/4_rules.odb
+	$(call run_stage,flow/global_place.tcl)
+$(FLOW_BUILD)/6_stitch.odb: $(STAMPS)/6_stitch | $(FLOW_BUILD)/5_global.odb
+	$(call run_stage,flow/scan_stitch.tcl)
+$(FLOW_BUILD)/7_place.odb: $(STAMPS)/7_place | $(FLOW_BUILD)/6_stitch.odb
+	$(call run_stage,flow/place_repair.tcl)
+$(FLOW_BUILD)/7_place.png: $(STAMPS)/picture | $(FLOW_BUILD)/7_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/7_place.odb
+picture: $(FLOW_BUILD)/7_place.png
+
+# Floorplan and scan targets on the stitched placement
+CHECK_DEF ?= $(FLOW_BUILD)/6_stitch.def
+check-floorplan: $(FLOW_BUILD)/6_stitch.odb
+	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Each bad case must make the check fail with its own message
+check-floorplan-cases: $(FLOW_BUILD)/6_stitch.odb
+	tests/run_floorplan_cases.sh
+
+# The flow's part in CI: through global placement and scan stitching, with its checks
+ci-flow: check-floorplan check-floorplan-cases

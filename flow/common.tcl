@@ -1,0 +1,215 @@
+# Shared stage steps
+
+set flow_config [file join [file dirname [info script]] config.tcl]
+source $flow_config
+
+proc read_slow_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set ::sdc_messages {}
+  foreach line [split [utl::teeStringEnd] "\n"] {
+    if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {
+      lappend ::sdc_messages $line
+    }
+  }
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+  set_dont_use $::dont_use_cells
+
+  # Restore the settings, since the constraints set globals of their own
+  uplevel #0 [list source $::flow_config]
+}
+
+proc open_stage {name} {
+  set_thread_count $::threads
+  read_slow_libraries
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name {def 0}} {
+  file mkdir $::build_dir
+  write_db $::build_dir/$name.odb
+  if {$def} {
+    write_def $::build_dir/$name.def
+  }
+  puts "saved $::build_dir/$name.odb"
+}
+
+proc block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[block] getDbUnitsPerMicron])}]
+}
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# Find horizontal bands that cross the core between macro rows
+proc free_bands {clearance} {
+  set core [[block] getCoreArea]
+  set spans {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[microns [$box yMin]] - $clearance}] [expr {[microns [$box yMax]] + $clearance}]]
+    }
+  }
+  set bands {}
+  set low [microns [$core yMin]]
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span y1 y2
+    if {$y1 > $low} {
+      lappend bands [list $low $y1]
+    }
+    set low [expr {max($low, $y2)}]
+  }
+  if {$low < [microns [$core yMax]]} {
+    lappend bands [list $low [microns [$core yMax]]]
+  }
+  return $bands
+}
+
+# Put M8 pairs in the bands, the ground strap on a ground rail and the power strap on a power rail
+proc plan_m8_pairs {} {
+  set core [[block] getCoreArea]
+  set core_ly [microns [$core yMin]]
+  set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+  set span [expr {2.0 * $::m8_width + $::m8_spacing}]
+  set offsets {}
+  foreach band [free_bands $::m8_clearance] {
+    lassign $band y1 y2
+    if {$y2 - $y1 < $span + 4.0 * $row_height} {
+      continue
+    }
+    set rail [expr {round((($y1 + $y2 - $span + $::m8_width) / 2.0 - $core_ly) / (2.0 * $row_height))}]
+    lappend offsets [expr {$rail * 2.0 * $row_height - $::m8_width / 2.0}]
+  }
+  return $offsets
+}
+
+# Pad every cell with five or more signal pins, as the kit's LEF gives them
+proc apply_padding {{report 0}} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr pins
+        }
+      }
+      if {$pins >= $::padding_min_signal_pins} {
+        lappend masters $master
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
+  if {$report} {
+    set used [dict create]
+    foreach inst [[block] getInsts] {
+      if {[lsearch -exact $masters [$inst getMaster]] >= 0} {
+        dict incr used [[$inst getMaster] getName]
+      }
+    }
+    puts "padding of $::padding_sites site on each side for [llength $masters] masters with $::padding_min_signal_pins or more signal pins"
+    set total 0
+    foreach name [lsort [dict keys $used]] {
+      puts [format "padded %6d  %s" [dict get $used $name] $name]
+      incr total [dict get $used $name]
+    }
+    puts "padded instances $total"
+  }
+}
+
+# Hold signals to their layers and clock trunks to theirs
+proc apply_layer_rules {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
+# Stop on constraints that match nothing and on untimed endpoints
+proc check_constraints {} {
+  if {[llength $::sdc_messages] > 0} {
+    fail "the constraints gave [llength $::sdc_messages] warnings, the first: [lindex $::sdc_messages 0]"
+  }
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock
+  set text [utl::teeStringEnd]
+  if {[string match -nocase {*warning*} $text]} {
+    fail "unconstrained or unclocked endpoints"
+  }
+  puts "constraints: every endpoint is timed and every name matches"
+}
+
+# Stop on a macro that is unplaced, off the grid, outside the core or overlapping another
+proc check_macros {} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [[block] getCoreArea]
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro $name is not fixed in place"
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$x1 % $grid || $y1 % $grid} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    foreach other $boxes {
+      lassign $other u1 v1 u2 v2
+      if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+        fail "macro $name overlaps another macro"
+      }
+    }
+    lappend boxes [list $x1 $y1 $x2 $y2]
+  }
+  puts "macros: [llength $boxes] fixed, on the grid, inside the core, apart"
+}
+
+# Stop on a supply pin that is not on its net
+proc check_supplies {} {
+  global_connect
+  set missing 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr missing
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$missing > 0} {
+    fail "$missing supply pins are not connected"
+  }
+  puts "supplies: every supply pin is connected"
+}

@@ -1,0 +1,127 @@
+# Layout settings
+
+# Design and files
+set design sirente_bpu
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "build/synth/sirente_bpu.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# Kit views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set vt_tags {L SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_cells {fakeram_256x64 fakeram7_256x32 fakeregfile_32x46}
+set macro_lefs {}
+foreach cell $macro_cells {
+  lappend macro_lefs $lef_dir/$cell.lef
+}
+
+# Slow corner libraries
+set slow_libs {}
+foreach tag {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+foreach cell $macro_cells {
+  lappend slow_libs $lib_dir/$cell.lib
+}
+
+# Cells kept out of repairs
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
+
+# Floorplan
+set start_utilization 0.52
+set die_aspect 1.5
+set core_margin 1.08
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set west_strip 12.0
+set macro_channel 22.0
+set macro_halo 2.16
+set ftq_macro_lift 5.4
+
+# Macro plan: instance pattern, column and row from the north
+set macro_plan {
+  {u_btb*u_way0*u_macro      west_outer 0}
+  {u_btb*u_way1*u_macro      west_inner 0}
+  {u_btb*u_way2*u_macro      west_outer 1}
+  {u_btb*u_way3*u_macro      west_inner 1}
+  {u_ittage*u_table1*u_macro west_outer 2}
+  {u_ittage*u_table2*u_macro west_inner 2}
+  {u_tage*u_table1*u_macro   east_inner 0}
+  {u_tage*u_table2*u_macro   east_outer 0}
+  {u_tage*u_table3*u_macro   east_inner 1}
+  {u_tage*u_table4*u_macro   east_outer 1}
+  {u_tage*u_base*u_macro     east_inner 2}
+  {u_sc*u_table*u_macro      east_outer 2}
+  {u_ftq*u_meta*u_macro      center     south}
+}
+
+# Pins by port prefix, the west edge from south to north with the clock in the middle
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pins {scan_in* reg_wdata* reg_addr* reg_write reg_req reg_clk reg_rst_n clk rst_n scan_en reg_ack reg_rdata* scan_out* reg_* scan_*}
+set north_pins {fetch_*}
+set south_pins {be_*}
+
+# Power grid
+# Rails are fed from M9 pairs. With M1 and M2 in parallel (28 ohm/um) and one row of
+# cells at 2 uW/um2 on each rail (0.77 uA/um at 0.7 V), a rail fed every P um drops
+# 0.77e-6 * 28 * P^2 / 8 V at its middle. Half of the 2% limit (7 mV) gives P up to
+# 51 um. The pitch of 32.4 um (60 rows) leaves 2.8 mV (0.4%) on the rails, so most of
+# the limit stays for the straps, the vias and the level above.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_layers {M8 M9}
+# Macros take M8 for their own stacks, so the M8 pairs run in the gaps between macro
+# rows and tie the M9 pairs together. Each M8 strap lies on a rail of its own net,
+# narrow enough that the stacks of the rails beside it pass.
+set m8_width 0.1
+set m8_spacing 0.71
+set m8_clearance 0.54
+set m9_width 0.4
+set m9_spacing 1.2
+set m9_pitch 32.4
+# Space the cuts of every stacked via for the V6 and V8 spacing rules
+set stack_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Manufacturing rules
+set padding_min_signal_pins 5
+set padding_sites 1
+set reserved_track_layers {M5 M6}
+set reserved_track_step 4
+set reserved_track_index 3
+set signal_layers M2-M7
+set clock_trunk_layers M6-M7
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Scan
+set scan_chain_count 12
+set scan_band 5.4
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$}
+set scan_flop_target {SDFHx%s_ASAP7_75t_%s}
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_fanout 32
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out

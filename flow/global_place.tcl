@@ -1,0 +1,13 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_rules
+apply_padding
+apply_layer_rules
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+check_supplies
+
+save_stage 5_global
