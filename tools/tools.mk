@@ -20,7 +20,7 @@ endif
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+$(SYNTH_NETLIST): $(SYNTH_DIR)/stamp
 	mkdir -p $(SYNTH_DIR)
 	bash -o pipefail -c '$(SYNTH) tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
