@@ -18,7 +18,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place picture ci-flow check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan pdn place picture ci ci-signoff ci-flow ci-equiv ci-early check-floorplan check-floorplan-cases FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when their content does,
@@ -36,6 +36,8 @@ define run_stage
 endef
 
 # Stage inputs
+$(SYNTH_DIR)/stamp: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc FORCE
+	$(hash_inputs)
 $(STAMPS)/1_floorplan: $(SYNTH_NETLIST) $(CONSTRAINTS) flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/2_scan: $(STAMPS)/1_floorplan flow/scan_swap.tcl $(FLOW_COMMON) FORCE
@@ -87,3 +89,18 @@ check-floorplan-cases: $(FLOW_BUILD)/6_stitch.odb
 
 # The flow's part in CI: through global placement and scan stitching, with its checks
 ci-flow: check-floorplan check-floorplan-cases
+
+# Sign-off of the sources: lock, design, bench and mutants
+ci-signoff:
+	signoff run signoff/sirente_bpu.toml --only lock,design,bench,mutants
+
+# The stitched netlist, proved equal to the RTL
+ci-equiv: $(FLOW_BUILD)/6_stitch.odb
+	$(MAKE) --no-print-directory equiv-placed PLACED_NETLIST=$(FLOW_BUILD)/6_stitch.v
+
+# Constraints and taps of the stitched placement, in both modes
+ci-early: $(FLOW_BUILD)/6_stitch.odb
+	signoff run signoff/sirente_bpu.toml --early $(FLOW_BUILD)/6_stitch.def
+
+# Everything that CI runs, in order
+ci: ci-signoff ci-flow ci-equiv ci-early

@@ -14,3 +14,15 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
+
+# Scan lockup latches
+# In this mode scan_en is 0 and no flop samples its scan input, yet the scan
+# flop still times SI. The lockup latches join the reg_clk flops to clk flops
+# in chain 0, so bound those hops like the other crossings instead of timing
+# them as same-period paths. They exist from scan stitching on.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+    set_max_delay -ignore_clock_latency 1176 -from $lockups
+    # Skip hold on the lockup hops, since reg_clk and clk are unrelated here
+    set_false_path -hold -from $lockups
+}

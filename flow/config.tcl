@@ -47,7 +47,7 @@ set core_margin 1.08
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set west_strip 12.0
+set west_strip 16.2
 set macro_channel 22.0
 set macro_halo 2.16
 set ftq_macro_lift 5.4

@@ -433,3 +433,6 @@ check_supplies
 check_constraints
 
 save_stage 6_stitch 1
+
+# Write the stitched netlist for the equivalence check
+write_verilog $build_dir/6_stitch.v
