@@ -5,6 +5,7 @@ FLOW_BUILD ?= build/flow
 OPENROAD ?= openroad
 
 include $(wildcard tools/*.mk)
+include $(wildcard scripts/*.mk)
 .DEFAULT_GOAL := place
 
 export FLOW_HOME
