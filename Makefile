@@ -105,3 +105,7 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 
 # Everything that CI runs, in order
 ci: ci-signoff ci-flow ci-equiv ci-early
+
+# Small layout picture for the README, scaled from the placement picture
+doc/layout.png: $(FLOW_BUILD)/7_place.png
+	convert $< -resize 640x -colors 64 -strip $@

@@ -342,6 +342,11 @@ The floorplan script repeats this with the synthesized cell area, rounds the
 height to whole rows (0.27 um) and the width to whole sites (0.054 um), and adds
 a margin of 1.08 um on each side for the die.
 
+At the first synthesis (runs/02) the cells take 7,220.6 um2, so the core is
+208.82 x 138.51 um (28,923 um2) and the die 210.98 x 140.67 um. The center
+shrinks to 208.82 - 16.2 - 2 x 55.44 = 81.7 um, and the column gaps to
+(138.51 - 126) / 2 = 6.3 um.
+
 Regions
 ^^^^^^^
 
@@ -544,15 +549,23 @@ timing across a hierarchy does not apply to it.
 Size
 ----
 
-============================  ==========================================
-item                          value
-============================  ==========================================
-cell count                    to be measured at the first synthesis
-cell area                     to be measured at the first synthesis
-flop count and chain length   to be measured at the first synthesis
-``FTQ_DEPTH``                 to be set at the first synthesis (24 to 32)
-============================  ==========================================
+The first synthesis at ``FTQ_DEPTH`` 32 (runs/02) gave these figures.
 
-The FTQ depth moves the size most. It is chosen at the first synthesis so that
-the block comes to about 50,000 cells, and the outline is then derived again
-from the synthesized cell area.
+============================  ==============================================
+item                          value
+============================  ==============================================
+cells, synthesized            38,440 (4,317 buffers and inverters)
+cells, after placement        41,220
+cell area                     7,220.6 um2 synthesized, 8,724.6 um2 placed
+macro area                    7,826.8 um2
+flops                         15,671, on 12 chains of 1,305 or 1,306
+clock gates                   124
+``FTQ_DEPTH``                 32
+============================  ==============================================
+
+The FTQ entries hold most of the flops, because each keeps its start and next
+addresses, the 124-bit folded history and the return-stack checkpoint. Every
+accepted depth from 24 to 32 leaves the block under the planned 50,000 cells,
+and 32 comes nearest, so the depth is 32. The clock tree, hold repair and fill
+add cells after placement. The outline was derived again from the synthesized
+cell area (see Floorplan).

@@ -23,19 +23,26 @@ foreach cell $macro_cells {
   lappend macro_lefs $lef_dir/$cell.lef
 }
 
-# Slow corner libraries
-set slow_libs {}
-foreach tag {LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+# Corner libraries, LVT first since it sets the units
+set corners {SS TT FF}
+set corner_libs [dict create]
+foreach corner $corners {
+  set libs {}
+  foreach tag {LVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  # Give the macros their single view at every corner
+  foreach cell $macro_cells {
+    lappend libs $lib_dir/$cell.lib
+  }
+  dict set corner_libs $corner $libs
 }
-foreach cell $macro_cells {
-  lappend slow_libs $lib_dir/$cell.lib
-}
+set slow_libs [dict get $corner_libs SS]
 
 # Cells kept out of repairs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}

@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Its record, named in
+the first column, gives the failing paths or report lines, the diagnosis, the
+fix that followed and the figures before and after. Timing is at the SS corner
+in ``func`` with 5% derates and the clock uncertainty. Hold before the clock
+tree is with ideal clocks. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - `01 <01-first-placement.rst>`_
+     - before 716f7f9
+     - placement repair
+     - -392.5
+     - -564.0
+     - -9.9
+     - \-
+     - \-
+     - 44,386
+     - 8,862.7
+   * - `02 <02-lockup-exception.rst>`_
+     - 25d8bbf
+     - placement repair
+     - +163.8
+     - 0.0
+     - -7.9
+     - \-
+     - \-
+     - 41,220
+     - 8,724.6
