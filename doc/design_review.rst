@@ -1,9 +1,8 @@
 Sirente-BPU design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below comes
-with the case that broke the plan. The plan was then fixed, and the
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each finding below comes with the case that broke the plan. The plan was then fixed, and the
 specification carries the fixes. Bench runs are named by their ``+test=NAME``
 argument, and each prints ``FIGURE override_bubbles`` and
 ``FIGURE redirect_cycles`` when it sees an override or a redirect.
@@ -65,7 +64,8 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - A redirect on the youngest entry of a full FTQ made the tail equal the
        head, so the full queue read as empty and the new block had no entry.
      - Pointers carry a wrap bit. The new block waits in F3 for a commit.
-     - ``+test=ftq_full_redirect`` at ``FTQ_DEPTH`` 24 and 32
+     - ``+test=ftq_full_redirect`` at ``FTQ_DEPTH`` 32, and at 24 by
+       ``make bench-depth24``
    * - R7
      - medium
      - A write served in cycle *n* raised acknowledge in *n* + 1 and ``rst_n``
@@ -85,16 +85,18 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - Only the redirect's valid and target reach ``pc`` unregistered (about
        175 ps). The restore happens in *r* + 1 and reaches the F1 hash through
        a bypass.
-     - Placed timing of the ``be_redirect`` paths and of the bypass at SS (flow
-       run), and the redirect cycles of every bench run
+     - Placed timing of the ``be_redirect`` paths and of the bypass at SS
+       (runs/02: 170.0 ps of slack on the redirect target's path into ``pc``),
+       and the redirect cycles of every bench run
    * - R9
      - medium
      - A serial F3 (provider select, corrector sum, target, compare, F0 mux)
        took about 1,264 ps and 33 gate levels against about 1,141 ps.
      - F2 precomputes corrector results and target compares, so F3 is one-hot
        selects. An F4 override at exactly three bubbles is the fallback.
-     - Placed timing of the override path at SS (flow run), and the override
-       bubbles of every bench run
+     - Placed timing of the override path at SS (runs/02: no path of the F2 or
+       F3 stages has under 163.8 ps of slack), and the override bubbles of
+       every bench run (2 at most)
    * - R10
      - medium
      - The latency goals were read from the workload run alone, so a directed
