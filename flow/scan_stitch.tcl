@@ -215,6 +215,35 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend chains $members
 }
 
+# Follow each synchronizer first stage by its own second stage
+# A first stage may feed nothing but the next flop of its synchronizer, so the
+# chain runs from it straight into that flop, whatever the serpentine gave.
+set second_stages [dict create]
+dict for {flop source} $domain_of {
+  set launch [source_flop [$flop findITerm D]]
+  if {$launch ne "" && [dict exists $first_stages $launch] && [dict get $domain_of $launch] eq $source} {
+    dict set second_stages $launch $flop
+  }
+}
+dict for {first second} $second_stages {
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set index [lsearch -exact $members $second]
+    if {$index >= 0} {
+      lset chains $chain [lreplace $members $index $index]
+    }
+  }
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set index [lsearch -exact $members $first]
+    if {$index >= 0} {
+      lset chains $chain [linsert $members [expr {$index + 1}] $second]
+      puts "synchronizer [$first getName] followed by [$second getName] in chain $chain"
+    }
+  }
+}
+puts "[dict size $second_stages] synchronizers kept together on their chains"
+
 # Wire each chain from its scan input to its scan output
 set chain_file [open $build_dir/6_stitch.chains w]
 set removed_ties 0

@@ -2,9 +2,13 @@
 include = "signoff/sirente_bpu.limits.toml"
 design = "design.json"
 
+# The layout under judgement; -D layout=NAME judges an earlier stage's DEF
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/sirente_bpu.v"
-def = "build/flow/final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
 # Modes
@@ -47,3 +51,41 @@ output_ns = [0.0, 0.47]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# Register-port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level"]
+reason = "the request level is held by the reg_clk front end and taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge_level"]
+reason = "the acknowledge level is held by the clk side and taken into reg_clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+reason = "the request fields are held from the request until the acknowledge, and clk captures them behind a clock gate enabled from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.read_data"]
+reason = "the read data is held from the acknowledge until the request falls, and reg_clk captures it behind a clock gate enabled from the synchronized acknowledge"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the two lockup latches lie only on the scan path of chain 0, where they hold the shifted bit for half a cycle between the reg_clk and clk flops; no functional path passes through them"
+
+# Address bit 0
+[[allow]]
+what = "constant_output"
+names = ["fetch_start[0]", "fetch_next[0]"]
+reason = "instructions start on 2-byte boundaries, so bit 0 of every address is 0 and the ports carry it only to keep full 39-bit addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["be_redirect_target[0]", "be_commit_target[0]", "fetch_pd_target[0]"]
+reason = "instructions start on 2-byte boundaries, so bit 0 of every target is 0 and is not stored"
