@@ -40,3 +40,13 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - \-
      - 41,220
      - 8,724.6
+   * - `03 <03-synchronizer-on-chain.rst>`_
+     - 9ccc6d9
+     - scan stitching
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 41,220
+     - 8,724.6
