@@ -1,0 +1,58 @@
+# Own checks of the targets that sign-off does not measure
+
+CHECKS_BUILD = build/checks
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
+
+# Inputs, the routed database once it exists
+FINAL_DEF ?= $(FLOW_BUILD)/final.def
+MANUFACTURABILITY_DEF ?= $(FINAL_DEF)
+MANUFACTURABILITY_REPORT ?= $(FLOW_BUILD)/reports/manufacturability.rpt
+CLOCK_TREE_DEF ?= $(FINAL_DEF)
+CLOCK_TREE_SPEF ?=
+VT_DEF ?= $(FINAL_DEF)
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/6_stitch.v)
+SCAN_CHAINS ?= $(FLOW_BUILD)/6_stitch.chains
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: checks checks-cases check-manufacturability check-clock-tree check-vt check-scan-shift check-xprop
+.PHONY: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-scan-shift-cases check-xprop-cases
+
+# Every own check, and every bad case
+checks: check-manufacturability check-clock-tree check-vt check-scan-shift check-xprop
+checks-cases: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-scan-shift-cases check-xprop-cases
+
+check-manufacturability:
+	CHECK_DEF=$(MANUFACTURABILITY_DEF) CHECK_REPORT=$(if $(CHECK_DIR),$(CHECK_DIR)/manufacturability.rpt,$(MANUFACTURABILITY_REPORT)) \
+	  $(CHECK_OPENROAD) scripts/check_manufacturability.tcl
+
+check-clock-tree:
+	CHECK_DEF=$(CLOCK_TREE_DEF) CHECK_SPEF="$(CLOCK_TREE_SPEF)" CHECK_DIR=$(or $(CHECK_DIR),$(CHECKS_BUILD)/clock_tree) \
+	  OPENROAD="$(CHECK_OPENROAD)" scripts/check_clock_tree.sh
+
+check-vt:
+	CHECK_DEF=$(VT_DEF) $(CHECK_OPENROAD) scripts/check_vt.tcl
+
+check-scan-shift:
+	SIMULATOR="$(CHECK_SIM_GATES)" OPENROAD="$(CHECK_OPENROAD)" SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+	  CHECK_DIR=$(or $(CHECK_DIR),$(CHECKS_BUILD)/scan_shift) scripts/check_scan_shift.sh
+
+check-xprop:
+	SIMULATOR="$(CHECK_SIM)" SIMULATOR_GATES="$(CHECK_SIM_GATES)" XPROP_RTL="$(XPROP_RTL)" XPROP_NETLIST=$(XPROP_NETLIST) \
+	  CHECK_DIR=$(or $(CHECK_DIR),$(CHECKS_BUILD)/xprop) scripts/check_xprop.sh
+
+# Each bad case must make its check fail with its own message
+check-manufacturability-cases:
+	GOOD_DEF=$(MANUFACTURABILITY_DEF) tests/run_check_cases.sh manufacturability
+
+check-clock-tree-cases:
+	GOOD_DEF=$(CLOCK_TREE_DEF) tests/run_check_cases.sh clock_tree
+
+check-vt-cases:
+	GOOD_DEF=$(VT_DEF) tests/run_check_cases.sh vt
+
+check-scan-shift-cases:
+	GOOD_DEF=$(basename $(SCAN_NETLIST)).def GOOD_CHAINS=$(SCAN_CHAINS) tests/run_check_cases.sh scan_shift
+
+check-xprop-cases:
+	GOOD_RTL="$(XPROP_RTL)" tests/run_check_cases.sh xprop
