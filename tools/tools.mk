@@ -3,6 +3,8 @@
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -exit -threads 4
 EQUIV = tools/equiv.sh
+FLOW_HOOKS = tools/hooks
+export FLOW_HOOKS
 
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sirente_bpu.v
