@@ -3,6 +3,7 @@
 THREADS ?= 4
 FLOW_BUILD ?= build/flow
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
@@ -19,7 +20,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place picture ci ci-signoff ci-flow ci-equiv ci-early check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-signoff ci-flow ci-equiv ci-early check-floorplan check-floorplan-cases FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when their content does,
@@ -53,6 +54,20 @@ $(STAMPS)/6_stitch: $(STAMPS)/5_global flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/7_place: $(STAMPS)/6_stitch flow/place_repair.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
+$(STAMPS)/8_cts: $(STAMPS)/7_place flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/9_groute: $(STAMPS)/8_cts flow/global_route.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
+	$(hash_inputs)
+$(STAMPS)/10_route: $(STAMPS)/9_groute flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/10_route_spef: $(STAMPS)/10_route flow/extract.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(STAMPS)/11_eco: $(STAMPS)/10_route_spef flow/eco.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
+	$(hash_inputs)
+$(STAMPS)/gds: $(STAMPS)/11_eco flow/gds.py flow/config.tcl FORCE
+	$(hash_inputs)
+$(STAMPS)/views: $(STAMPS)/11_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
 $(STAMPS)/picture: $(STAMPS)/7_place flow/picture.tcl flow/config.tcl FORCE
 	$(hash_inputs)
 
@@ -71,6 +86,33 @@ $(FLOW_BUILD)/6_stitch.odb: $(STAMPS)/6_stitch | $(FLOW_BUILD)/5_global.odb
 	$(call run_stage,flow/scan_stitch.tcl)
 $(FLOW_BUILD)/7_place.odb: $(STAMPS)/7_place | $(FLOW_BUILD)/6_stitch.odb
 	$(call run_stage,flow/place_repair.tcl)
+$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/8_cts | $(FLOW_BUILD)/7_place.odb
+	$(call run_stage,flow/cts.tcl)
+$(FLOW_BUILD)/9_groute.odb: $(STAMPS)/9_groute | $(FLOW_BUILD)/8_cts.odb
+	$(call run_stage,flow/global_route.tcl)
+$(FLOW_BUILD)/10_route.odb: $(STAMPS)/10_route | $(FLOW_BUILD)/9_groute.odb
+	$(call run_stage,flow/detail_route.tcl)
+$(FLOW_BUILD)/10_route.spef: $(STAMPS)/10_route_spef | $(FLOW_BUILD)/10_route.odb
+	bash -o pipefail -c 'EXTRACT_STAGE=10_route $(PNR) flow/extract.tcl 2>&1 | tee $(LOGS)/10_route_spef.log'
+$(FLOW_BUILD)/11_eco.odb: $(STAMPS)/11_eco | $(FLOW_BUILD)/10_route.spef
+	$(call run_stage,flow/eco.tcl)
+
+# GDS from the final DEF and the kit's cell layouts
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds | $(FLOW_BUILD)/11_eco.odb
+	bash -o pipefail -c '$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd config=flow/config.tcl 2>&1 | tee $(LOGS)/gds.log'
+
+# Hand-off views, each corner and mode in a session of its own
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+$(VIEWS)/stamp: $(STAMPS)/views $(FLOW_BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/sirente_bpu.gds
+	bash -o pipefail -c '$(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log'
+	for mode in $(VIEW_MODES); do bash -o pipefail -c "VIEW_MODE=$$mode $(PNR) flow/constraints_view.tcl 2>&1 | tee $(LOGS)/views_$$mode.log" || exit 1; done
+	for corner in $(VIEW_CORNERS); do bash -o pipefail -c "VIEW_CORNER=$$corner $(PNR) flow/timing_view.tcl 2>&1 | tee $(LOGS)/views_$$corner.log" || exit 1; done
+	touch $@
+
 $(FLOW_BUILD)/7_place.png: $(STAMPS)/picture | $(FLOW_BUILD)/7_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
@@ -78,6 +120,28 @@ floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/7_place.odb
 picture: $(FLOW_BUILD)/7_place.png
+cts: $(FLOW_BUILD)/8_cts.odb
+groute: $(FLOW_BUILD)/9_groute.odb
+route: $(FLOW_BUILD)/10_route.odb
+eco: $(FLOW_BUILD)/11_eco.odb
+gds: $(FLOW_BUILD)/final.gds
+views: $(VIEWS)/stamp
+
+# Everything from synthesis to the hand-off views
+layout: views
+
+# The project's own checks, run after the sign-off command
+OWN_CHECKS := check-floorplan checks checks-cases
+
+# Rebuild from a clean tree, then run the sign-off command and the own checks,
+# all of them even where one fails
+signoff:
+	rm -rf $(FLOW_BUILD) $(SYNTH_DIR)
+	$(MAKE) --no-print-directory layout
+	status=0; \
+	signoff run signoff/sirente_bpu.toml || status=1; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1;) \
+	exit $$status
 
 # Floorplan and scan targets on the stitched placement
 CHECK_DEF ?= $(FLOW_BUILD)/6_stitch.def

@@ -3,9 +3,19 @@
 set flow_config [file join [file dirname [info script]] config.tcl]
 source $flow_config
 
-proc read_slow_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# Read one corner's libraries, or several as named corners
+proc read_libraries {corners} {
+  if {[llength $corners] == 1} {
+    foreach lib [dict get $::corner_libs $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -21,15 +31,16 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
+  set_wire_rc -clock -layers [split $::clock_trunk_layers -]
   set_dont_use $::dont_use_cells
 
   # Restore the settings, since the constraints set globals of their own
   uplevel #0 [list source $::flow_config]
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners SS}} {
   set_thread_count $::threads
-  read_slow_libraries
+  read_libraries $corners
   read_db $::build_dir/$name.odb
   read_constraints
 }
@@ -212,4 +223,108 @@ proc check_supplies {} {
     fail "$missing supply pins are not connected"
   }
   puts "supplies: every supply pin is connected"
+}
+
+# Find the clock nets above the leaf drivers, walking from each clock port
+# through buffers, inverters and clock gates
+proc clock_trunk_nets {} {
+  set trunks {}
+  set visited [dict create]
+  set pending {}
+  foreach port $::clock_ports {
+    lappend pending [[[block] findBTerm $port] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set inputs 0
+      set outputs {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+          lappend outputs [$mterm getName]
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1 && ![$master isBlock]} {
+        set output [lindex $outputs 0]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm GCLK] ne "NULL"} {
+        set output GCLK
+      } else {
+        incr sinks
+        continue
+      }
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+    if {$sinks == 0} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Source a hook of the tools in use, where they give one
+proc tool_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $file]} {
+      uplevel #0 [list source $file]
+    }
+  }
+}
+
+# Write a stage's worst paths and its figures, at every corner loaded
+proc report_stage {name} {
+  set report_file $::build_dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_file
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
+  report_clock_latency -digits 1 >> $report_file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+  set cells 0
+  set cell_area 0.0
+  set other_area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    } elseif {[$master getType] ne "CORE"} {
+      set other_area [expr {$other_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_area [expr {[microns [[[block] getCoreArea] dx]] * [microns [[[block] getCoreArea] dy]]}]
+  set metrics [dict create \
+    setup_wns_ps [format %.1f [sta::worst_slack -max]] \
+    setup_tns_ps [format %.1f [sta::total_negative_slack -max]] \
+    hold_wns_ps [format %.1f [sta::worst_slack -min]] \
+    hold_tns_ps [format %.1f [sta::total_negative_slack -min]] \
+    cells $cells \
+    cell_area_um2 [format %.1f $cell_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $other_area) / $core_area}]]]
+  set handle [open $::build_dir/$name.metrics w]
+  dict for {key value} $metrics {
+    puts $handle "$key $value"
+    puts [format "%-16s %s" $key $value]
+  }
+  close $handle
 }

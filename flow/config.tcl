@@ -42,7 +42,6 @@ foreach corner $corners {
   }
   dict set corner_libs $corner $libs
 }
-set slow_libs [dict get $corner_libs SS]
 
 # Cells kept out of repairs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG* DHL* DLL*}
@@ -115,6 +114,7 @@ set reserved_track_step 4
 set reserved_track_index 3
 set signal_layers M2-M7
 set clock_trunk_layers M6-M7
+set clock_ports {clk reg_clk}
 
 # Placement
 set place_density 0.62
@@ -132,3 +132,39 @@ set scan_enable_fanout 32
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+
+# Clock tree
+set repair_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 70
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 30
+
+# Timing repair after the tree
+set setup_margin 20
+set hold_margin 3
+set hold_buffer_percent 40
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set route_seed 1
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Routed repair
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# GDS merge
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach tag $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+# The kit's SRAM and register file models have no layout
+set empty_gds_cells {fakeram* fakeregfile*}

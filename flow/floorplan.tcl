@@ -8,7 +8,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_slow_libraries
+read_libraries SS
 read_verilog $netlist
 link_design $design
 read_constraints

@@ -1,0 +1,133 @@
+# Clock tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 7_place $repair_corners
+apply_padding
+apply_layer_rules
+
+# Buffer the ports
+buffer_ports
+estimate_parasitics -placement
+
+# Put a buffer of its own in front of each macro's clock pins
+# The tree builder would give the macros a tree of their own, clocked well
+# apart from the registers. Behind a kept buffer they join the register tree,
+# balanced as a gate is.
+set clock_net [[block] findNet clk]
+set macros {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros $inst "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set macro_buffers {}
+set macro_nets {}
+dict for {inst names} $macros {
+  lassign [[[block] findITerm [lindex $names 0]] getAvgXY] ok pin_x pin_y
+  set name [string map {. _} [$inst getName]]_clock
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $names \
+    -location [list [microns $pin_x] [microns $pin_y]] \
+    -buffer_name ${name}_buffer -net_name $name]
+  set_dont_touch $buffer
+  lappend macro_buffers [get_full_name $buffer]
+  lappend macro_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+}
+set_cts_config -skip_nets $macro_nets
+puts "put [llength $macro_buffers] macro clock buffers on clk"
+apply_padding
+detailed_placement
+estimate_parasitics -placement
+
+# Build both trees
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -no_inverters \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
+
+# Find the registers' mean clock arrival
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock"] {
+  if {![[[[block] findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set register_mean [expr {$total / $count}]
+puts [format "clk reaches %d register pins at %.1f ps on average" $count $register_mean]
+
+# Move each macro buffer up a level of the tree when it comes later than the lead allows
+# Macro inputs need about 50 ps of hold, and their read paths are long, so an
+# early macro clock saves hold buffers and gives the outputs time.
+foreach name $macro_buffers {
+  set buffer [[block] findInst $name]
+  set input [$buffer findITerm A]
+  set output_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+  set arrival [get_property $output_pin arrival_max_rise]
+  set driver [[[$input getNet] getFirstOutput] getInst]
+  if {$arrival > $register_mean - $macro_clock_lead / 2.0 && [string match BUF* [[$driver getMaster] getName]]} {
+    set upper [[$driver findITerm A] getNet]
+    unset_dont_touch [get_cells $name]
+    $input disconnect
+    $input connect $upper
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+    set moved [get_property $output_pin arrival_max_rise]
+    puts [format "%s from %.1f to %.1f ps, on %s" [get_full_name $output_pin] $arrival $moved [$upper getName]]
+  } else {
+    puts [format "%s at %.1f ps" [get_full_name $output_pin] $arrival]
+  }
+}
+
+# Give reg_clk a buffer if the tree builder left its port driving the loads
+set register_clock [[block] findNet reg_clk]
+set buffered 0
+foreach iterm [$register_clock getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set buffered 1
+  }
+}
+if {!$buffered} {
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net reg_clk -buffer_name reg_clk_buffer -net_name reg_clk_tree
+  puts "reg_clk had no tree: buffered its port"
+}
+
+# Time the built tree with port budgets that follow it
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Repair at the slow and fast corners
+# Take in the ports under case analysis, since scan_en must be buffered for shift.
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+
+# Free the delay cells for hold repair
+# The weak cells are barred for their slow edges, the delay cells with them,
+# yet scan hops and macro inputs need hold delay in thousands of places.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
+
+# Legalize with padding
+apply_padding
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report at the slow and fast corners
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  report_clock_latency -corner $corner -digits 1
+}
+report_stage 8_cts
+
+save_stage 8_cts 1

@@ -1,0 +1,100 @@
+# Routed timing repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage 10_route $repair_corners
+apply_layer_rules
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/10_route.spef
+}
+
+# Record each net's pins, to find the nets that the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Count what needs repair on the extracted wires
+# Sign-off read hold 1.6 ps worse than this session on the same layout, so the
+# repair keeps a margin.
+proc violations {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts [format "setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+  return [expr {$setup < $::eco_setup_margin || $hold < $::eco_hold_margin || $limits > 0}]
+}
+
+if {[violations]} {
+  # Keep the clock trunks on their layers where the repair reroutes them
+  set trunk_nets [clock_trunk_nets]
+  tool_hook trunk_layers
+
+  # Make room, then repair in an incremental global route
+  set before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_delay_cells
+  apply_padding
+  detailed_placement
+  check_placement -verbose
+
+  # Take the wires off every net whose pins changed or moved
+  set after [net_pins]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[[block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "repair touched $touched nets"
+  global_route -end_incremental
+
+  # Route the touched nets and fill again
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $build_dir/11_eco.drc.rpt \
+    -or_seed $route_seed \
+    -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  detailed_route -check_only -output_drc $build_dir/11_eco.check.rpt
+} else {
+  puts "nothing to repair"
+}
+
+# Save before extraction, which drops the router's patches
+save_stage 11_eco 1
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+
+# Report at the slow and fast corners on extracted wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+foreach corner $repair_corners {
+  report_clock_latency -corner $corner -digits 1
+}
+report_stage 11_eco

@@ -1,0 +1,33 @@
+# Timing views of one corner
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corner $::env(VIEW_CORNER)
+set_thread_count $threads
+read_libraries $corner
+read_db $build_dir/final.odb
+
+# Copy the constraints without their port drivers
+# A driving cell on the clock port would be counted into every arc of the
+# model, which then reads better hold at the top than flat timing does.
+set view_dir $build_dir/views
+set sdc_dir $view_dir/model_sdc
+file mkdir $sdc_dir
+foreach name {func.sdc common.sdc} {
+  set source [open constraints/$name]
+  set copy [open $sdc_dir/$name w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+      puts $copy $line
+    }
+  }
+  close $source
+  close $copy
+}
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+
+# Extract, then write the parasitics and the timing model
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $view_dir/${design}_$corner.spef
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
