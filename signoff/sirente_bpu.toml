@@ -9,7 +9,7 @@ layout = "final"
 [files]
 synth = "build/synth/sirente_bpu.v"
 def = "build/flow/$layout.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/$layout.gds"
 
 # Modes
 [[mode]]
