@@ -170,6 +170,10 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 # Everything that CI runs, in order
 ci: ci-signoff ci-flow ci-equiv ci-early
 
-# Small layout picture for the README, scaled from the placement picture
-doc/layout.png: $(FLOW_BUILD)/7_place.png
+# Routed layout picture
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+
+# Small layout picture for the README, scaled from the routed picture
+doc/layout.png: $(FLOW_BUILD)/final.png
 	convert $< -resize 640x -colors 64 -strip $@

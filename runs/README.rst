@@ -50,3 +50,35 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - \-
      - 41,220
      - 8,724.6
+   * - `04 <04-clock-tree-hold.rst>`_
+     - b814dd6
+     - clock tree
+     - +132.3
+     - 0.0
+     - +3.7
+     - \-
+     - \-
+     - 54,297
+     - 9,710.1
+
+   * - `05 <05-trunk-layers.rst>`_
+     - b814dd6
+     - detailed route
+     - +145.7
+     - 0.0
+     - +0.3
+     - 0
+     - 0
+     - 56,153
+     - 9,829.2
+
+   * - `06 <06-routed-hold-margin.rst>`_
+     - b814dd6
+     - ECO, GDS
+     - +148.5
+     - 0.0
+     - +5.95
+     - 0
+     - 0
+     - 58,013
+     - 9,937.0
