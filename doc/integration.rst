@@ -139,17 +139,22 @@ The views rest on a typical-only SRAM model, so every timing and power figure in
 them is an estimate at the macros. The Liberty views are made from an SDC
 without the driving-cell lines that name the slow library.
 
-=======================  =======================================  ==================
-view                     content                                  make target
-=======================  =======================================  ==================
-synthesized netlist      mapped, flat, macros as black boxes      ``make synth``
-routed netlist           with scan stitched and fillers removed   not yet built
-GDS                      merged layout, macros as black boxes     not yet built
-LEF                      abstract with pins and obstructions      not yet built
-Liberty                  one view each at SS, TT and FF           not yet built
-SPEF                     extracted parasitics, per corner         not yet built
-SDC                      ``func`` and ``shift`` constraints       not yet built
-=======================  =======================================  ==================
+``make layout`` builds every view from the checkout into ``build/flow/views/``.
 
-The constraints are kept by mode in ``constraints/``. Until the view targets are
-in the Makefile, take the SDC from there.
+=======================  ==========================================  ==========================
+view                     content                                     file
+=======================  ==========================================  ==========================
+synthesized netlist      mapped, flat, macros as black boxes         ``build/synth/sirente_bpu.v``
+routed netlist           scan stitched, with taps and fillers        ``sirente_bpu.v``
+GDS                      merged layout, macros as black boxes        ``sirente_bpu.gds``
+LEF                      abstract with pins and obstructions         ``sirente_bpu.lef``
+Liberty                  one view each at SS, TT and FF              ``sirente_bpu_SS.lib`` and so on
+SPEF                     extracted parasitics, one file per corner   ``sirente_bpu_SS.spef`` and so on
+SDC                      ``func`` and ``shift`` constraints          ``sirente_bpu_func.sdc``,
+                                                                     ``sirente_bpu_shift.sdc``
+=======================  ==========================================  ==========================
+
+Each Liberty view is written in a session with only its own corner loaded, so
+that the fast view does not take the slow clock-to-output. The timing model
+leaves out exceptions that use ``-through`` or ``-to``, so its register-port
+arcs can be tighter than the block's own constraints.
