@@ -237,7 +237,7 @@ module bpu_predict_pipe (
   integer      other;
 
   // Register the correction at the north edge
-  assign correction_accept = fetch_pd_valid & booted & (fetch_pd_epoch == epoch_count) & ~be_redirect_valid;
+  assign correction_accept = fetch_pd_valid & booted & (fetch_pd_epoch == epoch_count) & ~be_redirect_valid & ~correction_act;
 
   always @(posedge clk) begin
     correction_index <= fetch_pd_ftq_index;
