@@ -43,9 +43,9 @@
       "+test=stall_capture",
       "+test=init_traffic",
       "+test=ftq_full_redirect",
-      "+test=reg_reset",
+      "+test=reg_reset,reg_access",
       "+test=rst_traffic",
-      "+test=reg_access",
+      "+test=accuracy",
       "+test=mixed_traffic"
     ]
   },

@@ -74,7 +74,7 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - The ``clk`` side holds acknowledge and read data until the synchronized
        request falls, and ``rst_n`` does not clear them. The reset then
        returns the registers to their reset values.
-     - ``+test=reg_reset``, with ``rst_n`` and ``reg_rst_n`` each asserted at
+     - ``+test=reg_reset,reg_access``, with ``rst_n`` and ``reg_rst_n`` each asserted at
        several phases of a write and a read, and an access in the first cycle
        after each reset
    * - R8

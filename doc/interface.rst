@@ -5,7 +5,8 @@ Sirente-BPU predicts one fetch block per cycle of ``clk`` and offers it to
 instruction fetch from a fetch target queue (FTQ). This document gives what you
 see at the ports and registers, in enough detail to verify the block from them.
 Every output is driven from a register, and every input is sampled on the
-rising edge of its clock.
+rising edge of its clock. While a valid input is 0, the other fields of its port are
+ignored.
 
 Addresses and fetch blocks
 --------------------------

@@ -218,6 +218,51 @@ micro-BTB or fall through and redirects keep their four-cycle latency. Updates
 are dropped and counted until the last row is written. The FTQ metadata macro is
 written before it is read and is not cleared.
 
+Prediction accuracy
+-------------------
+
+The tables learn only from committed blocks, so the predictor's accuracy is
+stated for a loop that has run long enough for its updates to be written. An
+update is written when the engine finds the ports idle or the buffer reaches
+three rows. The guarantees below hold as long as no update is dropped and the
+loop's transfers share no table row or corrector counter with other code. A
+transfer with a fixed behaviour is a direct jump or call, a return, an indirect
+jump with one target, or a conditional branch that is always taken or, after
+some runs, never taken.
+
+=======================  ======================================================
+enables                  guarantee after training
+=======================  ======================================================
+any                      Every transfer with a fixed behaviour is predicted
+                         without error. A return is predicted from the return
+                         stack up to a call depth of 16, also after a call that
+                         a correction or a redirect found.
+TAGE and corrector off   The direction of a conditional branch is its slot's
+                         2-bit bimodal counter. It counts up when the branch is
+                         taken and down when it is not, saturates at 0 and 3,
+                         and predicts taken from 2. A branch that the BTB takes
+                         in starts at 2. A branch taken five times and then not
+                         taken once is mispredicted exactly once in six runs.
+TAGE on                  A conditional branch whose direction is a fixed
+                         function of the last 8 history bits is predicted
+                         without error, with the corrector on or off.
+TAGE off, corrector on   The same branch is predicted without error when each
+                         of its history patterns has corrector counters of its
+                         own.
+ITTAGE on                An indirect jump whose target is a fixed function of
+                         the last 16 history bits is predicted without error.
+updates on               A transfer mispredicted once is predicted correctly
+                         at every run that is predicted after its update was
+                         written.
+updates off              No row changes, so a transfer that the tables have not
+                         seen is mispredicted at every run.
+=======================  ======================================================
+
+A loop that is predicted without error has saturated counters, so it queues no
+update and causes no update stall. After ``rst_n`` the micro-BTB holds no entry,
+so a block that it predicts taken during the initialization ends at a transfer
+that it has learned since.
+
 Register port and control
 -------------------------
 

@@ -20,6 +20,16 @@ package bpu_model_pkg;
   localparam int RULE_LOOP = 2;
   localparam int RULE_PATTERN = 3;
   localparam int RULE_FLAG = 4;
+  localparam int RULE_FIRST = 5;
+  localparam int RULE_SWITCH = 6;
+  localparam int RULE_SPIN = 7;
+  localparam int RULE_ONE_MISS = 8;
+  localparam int RULE_NOISE = 9;
+  localparam int RULE_NOISE_PATH = 10;
+
+  // Program layouts
+  localparam int LAYOUT_TRAINING = 0;
+  localparam int LAYOUT_ACCURACY = 1;
 
   // Agents that repair a misprediction
   localparam int AGENT_NONE = 0;
@@ -36,6 +46,23 @@ package bpu_model_pkg;
   localparam int EXIT_TRAINING = 1;
   localparam int EXIT_FRESH_A = 2;
   localparam int EXIT_FRESH_B = 3;
+
+  // Accuracy program, away from the training code so that its addresses set
+  // the high bits that the hashes use
+  localparam address_t ACCURACY_BASE = 39'h5A_2B90_0000;
+  localparam int CALL_DEPTH = 16;
+  localparam int FUNCTION_WINDOW = 10;
+  localparam int THIRD_TARGET_WINDOW = 36;
+  localparam int EARLY_EXIT_WINDOW = 40;
+  localparam int SECOND_PATH_WINDOW = 41;
+  localparam int FOUR_WAY_WINDOW = 44;
+  localparam int SPIN_WINDOW = 46;
+  localparam int NOISE_GATE_WINDOW = 48;
+  localparam int NOISE_WINDOW = 50;
+  localparam int NOISE_BRANCHES = 4;
+  localparam int QUIET_BRANCHES = 16;
+  localparam int SHORT_TARGET_WINDOW = 80;
+  localparam int LANDING_WINDOW = 32'h7FFF;
 
   // Register map
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -65,6 +92,10 @@ package bpu_model_pkg;
 
   function automatic address_t place(int window, int slot);
     return CODE_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic address_t accuracy_place(int window, int slot);
+    return ACCURACY_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
   endfunction
 
   function automatic address_t window_end(address_t start);
@@ -147,17 +178,32 @@ package bpu_model_pkg;
     int index_of[address_t];
     arch_state state;
     int exit_flag;
+    bit switch_on;
+    bit loops_held;
+    bit spinning;
+    bit noisy;
+    bit noise_path;
     int outer_iterations;
     address_t boot_address;
     address_t steady_address;
     address_t fresh_a_address;
     address_t fresh_b_address;
 
-    function new(int outer);
+    function new(int outer, int layout = LAYOUT_TRAINING);
       outer_iterations = outer;
       state = new();
       exit_flag = 0;
-      build();
+      switch_on = 0;
+      loops_held = 0;
+      spinning = 0;
+      noisy = 0;
+      noise_path = 0;
+      if (layout == LAYOUT_ACCURACY) build_accuracy();
+      else build();
+    endfunction
+
+    function int id_at(address_t address);
+      return index_of[address];
     endfunction
 
     function void add(address_t address, logic [2:0] kind, int length, address_t target,
@@ -245,6 +291,101 @@ package bpu_model_pkg;
       add_fresh_chain(FRESH_B_WINDOW);
     endfunction
 
+    // One loop whose transfers each have a known steady behaviour
+    function void build_accuracy();
+      boot_address = accuracy_place(LANDING_WINDOW, 15);
+      steady_address = accuracy_place(0, 0);
+      fresh_a_address = 0;
+      fresh_b_address = 0;
+
+      // Landing place at the last slot below a 2 MB boundary, then a spin
+      // loop that holds the path until initialization has ended
+      add(accuracy_place(LANDING_WINDOW, 15), KIND_JUMP, 2, accuracy_place(SPIN_WINDOW, 0));
+      add(accuracy_place(SPIN_WINDOW, 0), KIND_BRANCH, 2, accuracy_place(SPIN_WINDOW, 0), RULE_SPIN);
+      add(accuracy_place(SPIN_WINDOW + 1, 0), KIND_JUMP, 2, accuracy_place(0, 0));
+
+      // Taken branch at slot 0
+      add(accuracy_place(0, 0), KIND_BRANCH, 2, accuracy_place(1, 1));
+
+      // Branch taken once, then a branch in the second way that is always taken
+      add(accuracy_place(1, 9), KIND_BRANCH, 2, accuracy_place(2, 1), RULE_FIRST);
+      add(accuracy_place(1, 13), KIND_BRANCH, 2, accuracy_place(2, 1));
+
+      // Four ways: three branches taken once, then a loop branch in the fourth way
+      add(accuracy_place(2, 11), KIND_BRANCH, 2, accuracy_place(3, 1), RULE_FIRST);
+      add(accuracy_place(2, 12), KIND_BRANCH, 2, accuracy_place(3, 1), RULE_FIRST);
+      add(accuracy_place(2, 13), KIND_BRANCH, 2, accuracy_place(3, 1), RULE_FIRST);
+      add(accuracy_place(2, 14), KIND_BRANCH, 2, accuracy_place(3, 1), RULE_LOOP, 6);
+
+      // Branch taken once in three runs, then one that repeats its direction
+      add(accuracy_place(3, 4), KIND_BRANCH, 2, accuracy_place(4, 1), RULE_PATTERN, 3, 3'b001);
+      add(accuracy_place(4, 6), KIND_BRANCH, 2, accuracy_place(5, 1), RULE_PATTERN, 3, 3'b001);
+
+      // Indirect jump whose target follows the same branches
+      add(accuracy_place(5, 3), KIND_INDIRECT, 2, accuracy_place(6, 2));
+      add_target(accuracy_place(5, 3), accuracy_place(7, 2));
+      add_target(accuracy_place(5, 3), accuracy_place(THIRD_TARGET_WINDOW, 2));
+      add(accuracy_place(6, 5), KIND_JUMP, 2, accuracy_place(8, 1));
+      add(accuracy_place(7, 5), KIND_JUMP, 2, accuracy_place(8, 1));
+      add(accuracy_place(THIRD_TARGET_WINDOW, 5), KIND_JUMP, 2, accuracy_place(8, 1));
+
+      // Nested calls, a branch to a second call site, and the jump back
+      add(accuracy_place(8, 3), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW, 0));
+      add(accuracy_place(8, 8), KIND_BRANCH, 2, accuracy_place(9, 1), RULE_SWITCH);
+      add(accuracy_place(8, 10), KIND_JUMP, 2, accuracy_place(EARLY_EXIT_WINDOW, 0));
+      add(accuracy_place(9, 3), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW, 0));
+      add(accuracy_place(9, 8), KIND_JUMP, 2, accuracy_place(SECOND_PATH_WINDOW, 0));
+
+      // Rest of the second path, none of it seen before the switch
+      add(accuracy_place(SECOND_PATH_WINDOW, 2), KIND_BRANCH, 2, accuracy_place(SECOND_PATH_WINDOW, 6), RULE_ONE_MISS, 0, -1);
+      add(accuracy_place(SECOND_PATH_WINDOW, 6), KIND_JUMP, 2, accuracy_place(SECOND_PATH_WINDOW + 1, 3));
+      add(accuracy_place(SECOND_PATH_WINDOW + 1, 10), KIND_BRANCH, 2, accuracy_place(SECOND_PATH_WINDOW + 2, 1), RULE_ONE_MISS, 0, -1);
+      add(accuracy_place(SECOND_PATH_WINDOW + 2, 3), KIND_BRANCH, 2, accuracy_place(SECOND_PATH_WINDOW + 2, 5), RULE_ONE_MISS, 0, -1);
+      add(accuracy_place(SECOND_PATH_WINDOW + 2, 5), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW + CALL_DEPTH - 1, 0));
+      add(accuracy_place(SECOND_PATH_WINDOW + 2, 7), KIND_JUMP, 2, accuracy_place(0, 0));
+
+      // Branch taken in one run of three ahead of a branch that is always taken
+      add(accuracy_place(EARLY_EXIT_WINDOW, 4), KIND_BRANCH, 2, accuracy_place(FOUR_WAY_WINDOW, 0), RULE_PATTERN, 3, 3'b100);
+      add(accuracy_place(EARLY_EXIT_WINDOW, 12), KIND_BRANCH, 2, accuracy_place(FOUR_WAY_WINDOW, 0));
+
+      // Four ways again, a loop branch behind three branches taken once
+      add(accuracy_place(FOUR_WAY_WINDOW, 0), KIND_BRANCH, 2, accuracy_place(NOISE_GATE_WINDOW, 0), RULE_FIRST);
+      add(accuracy_place(FOUR_WAY_WINDOW, 3), KIND_BRANCH, 2, accuracy_place(NOISE_GATE_WINDOW, 0), RULE_FIRST);
+      add(accuracy_place(FOUR_WAY_WINDOW, 6), KIND_BRANCH, 2, accuracy_place(NOISE_GATE_WINDOW, 0), RULE_FIRST);
+      add(accuracy_place(FOUR_WAY_WINDOW, 13), KIND_BRANCH, 2, accuracy_place(NOISE_GATE_WINDOW, 0), RULE_LOOP, 6);
+      add(accuracy_place(FOUR_WAY_WINDOW + 1, 2), KIND_JUMP, 2, accuracy_place(NOISE_GATE_WINDOW, 0));
+
+      // Branch into the noise section, which only its own phase runs
+      add(accuracy_place(NOISE_GATE_WINDOW, 2), KIND_BRANCH, 2, accuracy_place(NOISE_WINDOW, 0), RULE_NOISE_PATH);
+      add(accuracy_place(NOISE_GATE_WINDOW + 1, 2), KIND_JUMP, 2, accuracy_place(0, 0));
+
+      // Branches that are random while noise is on, then enough branches that
+      // are always taken to push them out of the last 16 history bits, and an
+      // indirect jump whose target follows the branch just before it
+      for (int k = 0; k < NOISE_BRANCHES + QUIET_BRANCHES; k++)
+        add(accuracy_place(NOISE_WINDOW + k, 2), KIND_BRANCH, 2, accuracy_place(NOISE_WINDOW + k + 1, 1),
+            k < NOISE_BRANCHES ? RULE_NOISE : RULE_ALWAYS, k);
+      add(accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES, 4), KIND_BRANCH, 2,
+          accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES + 1, 1), RULE_PATTERN, 3, 3'b001);
+      add(accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES + 1, 5), KIND_INDIRECT, 2, accuracy_place(SHORT_TARGET_WINDOW, 2));
+      add_target(accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES + 1, 5), accuracy_place(SHORT_TARGET_WINDOW + 1, 2));
+      add_target(accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES + 1, 5), accuracy_place(SHORT_TARGET_WINDOW + 1, 2));
+      add(accuracy_place(SHORT_TARGET_WINDOW, 5), KIND_JUMP, 2, accuracy_place(0, 0));
+      add(accuracy_place(SHORT_TARGET_WINDOW + 1, 5), KIND_JUMP, 2, accuracy_place(0, 0));
+
+      // Each function jumps, calls the next one and returns
+      for (int level = 0; level < CALL_DEPTH; level++) begin
+        int window = FUNCTION_WINDOW + level;
+        add(accuracy_place(window, 0), KIND_JUMP, 2, accuracy_place(window, 2));
+        if (level < CALL_DEPTH - 1) begin
+          add(accuracy_place(window, 2), KIND_CALL, 4, accuracy_place(window + 1, 0));
+          add(accuracy_place(window, 4), KIND_RETURN, 2, 0);
+        end else begin
+          add(accuracy_place(window, 2), KIND_RETURN, 2, 0);
+        end
+      end
+    endfunction
+
     function void restart();
       state = new();
       exit_flag = 0;
@@ -263,6 +404,14 @@ package bpu_model_pkg;
       return state.stack[state.depth];
     endfunction
 
+    // Fixed pseudo-random sequence for each salt
+    function bit noise_bit(int seen, int salt);
+      bit [31:0] mixed = (32'(seen) * 32'h9E37_79B1) ^ (32'(salt) * 32'h85EB_CA6B);
+      mixed = mixed ^ (mixed >> 15);
+      mixed = mixed * 32'h2C1B_3C6D;
+      return mixed[19];
+    endfunction
+
     // Execute one transfer and give its true direction and target
     function void execute(int id, output bit taken, output address_t target);
       transfer item = transfers[id];
@@ -273,12 +422,18 @@ package bpu_model_pkg;
         KIND_BRANCH: begin
           case (item.rule)
             RULE_NEVER: taken = 0;
-            RULE_LOOP: taken = (seen % item.period) != item.period - 1;
+            RULE_LOOP: taken = (seen % item.period) != item.period - 1 || loops_held;
             RULE_PATTERN: taken = item.pattern[seen % item.period];
             RULE_FLAG: begin
               taken = exit_flag == item.period;
               if (taken) exit_flag = 0;
             end
+            RULE_FIRST: taken = seen == 0;
+            RULE_SWITCH: taken = switch_on;
+            RULE_SPIN: taken = spinning;
+            RULE_ONE_MISS: taken = seen != item.pattern;
+            RULE_NOISE: taken = !noisy || noise_bit(seen, item.period);
+            RULE_NOISE_PATH: taken = noise_path;
             default: taken = 1;
           endcase
         end

@@ -113,11 +113,18 @@ module sirente_bpu_tb;
   localparam int SCENARIO_DOUBLE_REDIRECT = 6;
   localparam int SCENARIO_COMMIT_ONE = 7;
   localparam int SCENARIO_EMPTY_COMMIT = 8;
+  localparam int SCENARIO_CORRECTION_PAIR = 9;
+
+  // How the back end flags a repaired block at its commit
+  localparam int FLAG_AS_REDIRECTED = 0;
+  localparam int FLAG_NEVER = 1;
+  localparam int FLAG_RANDOM = 2;
 
   localparam address_t NOWHERE = 39'h12_3400_0780;
 
   // Run state
   string test_name;
+  string test_list[$];
   int seed;
   bit verbose;
   int error_count;
@@ -192,6 +199,7 @@ module sirente_bpu_tb;
   bit correction_previous_expect_drop;
   block_record correction_previous_block;
   bit redirect_previous;
+  bit correction_acted_previous;
 
   // Fetch and back-end behaviour
   bit commit_enable;
@@ -201,6 +209,14 @@ module sirente_bpu_tb;
   bit commit_with_redirect;
   int ready_percent;
   bit ready_hold_low;
+  int commit_flag_mode;
+  bit junk_fields;
+  int linger_cycles;
+  bit reset_after_commit;
+  int hold_after_repair;
+  bit hold_at[address_t];
+  longint ready_low_until;
+  longint last_commit_cycle;
 
   // Directed scenario
   int scenario;
@@ -277,6 +293,12 @@ module sirente_bpu_tb;
   longint proven_gaps;
   longint override_cycles[$];
   longint possible_override_cycles[$];
+
+  // Prediction errors per transfer over an accuracy window
+  bit accuracy_window;
+  longint errors_at[address_t];
+  longint accuracy_errors;
+  int count_snapshot[MOST_TRANSFERS];
 
   // Report a mismatch
   function automatic void fail(string message);
@@ -369,6 +391,17 @@ module sirente_bpu_tb;
     correction_previous_expect_drop = 0;
     correction_previous_block = null;
     redirect_previous = 0;
+    correction_acted_previous = 0;
+    commit_flag_mode = FLAG_AS_REDIRECTED;
+    junk_fields = 0;
+    linger_cycles = 0;
+    reset_after_commit = 0;
+    hold_after_repair = 0;
+    ready_low_until = 0;
+    last_commit_cycle = 0;
+    accuracy_window = 0;
+    errors_at.delete();
+    accuracy_errors = 0;
     commit_enable = 1;
     commit_latency = 10;
     commit_interval = 0;
@@ -496,6 +529,7 @@ module sirente_bpu_tb;
     ctrl_known = 1;
     ctrl_since = cycle;
     correction_previous = 0;
+    correction_acted_previous = 0;
   endfunction
 
   function automatic void remove_younger(longint serial);
@@ -627,6 +661,12 @@ module sirente_bpu_tb;
     if (depth_known && alive.size() >= depth) fail($sformatf("block offered with %0d entries already taken and not committed", alive.size()));
   endfunction
 
+  // Address of the transfer at which a block left the true path
+  function automatic address_t deviation(block_record block);
+    if (block.outcome.implausible) return block.start;
+    return {block.start[38:5], 5'b0} + address_t'(block.outcome.slot) * 2;
+  endfunction
+
   // A block that fetch takes in this cycle
   function automatic void take_block();
     block_record block = new();
@@ -659,6 +699,12 @@ module sirente_bpu_tb;
                                     block.outcome.slot, block.outcome.kind, block.outcome.taken, block.outcome.next));
         mispredicts++;
         if (window_active) window_mispredicts++;
+        if (accuracy_window) begin
+          address_t where = deviation(block);
+          if (errors_at.exists(where)) errors_at[where]++;
+          else errors_at[where] = 1;
+          accuracy_errors++;
+        end
         path_ok = 0;
         repair_block = block;
         if (block.outcome.implausible && (strict_plausible || (init_surely_running() && ubtb_off_known()))) begin
@@ -707,6 +753,7 @@ module sirente_bpu_tb;
     if (commit_block != null && alive[0] != commit_block) fail("bench committed a block that is not the oldest");
     if (!alive[0].on_path) fail($sformatf("bench committed wrong-path block %0d", alive[0].index));
     if (alive[0].outcome.taken) taken_commits++;
+    if (hold_after_repair > 0 && alive[0].outcome.mispredict && hold_at.exists(deviation(alive[0]))) ready_low_until = cycle + hold_after_repair;
     void'(alive.pop_front());
     commits_total++;
     last_progress_cycle = cycle;
@@ -744,6 +791,7 @@ module sirente_bpu_tb;
   function automatic bit take_correction();
     if (!correction_previous) return 0;
     if (!correction_previous_current || redirect_previous || be_redirect_valid) return 0;
+    if (correction_acted_previous) return 0;
     if (correction_previous_expect_drop) begin
       fail("bench expected a correction to be dropped that the rules accept");
       return 0;
@@ -760,6 +808,7 @@ module sirente_bpu_tb;
   // Judge the cycle that has just ended
   function automatic void process_cycle();
     bit acted;
+    bit correction_acted;
     logic [2:0] epoch_next;
 
     if (rst_n !== 1'b1) begin
@@ -808,12 +857,17 @@ module sirente_bpu_tb;
     if (fetch_valid === 1'b1 && fetch_ready && !boot_pending && fetch_epoch == epoch) take_block();
 
     // Commit, redirect and correction
+    // A block waits in F3 only if no update stall held the pipeline as the
+    // queue filled, which commits held for a while make sure of
     if (be_commit_valid) begin
-      if (alive.size() == depth && depth_known && !be_redirect_valid && !first_pending) full_release_due = cycle + 4;
+      if (alive.size() == depth && depth_known && !be_redirect_valid && !first_pending && cycle > last_commit_cycle + 20)
+        full_release_due = cycle + 4;
       take_commit();
+      last_commit_cycle = cycle;
     end
     epoch_next = epoch;
     acted = 0;
+    correction_acted = 0;
     if (be_redirect_valid) begin
       take_redirect();
       epoch_next = epoch + 3'd1;
@@ -821,7 +875,9 @@ module sirente_bpu_tb;
     end else if (take_correction()) begin
       epoch_next = epoch + 3'd1;
       acted = 1;
+      correction_acted = 1;
     end
+    correction_acted_previous = correction_acted;
 
     // Gaps only count while fetch takes every block and the queue has room
     if (!fetch_ready || acted || (alive.size() + 2 >= depth)) gap_clean = 0;
@@ -886,7 +942,11 @@ module sirente_bpu_tb;
     be_commit_slot <= block.outcome.slot;
     be_commit_kind <= block.outcome.kind;
     be_commit_branch_mask <= block.outcome.branch_mask;
-    be_commit_mispredict <= block.backend_redirected;
+    case (commit_flag_mode)
+      FLAG_NEVER: be_commit_mispredict <= 1'b0;
+      FLAG_RANDOM: be_commit_mispredict <= block.backend_redirected && random_source.percent(50);
+      default: be_commit_mispredict <= block.backend_redirected;
+    endcase
     be_commit_target <= block.outcome.target;
     commit_block = block;
   endtask
@@ -989,6 +1049,21 @@ module sirente_bpu_tb;
           scenario = SCENARIO_NONE;
         end
       end
+      SCENARIO_CORRECTION_PAIR: begin
+        if (scenario_step == 0) begin
+          younger = pick_on_path(scenario_distance);
+          if (quiet && younger != null) begin
+            drive_correction(younger, younger.epoch, younger.index, 0);
+            correction_used = 1;
+            scenario_index = younger.index;
+            scenario_step = 1;
+          end
+        end else begin
+          drive_correction(null, epoch, scenario_index, 1);
+          correction_used = 1;
+          scenario = SCENARIO_NONE;
+        end
+      end
       SCENARIO_COMMIT_ONE: begin
         if (alive.size() > 0) begin
           if (commit_ready(alive[0], 1)) begin
@@ -1029,6 +1104,26 @@ module sirente_bpu_tb;
     be_redirect_valid <= 1'b0;
     fetch_pd_valid <= 1'b0;
     be_commit_valid <= 1'b0;
+
+    // Fill the fields of idle ports with noise, which the block must ignore
+    if (junk_fields) begin
+      fetch_pd_ftq_index <= 5'(random_source.next());
+      fetch_pd_epoch <= 3'(random_source.next());
+      fetch_pd_slot <= 4'(random_source.next());
+      fetch_pd_kind <= 3'(random_source.next());
+      fetch_pd_target <= {random_source.next(), random_source.next()};
+      be_redirect_ftq_index <= 5'(random_source.next());
+      be_redirect_slot <= 4'(random_source.next());
+      be_redirect_kind <= 3'(random_source.next());
+      be_redirect_taken <= random_source.percent(50);
+      be_redirect_target <= {random_source.next(), random_source.next()};
+      be_commit_taken <= random_source.percent(50);
+      be_commit_slot <= 4'(random_source.next());
+      be_commit_kind <= 3'(random_source.next());
+      be_commit_branch_mask <= 16'(random_source.next());
+      be_commit_mispredict <= random_source.percent(50);
+      be_commit_target <= {random_source.next(), random_source.next()};
+    end
 
     // Reset requests, with noise on the ports that reset must ignore
     if (reset_hold > 0) begin
@@ -1094,19 +1189,28 @@ module sirente_bpu_tb;
       end
 
       // Commit in order
-      if (!commit_used && commit_enable && alive.size() > 0) begin
+      // A scenario that names a block in its next step keeps that block
+      // uncommitted, because a redirect must name an entry not yet committed.
+      if (!commit_used && commit_enable && alive.size() > 0
+          && !(scenario != SCENARIO_NONE && scenario_block != null && alive[0] == scenario_block)) begin
         if (commit_wait > 0) begin
           commit_wait--;
         end else if (commit_ready(alive[0], 0)) begin
           drive_commit(alive[0]);
           commit_used = 1;
           commit_wait = commit_interval;
+
+          // Reset for one cycle right after a commit that queues an update
+          if (reset_after_commit && alive[0].outcome.mispredict) begin
+            reset_hold = 1;
+            reset_after_commit = 0;
+          end
         end
       end
     end
 
     // Fetch readiness
-    if (ready_hold_low) fetch_ready <= 1'b0;
+    if (ready_hold_low || cycle < ready_low_until) fetch_ready <= 1'b0;
     else fetch_ready <= random_source.percent(ready_percent);
   endtask
 
@@ -1242,6 +1346,14 @@ module sirente_bpu_tb;
     if (waited >= 200) fail($sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
     value = reg_rdata;
     acknowledge_cycle = cycle;
+
+    // Hold the request a little past the acknowledge, which must stay up
+    if (linger_cycles > 0) begin
+      repeat (random_source.range(0, linger_cycles)) begin
+        @(posedge reg_clk);
+        if (reg_ack !== 1'b1) fail($sformatf("reg_ack fell while reg_req was still 1 for %h", address));
+      end
+    end
     reg_req <= 1'b0;
 
     // Read data stays valid until the acknowledge falls
@@ -1278,8 +1390,8 @@ module sirente_bpu_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic start_traffic(int outer, int delay, int hold);
-    model = new(outer);
+  task automatic start_traffic(int outer, int delay, int hold, int layout = LAYOUT_TRAINING);
+    model = new(outer, layout);
     boot_target = model.boot_address;
     auto_boot = 1;
     boot_delay = delay;
@@ -1304,6 +1416,7 @@ module sirente_bpu_tb;
     longint deadline = cycle + 4000;
     scenario_distance = distance;
     scenario_step = 0;
+    scenario_block = null;
     scenario = kind;
     while (scenario != SCENARIO_NONE && error_count < 40 && cycle < deadline) wait_cycles(1);
     if (scenario != SCENARIO_NONE) begin
@@ -1583,6 +1696,9 @@ module sirente_bpu_tb;
       wait_cycles(20);
       note("two redirects in consecutive cycles");
       play(SCENARIO_DOUBLE_REDIRECT, round);
+      wait_cycles(20);
+      note("corrections in consecutive cycles, the second one dropped");
+      play(SCENARIO_CORRECTION_PAIR, round);
       wait_cycles(20);
       register_read(REG_PREDECODE, value);
       register_read(REG_REDIRECT, value);
@@ -1899,6 +2015,21 @@ module sirente_bpu_tb;
     register_read(REG_BLOCKS, value);
     register_read(REG_REDIRECT, value);
     register_read(REG_CTRL, value);
+
+    // A commit that initialization drops, then rst_n for one cycle
+    note("rst_n for one cycle just after a commit that initialization drops");
+    register_write(REG_INIT, 1);
+    auto_boot = 0;
+    reset_after_commit = 1;
+    while (boot_pending == 0 && error_count < 40) wait_cycles(1);
+    wait_cycles(20);
+    register_read(REG_DROP, value);
+    if (value != 0) fail($sformatf("CNT_DROP reads %0d after a reset with no commit since", value));
+    register_read(REG_COMMIT, value);
+    boot_countdown = 1;
+    while (boot_pending) wait_cycles(1);
+    wait_cycles(100);
+    register_read(REG_DROP, value);
   endtask
 
   task automatic run_reg_access();
@@ -1906,6 +2037,7 @@ module sirente_bpu_tb;
     logic [31:0] drop_before;
     logic [5:0] unlisted[8] = '{6'h03, 6'h04, 6'h07, 6'h0F, 6'h10, 6'h1F, 6'h20, 6'h3F};
     traffic_expected = 0;
+    linger_cycles = 3;
     wait_cycles(20);
 
     // Values after reset
@@ -2000,6 +2132,8 @@ module sirente_bpu_tb;
     start_traffic(8, 2, 12);
     read_status();
     commit_with_redirect = 1;
+    commit_flag_mode = FLAG_RANDOM;
+    junk_fields = 1;
     for (int round = 0; round < 10; round++) begin
       ready_percent = random_source.range(55, 100);
       commit_latency = random_source.range(5, 14);
@@ -2025,6 +2159,261 @@ module sirente_bpu_tb;
     register_read(REG_COMMIT, value);
   endtask
 
+  // Accuracy windows over the loop of the accuracy program
+  task automatic wait_iterations(int count);
+    int head = model.id_at(accuracy_place(0, 0));
+    int target = model.state.count[head] + count;
+    longint deadline = cycle + 400 * count + 2000;
+    while (model.state.count[head] < target && error_count < 40 && cycle < deadline) wait_cycles(8);
+    if (cycle >= deadline) fail($sformatf("the accuracy loop did not complete %0d iterations", count));
+  endtask
+
+  task automatic open_accuracy_window();
+    errors_at.delete();
+    accuracy_errors = 0;
+    count_snapshot = model.state.count;
+    accuracy_window = 1;
+  endtask
+
+  function automatic longint errors_of(address_t address);
+    return errors_at.exists(address) ? errors_at[address] : 0;
+  endfunction
+
+  function automatic longint runs_of(address_t address);
+    int id = model.id_at(address);
+    return model.state.count[id] - count_snapshot[id];
+  endfunction
+
+  function automatic void expect_errors(address_t address, longint expected, string what);
+    longint seen = errors_of(address);
+    if (seen != expected)
+      fail($sformatf("%s at %h: %0d prediction errors in %0d runs, expected %0d", what, address, seen, runs_of(address), expected));
+  endfunction
+
+  // Branches with a fixed direction, once trained
+  function automatic void expect_steady_transfers();
+    address_t steady[$];
+    steady = '{accuracy_place(0, 0), accuracy_place(1, 9), accuracy_place(1, 13),
+               accuracy_place(2, 11), accuracy_place(2, 12), accuracy_place(2, 13), accuracy_place(8, 8),
+               accuracy_place(EARLY_EXIT_WINDOW, 12), accuracy_place(FOUR_WAY_WINDOW, 0),
+               accuracy_place(FOUR_WAY_WINDOW, 3), accuracy_place(FOUR_WAY_WINDOW, 6)};
+    foreach (steady[k]) expect_errors(steady[k], 0, "trained branch");
+    expect_fixed_transfers();
+  endfunction
+
+  // Jumps, calls and returns, once trained
+  function automatic void expect_fixed_transfers();
+    address_t fixed[$];
+    fixed = '{accuracy_place(6, 5), accuracy_place(7, 5), accuracy_place(THIRD_TARGET_WINDOW, 5),
+              accuracy_place(8, 3), accuracy_place(8, 10), accuracy_place(FOUR_WAY_WINDOW + 1, 2)};
+    foreach (fixed[k]) expect_errors(fixed[k], 0, "trained jump or call");
+    for (int level = 0; level < CALL_DEPTH; level++) begin
+      int window = FUNCTION_WINDOW + level;
+      expect_errors(accuracy_place(window, 0), 0, $sformatf("jump in function %0d", level + 1));
+      expect_errors(accuracy_place(window, 2), 0, $sformatf("%s in function %0d", level < CALL_DEPTH - 1 ? "call" : "return", level + 1));
+      if (level < CALL_DEPTH - 1) expect_errors(accuracy_place(window, 4), 0, $sformatf("return in function %0d", level + 1));
+    end
+  endfunction
+
+  task automatic close_accuracy_window(string setting);
+    accuracy_window = 0;
+    note($sformatf("%s: %0d prediction errors in %0d loop iterations", setting, accuracy_errors, runs_of(accuracy_place(0, 0))));
+    foreach (errors_at[where]) note($sformatf("  %0d errors at %h", errors_at[where], where));
+  endtask
+
+  // A loop predicted without error has saturated counters and queues no update
+  function automatic void expect_quiet(logic [31:0] stall_before, logic [31:0] stall_after);
+    if (accuracy_errors == 0 && stall_after != stall_before)
+      fail($sformatf("%0d update stalls in a window with no prediction error", stall_after - stall_before));
+  endfunction
+
+  // The loop branch in the fourth way is not taken once in six runs
+  function automatic longint loop_exits(address_t address, int period);
+    int id = model.id_at(address);
+    longint found = 0;
+    for (int k = count_snapshot[id]; k < model.state.count[id]; k++) if (k % period == period - 1) found++;
+    return found;
+  endfunction
+
+  task automatic run_accuracy();
+    address_t loop_branch;
+    address_t history_branch;
+    address_t indirect;
+    address_t learned[$];
+    address_t missed_once[$];
+    address_t short_indirect;
+    logic [31:0] drop_before;
+    logic [31:0] drop_after;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+
+    // Transfers that the checks name
+    loop_branch = accuracy_place(2, 14);
+    history_branch = accuracy_place(4, 6);
+    indirect = accuracy_place(5, 3);
+    short_indirect = accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES + 1, 5);
+    learned = '{accuracy_place(8, 8), accuracy_place(9, 3), accuracy_place(9, 8),
+                accuracy_place(SECOND_PATH_WINDOW, 6), accuracy_place(SECOND_PATH_WINDOW + 2, 5),
+                accuracy_place(SECOND_PATH_WINDOW + 2, 7)};
+    missed_once = '{accuracy_place(SECOND_PATH_WINDOW, 2), accuracy_place(SECOND_PATH_WINDOW + 1, 10),
+                    accuracy_place(SECOND_PATH_WINDOW + 2, 3)};
+
+    // Flag no repaired block at its commit, which the block must learn anyway
+    commit_flag_mode = FLAG_NEVER;
+    junk_fields = 1;
+    linger_cycles = 3;
+
+    // Boot during the initialization, on a spin loop
+    // Only the micro-BTB predicts then, and it has learned nothing since rst_n,
+    // so every block predicted taken must be a transfer of the program. The
+    // loop starts after the initialization, so that no first run is dropped,
+    // and its first commits are spaced so that the buffer never fills while
+    // the branches taken once claim their ways.
+    note("boot during the initialization, on a spin loop");
+    commit_interval = 4;
+    strict_plausible = 1;
+    fork
+      start_traffic(1, 2, 12, LAYOUT_ACCURACY);
+      begin
+        wait_cycles(1);
+        model.spinning = 1;
+        wait_cycles(30);
+        register_write(REG_CTRL, 32'h39);
+      end
+    join
+    wait_cycles(300);
+    strict_plausible = 0;
+    model.spinning = 0;
+
+    // Bimodal counters alone
+    // Fetch takes blocks at random while the window is open, so the update
+    // engine finds idle ports and writes each update soon.
+    note("TAGE and corrector off: directions from the bimodal counters");
+    wait_iterations(8);
+    commit_interval = 0;
+    wait_iterations(32);
+    read_status();
+    ready_percent = 60;
+    open_accuracy_window();
+    wait_iterations(60);
+    close_accuracy_window("bimodal");
+    expect_steady_transfers();
+    expect_errors(loop_branch, loop_exits(loop_branch, 6), "loop branch");
+    expect_errors(accuracy_place(FOUR_WAY_WINDOW, 13), loop_exits(accuracy_place(FOUR_WAY_WINDOW, 13), 6), "loop branch");
+    expect_errors(indirect, 0, "indirect jump");
+    ready_percent = 100;
+
+    // Every unit on
+    note("every unit on: TAGE learns the branch that follows the history");
+    register_write(REG_CTRL, 32'h3F);
+    wait_iterations(60);
+    register_read(REG_STALL, stall_before);
+    open_accuracy_window();
+    wait_iterations(30);
+    close_accuracy_window("all units");
+    register_read(REG_STALL, stall_after);
+    expect_quiet(stall_before, stall_after);
+    expect_steady_transfers();
+    expect_errors(history_branch, 0, "branch that follows the history");
+    expect_errors(indirect, 0, "indirect jump");
+
+    // TAGE without the corrector
+    note("corrector off: TAGE alone predicts the branch that follows the history");
+    register_write(REG_CTRL, 32'h3B);
+    wait_iterations(30);
+    register_read(REG_STALL, stall_before);
+    open_accuracy_window();
+    wait_iterations(30);
+    close_accuracy_window("TAGE alone");
+    register_read(REG_STALL, stall_after);
+    expect_quiet(stall_before, stall_after);
+    expect_steady_transfers();
+    expect_errors(history_branch, 0, "branch that follows the history");
+    expect_errors(indirect, 0, "indirect jump");
+
+    // Corrector on the bimodal counters
+    // The loop branches are held taken, so the branch that follows the
+    // history meets few patterns, each with corrector counters of its own.
+    note("corrector on, TAGE off: the corrector learns the branch that follows the history");
+    model.loops_held = 1;
+    register_write(REG_CTRL, 32'h3D);
+    wait_iterations(150);
+    open_accuracy_window();
+    wait_iterations(30);
+    close_accuracy_window("corrector");
+    expect_fixed_transfers();
+    expect_errors(history_branch, 0, "branch that follows the history");
+    model.loops_held = 0;
+
+    // Noise in the long history
+    // Random branches lie between 17 and 64 history bits before an indirect
+    // jump whose target follows the last bit, so only the ITTAGE table with
+    // the 16-bit history can learn it.
+    note("noise beyond the last 16 history bits: ITTAGE predicts from the short history");
+    register_write(REG_CTRL, 32'h3F);
+    model.noise_path = 1;
+    model.noisy = 1;
+    wait_iterations(40);
+    open_accuracy_window();
+    wait_iterations(30);
+    close_accuracy_window("noise");
+    expect_fixed_transfers();
+    expect_errors(short_indirect, 0, "indirect jump that follows the short history");
+    model.noisy = 0;
+    model.noise_path = 0;
+
+    // Updates off, with a call site and a branch that no table has seen
+    note("updates off: a new call site and its branch are never learned, returns still come from the stack");
+    register_write(REG_CTRL, 32'h1F);
+    model.switch_on = 1;
+    wait_iterations(4);
+    open_accuracy_window();
+    wait_iterations(20);
+    close_accuracy_window("updates off");
+    expect_fixed_transfers();
+    foreach (learned[k]) expect_errors(learned[k], runs_of(learned[k]), "transfer that updates off keep unlearned");
+    foreach (missed_once[k]) expect_errors(missed_once[k], runs_of(missed_once[k]), "transfer that updates off keep unlearned");
+    if (runs_of(accuracy_place(9, 3)) < 10) fail("the second call site ran too rarely");
+
+    // Updates on again, TAGE and corrector off, each new transfer learned from its first run
+    // Commits are spaced, and fetch stops for a while after a new transfer's
+    // repaired block commits, so the queue fills, the update engine finds idle
+    // ports, no update is dropped and each is written before the next run of
+    // its transfer is predicted. Three new branches are not taken in their
+    // third run, which the bimodal counter, raised to 3 by the second run,
+    // absorbs with that one error.
+    note("updates on: each new transfer is mispredicted at most once, and at its one not-taken run");
+    commit_interval = 3;
+    hold_after_repair = 150;
+    foreach (learned[k]) hold_at[learned[k]] = 1;
+    foreach (missed_once[k]) begin
+      int id = model.id_at(missed_once[k]);
+      hold_at[missed_once[k]] = 1;
+      model.transfers[id].pattern = model.state.count[id] + 2;
+    end
+    register_write(REG_CTRL, 32'h39);
+    register_read(REG_DROP, drop_before);
+    open_accuracy_window();
+    wait_iterations(12);
+    close_accuracy_window("learning");
+    register_read(REG_DROP, drop_after);
+    hold_after_repair = 0;
+    hold_at.delete();
+    commit_interval = 0;
+    expect_fixed_transfers();
+    if (drop_after != drop_before) begin
+      note($sformatf("%0d updates dropped while learning, so learning from one run is not judged", drop_after - drop_before));
+    end else begin
+      foreach (learned[k]) if (errors_of(learned[k]) > 1)
+        fail($sformatf("new transfer at %h mispredicted %0d times after updates were turned on", learned[k], errors_of(learned[k])));
+      foreach (missed_once[k]) if (errors_of(missed_once[k]) > 2)
+        fail($sformatf("new branch at %h mispredicted %0d times, more than its first run and its one not-taken run", missed_once[k], errors_of(missed_once[k])));
+    end
+    model.switch_on = 0;
+    register_write(REG_CTRL, 32'h3F);
+    wait_iterations(4);
+  endtask
+
   // Print the figures and the verdict
   task automatic finish_run();
     if (measured_redirects > 0) $display("FIGURE redirect_cycles %0d", worst_redirect_cycles);
@@ -2043,6 +2432,27 @@ module sirente_bpu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("ftq_depth=%d", expected_depth)) expected_depth = 0;
     verbose = $test$plusargs("verbose");
+
+    // Split a list of tests run one after the other
+    begin
+      string rest;
+      int comma;
+      rest = test_name;
+      while (rest.len() > 0) begin
+        comma = -1;
+        for (int k = 0; k < rest.len(); k++) if (rest[k] == ",") begin
+          comma = k;
+          break;
+        end
+        if (comma < 0) begin
+          test_list.push_back(rest);
+          rest = "";
+        end else begin
+          test_list.push_back(rest.substr(0, comma - 1));
+          rest = rest.substr(comma + 1, rest.len() - 1);
+        end
+      end
+    end
     reg_period_ns = 10.0;
     random_source = new(seed);
     reg_phase_ns = real'(random_source.range(0, 9000)) / 1000.0;
@@ -2056,7 +2466,9 @@ module sirente_bpu_tb;
     while (reset_hold > 0) wait_cycles(1);
     wait_cycles(2);
 
-    case (test_name)
+    if (test_list.size() == 0) fail("no test named");
+    foreach (test_list[k]) case (test_list[k])
+      "accuracy": run_accuracy();
       "workload": run_workload();
       "override_latency": run_override_latency();
       "commit_flood": run_commit_flood();
@@ -2069,7 +2481,7 @@ module sirente_bpu_tb;
       "rst_traffic": run_rst_traffic();
       "reg_access": run_reg_access();
       "mixed_traffic": run_mixed_traffic();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", test_list[k]));
     endcase
 
     // Judge the gaps of a last window that CNT_STALL shows free of stalls
