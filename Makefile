@@ -155,9 +155,9 @@ check-floorplan-cases: $(FLOW_BUILD)/6_stitch.odb
 # The flow's part in CI: through global placement and scan stitching, with its checks
 ci-flow: check-floorplan check-floorplan-cases
 
-# Sign-off of the sources: lock, design, bench and mutants
+# Sign-off of the sources: lock, design, bench, mutants and coverage
 ci-signoff:
-	signoff run signoff/sirente_bpu.toml --only lock,design,bench,mutants
+	signoff run signoff/sirente_bpu.toml --only lock,design,bench,mutants,coverage
 
 # The stitched netlist, proved equal to the RTL
 ci-equiv: $(FLOW_BUILD)/6_stitch.odb

@@ -591,6 +591,13 @@ Timing across levels
 The block is one flat level with no hardened partition, so the check of flat
 timing across a hierarchy does not apply to it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 39485ae. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message names
+it.
+
 Size
 ----
 
