@@ -19,12 +19,14 @@ proc plan_straps {pitch span} {
     set x2 [microns [$box xMax]]
     dict set segments "$x1 $x2" [expr {$x2 - $x1}]
   }
+  set macro_segments [dict create]
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set x1 [microns [$box xMin]]
       set x2 [microns [$box xMax]]
       dict set segments "$x1 $x2" [expr {$x2 - $x1}]
+      dict set macro_segments "$x1 $x2" 1
     }
   }
   set positions {}
@@ -36,7 +38,10 @@ proc plan_straps {pitch span} {
         lappend inside $position
       }
     }
-    set fed [expr {[llength $inside] > 0}]
+    # Give every macro two pairs, since a macro's whole current passes
+    # through the via stacks under the straps that cross its pins
+    set least [expr {[dict exists $macro_segments $segment] ? 2 : 1}]
+    set fed [expr {[llength $inside] >= $least}]
     set previous $x1
     set limit [expr {$pitch / 2.0}]
     foreach position [lsort -real $inside] {
@@ -52,12 +57,12 @@ proc plan_straps {pitch span} {
     if {$fed} {
       continue
     }
-    set count [expr {max(1, int(ceil($width / $pitch)))}]
+    set count [expr {max($least, int(ceil($width / $pitch)))}]
     for {set index 0} {$index < $count} {incr index} {
       set position [expr {$x1 + ($index + 0.5) * $width / $count}]
       set clear 1
       foreach other $positions {
-        if {abs($other - $position) < $pitch / 4.0} {
+        if {abs($other - $position) < ($least > 1 ? 1.25 * $span : $pitch / 4.0)} {
           set clear 0
         }
       }
