@@ -615,6 +615,11 @@ clock gates                   124
 ``FTQ_DEPTH``                 32
 ============================  ==============================================
 
+At the signed-off layout (runs/07) synthesis gives 38,351 cells, and the
+routed block holds 57,850 with 9,932.6 um2 of cell area. The clock tree and the
+hold repair add most of the difference, because every scan connection between
+flops on different gated subtrees needs delay at FF.
+
 The FTQ entries hold most of the flops, because each keeps its start and next
 addresses, the 124-bit folded history and the return-stack checkpoint. Every
 accepted depth from 24 to 32 leaves the block under the planned 50,000 cells,

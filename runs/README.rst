@@ -82,3 +82,14 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 58,013
      - 9,937.0
+
+   * - `07 <07-full-signoff.rst>`_
+     - fa2c54b
+     - sign-off
+     - +126.4
+     - 0.0
+     - +5.86
+     - 0
+     - 0
+     - 57,850
+     - 9,932.6

@@ -5,49 +5,61 @@ cycle of its 850 MHz clock it predicts one 32-byte fetch block and writes it to
 a 32-entry fetch target queue that runs ahead of instruction fetch. It holds a
 32-entry micro-BTB, a four-way main BTB, a TAGE direction predictor with a
 bimodal base and a statistical corrector, a two-table ITTAGE, a 32-entry return
-stack and a 128-bit global history. It is one flat ASAP7 block of about 41,000
+stack and a 128-bit global history. It is one flat ASAP7 block of 57,850 placed
 cells and 13 SRAM macros, with a register port on its own 100 MHz clock and 12
 scan chains.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placement of run 02: BTB and ITTAGE macros in the west
-pair of columns, TAGE, bimodal and corrector macros in the east pair, the FTQ
-metadata register file at the south of the center, and the M8 and M9 power
-straps.
+The picture shows the routed block: BTB and ITTAGE macros in the west pair of
+columns, TAGE, bimodal and corrector macros in the east pair, the FTQ metadata
+register file at the south of the center, and the M8 and M9 power straps.
 
-**Status: not signed off.** The design is placed, not yet routed. The figures
-below come from commit 25d8bbf unless a row says otherwise.
+**Status: signed off.** The sign-off command gave SIGNOFF PASS on commit
+fa2c54b (runs/07), and the project's own checks pass on the same database. The
+RTL is frozen at 39485ae. The figures below come from that run unless a row
+says otherwise. Figures at the SRAMs are estimates, because the macros have a
+typical timing view only and their power is the specification's.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, `func`, 5% OCV, placed, ideal clocks | WNS >= 0 (>= -59 ps at placement) | +163.8 ps, TNS 0 | runs/02 |
-| hold at SS and FF | >= 0 | -7.9 ps at SS, ideal clocks, not yet repaired | runs/02 |
-| clock insertion delay / skew, SRAM pins included | <= 350 ps / <= 80 ps | not measured (no clock tree yet) | |
-| port budgets, drivers, loads, derates (early sign-off, both modes) | sdc, constrained, exceptions pass | pass | CI early sign-off on run 02's stitched placement |
-| SLVT share | <= 35% of cells | 0.6% | runs/02 |
-| starting utilization, aspect | 52%, 1.5 | 52.0%, 1.500 (210.98 x 140.67 um die) | runs/02 |
-| cells | about 50,000 (ceiling 100,000) | 38,440 synthesized, 41,220 placed, `FTQ_DEPTH` 32 | runs/02 |
-| scan | 12 chains | 12 chains of 1,305 or 1,306 flops | runs/02 |
-| throughput, sustained workload | 100 blocks per 100 cycles | 100 | sign-off bench run at 716f7f9 |
-| worst override bubbles | <= 3 | 2 | sign-off bench run at 716f7f9 |
-| worst redirect latency | <= 4 cycles | 4 | sign-off bench run at 716f7f9 |
-| mutants caught, all / control | >= 85% / >= 70% | 10% / 65% | sign-off mutants run at 716f7f9 |
-| equivalence, stitched netlist against the RTL | proved | proved | CI |
-| static IR drop | <= 2% per rail | not measured (no routed database) | |
-| manufacturability rules on the routed database | zero violations | not measured (no routed database) | |
+| setup at SS, 5% OCV, both modes | slack >= 0 | +126.4 ps (`func`), +1,027.6 ps (`shift`) | sign-off, runs/07 |
+| hold at SS, TT and FF | slack >= 0 | +5.86 ps at FF, +10.2 ps at SS | sign-off, runs/07 |
+| clock insertion delay, SRAM clock pins included | <= 350 ps | 313.9 ps SS, 232.2 ps TT, 186.0 ps FF | own check, runs/07 |
+| clock skew, SRAM clock pins included | <= 80 ps | 64.6 ps SS, 46.6 ps TT, 37.8 ps FF | own check, runs/07 |
+| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | sign-off, runs/07 |
+| SLVT share | <= 35% of cells | 0.50% | own check, runs/07 |
+| static IR drop | <= 2% per rail | 1.37% (9.58 mV) | sign-off, runs/07 |
+| manufacturability rules on the routed database | zero violations | 0 trunk-layer, 0 padding, 0 reserved-track | own check, runs/07 |
+| starting utilization, aspect | 52%, 1.5 | 52.2%, 1.500 (210.6 x 140.4 um die) | own floorplan check, runs/07 |
+| cells | about 50,000 (ceiling 100,000) | 38,351 synthesized, 57,850 placed, `FTQ_DEPTH` 32 | sign-off, runs/07 |
+| scan | 12 chains | 12 chains of 1,305 or 1,306 flops, all shift | own check, runs/07 |
+| DRC, LVS, routing, antennas | clean | clean; ASAP7 has no antenna rules | sign-off, runs/07 |
+| throughput, sustained workload | 100 blocks per 100 cycles | 100 | sign-off bench, runs/07 |
+| worst override bubbles | <= 3 | 2 | sign-off bench, runs/07 |
+| worst redirect latency | <= 4 cycles | 4 | sign-off bench, runs/07 |
+| mutants caught, all / control | >= 85% / >= 70% | 86.7% / 90% | sign-off, runs/07 |
+| coverage, lines / branches | >= 90% | 100% / 99.1% | sign-off, runs/07 |
+| power, sustained workload at TT | | 58.3 mW, 51.4 mW of it the SRAMs | sign-off, runs/07 |
 
 ## What is closed and open
 
 Closed: the specification, interface and review table (doc/), the RTL of every
 unit at full size with all 13 macros, the self-checking testbench with its
-reference model (all 12 runs pass), the constraints of both modes, and the flow
-through placement on the designed floorplan, which meets the placed setup
-target.
+reference model, the constraints of both modes, the flow from synthesis
+through clock tree, routing, ECO and GDS to the hand-off views, the project's
+own checks, and a whole sign-off run that passes. signoff/pending is empty.
 
-Open: mutant detection (signoff/pending), clock tree, routing, GDS, the full
-sign-off run, the project's own checks on the routed database, coverage, and
-the hand-off views. signoff/pending lists every known miss with its figure.
+Open, and known:
+
+- Four mutants over all modules and two in control logic survive, within the
+  bars (runs/07 lists them). Each changes only learning speed or a
+  redundant write that no exact guarantee of the specification observes.
+- `make signoff` has not been run as one command. Its parts (`make layout`,
+  the whole sign-off and the own checks) were run one after the other on the
+  same checkout (runs/07).
+- About 15,000 of the placed cells are hold buffers, mostly on scan
+  connections between flops on different gated subtrees at FF (runs/04).
 
 ## Building and testing
 
@@ -56,23 +68,32 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench and the mutants, the flow through global placement and scan
-stitching with the floorplan check, the equivalence proof of the stitched
+testbench, the mutants and coverage, the flow through global placement and
+scan stitching with the floorplan check, the equivalence proof of the stitched
 netlist against the RTL, and the early sign-off of the stitched placement in
-both modes. `make place` builds the placed database under `build/flow/`,
-`make bench` runs the testbench, and `make picture` draws the layout.
+both modes.
+
+| command | what it does |
+|---|---|
+| `make bench` | every testbench run in the simulator |
+| `make place` | synthesis through placement repair, in `build/flow/` |
+| `make layout` | the whole flow to GDS and the hand-off views in `build/flow/views/` |
+| `make signoff` | a clean rebuild, the whole sign-off and the own checks |
+| `make checks checks-cases` | the own checks and their bad-input cases |
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before the first build. Each stage is redone only when the
-content of its inputs changes.
+content of its inputs changes. `THREADS` sets the thread count (4 by default;
+the signed-off database was built with 8).
 
 ## Tools
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, Verilator, KLayout, and the sign-off command `signoff`, whose verdict
-SIGNOFF PASS is the only sign-off. Synthesis, place and route, simulation and
-equivalence run on the tools named in tools/README.rst, with their versions and
-which step each one runs; everything that names them lies in tools/.
+OpenROAD, Verilator, KLayout, ImageMagick for the README picture, and the
+sign-off command `signoff`, whose verdict SIGNOFF PASS is the only sign-off.
+Synthesis, place and route, simulation and equivalence run on the tools named
+in tools/README.rst, with their versions and which step each one runs;
+everything that names them lies in tools/.
 
 ## Layout of the repository
 
@@ -83,8 +104,8 @@ which step each one runs; everything that names them lies in tools/.
 | tb/, model/ | the testbench and its reference model |
 | constraints/ | constraints for `func` and `shift` |
 | flow/ | the layout scripts, one per stage, and their settings |
-| tools/ | the tool-specific make includes and scripts |
-| scripts/, tests/ | own checks and their bad-input cases |
+| tools/ | the tool-specific make includes, scripts and hooks |
+| scripts/, tests/ | own checks, their testbenches and bad-input cases |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | specification, interface, review table, integration notes |
-| runs/ | the table of runs and a record of each |
+| runs/ | the table of runs, a record of each, and the recorded sign-off figures |
