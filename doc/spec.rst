@@ -477,50 +477,31 @@ drives only the west strip and has no insertion target.
 Power grid
 ----------
 
-The power grid has straps on M8 (horizontal) and M9 (vertical) only, because M1
-to M7 carry signals. The M1 and M2 rails follow the rows, and via stacks join
-them to the M9 straps. Each macro gets its own M9 straps, stacked down to its
-M4 supply bars. The M9 straps are the block's supply pins, and the parent grid
-continues them, so current enters along their whole length. The static drop
-inside the block is then in the rails, the via stacks and the M8 straps that
-feed the macros.
+The power grid has straps on M8 and M9 only, because M1 to M7 carry signals.
+The M1 and M2 rails follow the rows, and via stacks join them to vertical M9
+pairs (one VDD and one VSS strap, 0.4 um wide and 1.2 um apart). The M9 straps
+are the block's supply pins, and the parent grid continues them, so current
+enters along their whole length. Horizontal M8 pairs run in the two gaps
+between the macro rows and tie the M9 pairs together. Each macro's M4 supply
+bars are stacked up to the M9 straps that cross it.
 
-The pitch is derived from these assumptions:
+The pitch is derived for the rails, which carry the logic current to the
+nearest stack. Take 2 uW/um2 of logic at 0.7 V on one row of 0.27 um, which is
+0.77 uA per um of rail, and the M1 and M2 rails in parallel at 28 Ohm/um. A
+rail fed every *p* um then drops 0.77 uA x 28 Ohm/um x *p*\ :sup:`2` / 8 at its
+middle. Half of the 14 mV limit (2% of 0.7 V) allows *p* up to 51 um. The grid
+places a pair in every row segment at most 32.4 um (60 rows) apart, which
+leaves 2.8 mV on the rails, so most of the limit stays for the stacks and the
+straps.
 
-- Supply 0.7 V at the typical corner, where the drop is analysed, so 2% is
-  14 mV on VDD and 14 mV on VSS.
-- SRAM power as the specification gives it: 10 x 1.5 + 2 x 1.0 + 0.6 = 17.6 mW.
-- Logic power estimated at 15 mW. The clock tree takes about 5.4 mW (13 pF of
-  clock pins, wire and buffers switched every cycle at 0.7 V and 850 MHz),
-  data switching about 3 mW (75 pF at an activity of 0.1), and flop internal
-  power, leakage and short-circuit current the rest. The sign-off power figure
-  replaces this estimate.
-- Logic current density of 1.4 uA/um2 at the densest place, which is 1.5 times
-  the average of 21.4 mA over 22,609 um2 of logic area.
-- Sheet resistance of 0.36 Ohm/sq for M8 and M9 (the kit's technology LEF gives
-  none). Rails of 18 nm on M1 and M2, 70.4 and 46.2 Ohm/um, joined to
-  27.9 Ohm/um. A single-cut stack from M2 to M9 of 80.7 Ohm.
-
-With a pitch *p* (um) for the M9 straps of one net and for the M8 straps, the
-drops are:
-
-=================================  =======================================  ==============
-part                               drop                                     at p = 21.6 um
-=================================  =======================================  ==============
-rail between two stacks            i r p\ :sup:`2` / 8, i = 1.4 uA/um2 x     1.2 mV
-                                   0.54 um
-via stack at each rail crossing    80.7 Ohm x i p                           1.3 mV
-M8 strap feeding a 256x64 macro    (2.14 mA x p / 42) x (0.36 p / 0.8) / 4  2.7 mV
-macro M9 strap between M8 straps   (0.54 mA x p / 42) x (0.36 p / 0.4) / 8  0.7 mV
-total                                                                       5.9 mV
-=================================  =======================================  ==============
-
-A 256x64 macro draws 1.5 mW / 0.7 V = 2.14 mA, and each of its four M9
-straps per net carries a quarter of it. The M8 term takes the macro current as a
-load in the middle of its span, which is pessimistic. The total stays within 14 mV up to *p* = 35 um. The grid uses
-0.8 um straps at 21.6 um (40 row pairs), which keeps the drop at about 0.85% and
-leaves room for the logic estimate to double and for single-cut stacks. The
-straps take 2 x 0.8 / 21.6 = 7.4% of M8 and M9.
+A macro's whole current passes through the stacks under the straps that cross
+its supply bars. With one pair over it, the narrow FTQ metadata register file
+dropped 2.50% (runs/07), so every macro gets at least two pairs. The grid then
+has 20 pairs, and sign-off's static drop, with the specification's SRAM powers
+(1.5 mW for each 256x64, 1.0 mW for each 256x32, 0.6 mW for the 32x46) and the
+workload's activity, is 1.37% (9.58 mV), still worst at the register file.
+This figure rests on the specification's SRAM power, so it is an estimate at
+the macros.
 
 Timing budgets
 --------------
