@@ -351,10 +351,11 @@ Scan and clock gating
 
 Every flop is a scan flop on one of 12 chains of nearly equal length. The flops
 are swapped for scan flops after the floorplan and stitched by location after
-the first global placement. The ``reg_clk`` flops form a chain of their own or
-join one through a lockup latch. In ``shift`` both clocks run at 10 ns. The
-chain length is the flop count divided by 12 and will be measured at the first
-synthesis.
+the first global placement. The 77 ``reg_clk`` flops sit in the middle of
+chain 0 between two lockup latches, so that no scan port meets a clock
+crossing, and each synchronizer's first stage is followed on its chain by its
+own second stage. In ``shift`` both clocks run at 10 ns. The 15,671 flops make
+chains of 1,305 or 1,306.
 
 Register groups with a common enable sit behind ``bpu_clock_gate``, an ICG whose
 test enable is ``scan_en``. The gated groups are the micro-BTB entries, the FTQ
@@ -417,9 +418,9 @@ macros share the column width of the 256x64 macros. The center takes the rest,
 213.7 - 16.2 - 2 x 55.44 = 86.6 um. Three macros stack to 126 um in a column,
 which leaves 142.4 - 126 = 16.4 um for the two gaps between them (8.2 um each).
 
-Every macro has its 139 signal pins on one 42 um edge, on M4. The outer columns
-are mirrored (``MY``) and the inner columns are not, so that the pins of both
-columns face their channel. The F2 compares sit in the channel, beside the read
+Every macro has its signal pins (139 on a 256x64) on one 42 um edge, on M4.
+The west column of each pair is mirrored (``MY``) and the east column is not,
+so that the pins of both columns face their channel. The F2 compares sit in the channel, beside the read
 data, so only hit vectors and selected fields cross to the center. Macros block
 M1 to M4 only, and those wires cross the inner column on M5 to M7. The
 placement scripts find each macro by its instance name.
