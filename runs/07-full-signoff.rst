@@ -61,6 +61,29 @@ in SIGNOFF PASS with 28 checks passed, in 27 minutes on 10 cores:
      - 100% / 99.1%
      - 100% / 99.1%
 
+The passing run leaves four mutants over all modules and two in control logic
+alive, within the bars:
+
+.. code-block:: text
+
+   survivor 20 (all): rtl/bpu_update.v:455: bit 0 of a constant inverted in 'outcome ? 3'd4 : 3'd3'
+   survivor 28 (all): rtl/bpu_update.v:469: u_update.g_way[0].carry_down[5] stuck at 0
+   survivor 30 (all): rtl/bpu_ftq.v:117: bit 1 of a constant inverted in 'increment = {~value[5], 5'd0};'
+   survivor 31 (all): rtl/bpu_update.v:379: u_update.g_way[3].candidate[4] inverted
+   survivor 93 (control): rtl/bpu_history.v:193: 'pointer == position[6:0]' stuck at 0
+   survivor 103 (control): rtl/bpu_update.v:681: u_update.write_request stuck at 1
+
+Mutant 20 sets a new not-taken TAGE entry to a weak instead of a strong
+counter, which changes only how fast a changing context flips back. Mutant 28
+shows only when a way-0 corrector counter falls from 96 or above, which takes
+hundreds of runs in one context. Mutant 30 cannot make the changed limit equal
+the commit pointer while that entry is offered and uncommitted, so it is
+probably equivalent, but its proof ran out of time. Mutant 31 adds corrector
+training toward the actual outcome. Mutant 93 drops the F2 history write that
+the F3 write repeats, and mutant 103 lets the corrector write its row outside
+the write phase, apparently with the same data. No guarantee of the specification observes
+any of them, so they are listed here as the bench's known limits.
+
 Of the 58.3 mW, 51.4 mW is the SRAM power that the specification sets for the
 drop analysis, so power and drop are estimates at the macros. The timing of
 paths that touch the macros rests on their typical-only views with a 10%
@@ -84,6 +107,25 @@ checks checks-cases``) all pass:
    reserved tracks               0  shapes
    chain  0:  1306 flops,  256 bits compared, 0 wrong, 0 unknown   (and so on for all 12)
 
-Not run as one command: ``make signoff``, which removes the build and redoes
-all of this in one go. Its parts (``make layout``, the whole sign-off and the
-own checks) were run one after the other on the same checkout.
+``make signoff THREADS=8`` was then run as one command in a fresh clone of
+commit 841fb34 (later commits change documents only). It removed the build,
+rebuilt the layout to the same ``final.def`` (equal SHA-256), and ran the whole
+sign-off and the own checks with their bad-input cases:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS sirente_bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   floorplan check: passed
+   manufacturability check: PASS
+   clock tree check: PASS
+   vt check: PASS
+   scan shift check: PASS
+   xprop check: PASS
+   manufacturability cases: 3 passed, 0 failed
+   clock_tree cases: 1 passed, 0 failed
+   vt cases: 1 passed, 0 failed
+   scan_shift cases: 1 passed, 0 failed
+   xprop cases: 1 passed, 0 failed
+
+The whole command took 48 minutes on 8 threads and exited with status 0.

@@ -16,7 +16,9 @@ columns, TAGE, bimodal and corrector macros in the east pair, the FTQ metadata
 register file at the south of the center, and the M8 and M9 power straps.
 
 **Status: signed off.** The sign-off command gave SIGNOFF PASS on commit
-fa2c54b (runs/07), and the project's own checks pass on the same database. The
+fa2c54b (runs/07), and `make signoff` from a fresh clone of 841fb34 rebuilt the
+same routed database and gave SIGNOFF PASS again, with every own check
+passing. The
 RTL is frozen at 39485ae. The figures below come from that run unless a row
 says otherwise. Figures at the SRAMs are estimates, because the macros have a
 typical timing view only and their power is the specification's.
@@ -55,9 +57,6 @@ Open, and known:
 - Four mutants over all modules and two in control logic survive, within the
   bars (runs/07 lists them). Each changes only learning speed or a
   redundant write that no exact guarantee of the specification observes.
-- `make signoff` has not been run as one command. Its parts (`make layout`,
-  the whole sign-off and the own checks) were run one after the other on the
-  same checkout (runs/07).
 - About 15,000 of the placed cells are hold buffers, mostly on scan
   connections between flops on different gated subtrees at FF (runs/04).
 
