@@ -37,12 +37,12 @@
     "plusargs": [
       "+test=workload",
       "+test=override_latency",
-      "+test=commit_flood",
+      "+test=commit_flood,update_whole",
       "+test=buffer_full_redirect",
-      "+test=correction_race",
+      "+test=correction_race,slot_crossing",
       "+test=stall_capture",
       "+test=init_traffic",
-      "+test=ftq_full_redirect",
+      "+test=ftq_full_redirect,redirect_keep",
       "+test=reg_reset,reg_access",
       "+test=rst_traffic",
       "+test=accuracy",

@@ -30,6 +30,8 @@ package bpu_model_pkg;
   // Program layouts
   localparam int LAYOUT_TRAINING = 0;
   localparam int LAYOUT_ACCURACY = 1;
+  localparam int LAYOUT_SLOTS = 2;
+  localparam int LAYOUT_UPDATE = 3;
 
   // Agents that repair a misprediction
   localparam int AGENT_NONE = 0;
@@ -63,6 +65,12 @@ package bpu_model_pkg;
   localparam int QUIET_BRANCHES = 16;
   localparam int SHORT_TARGET_WINDOW = 80;
   localparam int LANDING_WINDOW = 32'h7FFF;
+
+  // Directed programs, each in a region of its own
+  localparam address_t SLOTS_BASE = 39'h2C_5600_0000;
+  localparam address_t UPDATE_BASE = 39'h31_0E40_0000;
+  localparam int CHAIN_WINDOW = 30;
+  localparam int CHAIN_LENGTH = 4;
 
   // Register map
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -98,6 +106,14 @@ package bpu_model_pkg;
     return ACCURACY_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
   endfunction
 
+  function automatic address_t slots_place(int window, int slot);
+    return SLOTS_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic address_t update_place(int window, int slot);
+    return UPDATE_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
   function automatic address_t window_end(address_t start);
     return {start[38:5], 5'b0} + 39'd32;
   endfunction
@@ -129,6 +145,9 @@ package bpu_model_pkg;
     endfunction
   endclass
 
+  // A transfer is known by the address of its last halfword, which its slot
+  // names. A 4-byte one also takes the halfword before, which may lie in the
+  // window before.
   class transfer;
     address_t address;
     logic [2:0] kind;
@@ -166,6 +185,7 @@ package bpu_model_pkg;
     logic [3:0] taken_slot;
     bit on_path;
     outcome_t outcome;
+    arch_state state_before;
     arch_state state_after;
     bit repair_sent;
     bit repaired;
@@ -188,6 +208,8 @@ package bpu_model_pkg;
     address_t steady_address;
     address_t fresh_a_address;
     address_t fresh_b_address;
+    address_t detour_address;
+    string layout_errors[$];
 
     function new(int outer, int layout = LAYOUT_TRAINING);
       outer_iterations = outer;
@@ -198,8 +220,14 @@ package bpu_model_pkg;
       spinning = 0;
       noisy = 0;
       noise_path = 0;
-      if (layout == LAYOUT_ACCURACY) build_accuracy();
-      else build();
+      detour_address = 0;
+      case (layout)
+        LAYOUT_ACCURACY: build_accuracy();
+        LAYOUT_SLOTS: build_slots();
+        LAYOUT_UPDATE: build_update();
+        default: build();
+      endcase
+      check_layout();
     endfunction
 
     function int id_at(address_t address);
@@ -245,12 +273,13 @@ package bpu_model_pkg;
       address_t function_steady = place(44, 2);
       boot_address = place(8, 0);
       steady_address = place(40, 0);
+      detour_address = steady_address;
       fresh_a_address = place(FRESH_A_WINDOW, 0);
       fresh_b_address = place(FRESH_B_WINDOW, 0);
 
       // Outer training loop
       add(place(8, 3), KIND_BRANCH, 2, place(8, 12), RULE_PATTERN, 4, 4'b0110);
-      add(place(8, 6), KIND_CALL, 4, function_one);
+      add(place(8, 7), KIND_CALL, 4, function_one);
       add(place(8, 8), KIND_BRANCH, 2, place(8, 5), RULE_LOOP, 3);
       add(place(8, 10), KIND_JUMP, 2, place(9, 0));
       add(place(8, 12), KIND_JUMP, 2, place(9, 4));
@@ -260,10 +289,10 @@ package bpu_model_pkg;
       add(place(9, 9), KIND_INDIRECT, 2, place(10, 0));
       add_target(place(9, 9), place(10, 6));
       add_target(place(9, 9), place(11, 1));
-      add(place(10, 3), KIND_INDIRECT_CALL, 4, function_one);
+      add(place(10, 4), KIND_INDIRECT_CALL, 4, function_one);
       add(place(10, 8), KIND_BRANCH, 2, place(10, 6), RULE_LOOP, 5);
       add(place(10, 10), KIND_JUMP, 2, place(11, 1));
-      add(place(11, 4), KIND_CALL, 4, function_three);
+      add(place(11, 5), KIND_CALL, 4, function_three);
       add(place(11, 7), KIND_BRANCH, 2, boot_address, RULE_LOOP, outer_iterations);
       add(place(12, 5), KIND_JUMP, 2, steady_address);
 
@@ -271,12 +300,12 @@ package bpu_model_pkg;
       add(place(16, 4), KIND_BRANCH, 2, place(16, 8), RULE_PATTERN, 2, 2'b10);
       add(place(16, 6), KIND_RETURN, 2, 0);
       add(place(16, 10), KIND_RETURN, 2, 0);
-      add(place(17, 1), KIND_CALL, 4, function_one);
+      add(place(17, 2), KIND_CALL, 4, function_one);
       add(place(17, 5), KIND_RETURN, 2, 0);
-      add(place(18, 9), KIND_RETURN, 4, 0);
+      add(place(18, 10), KIND_RETURN, 4, 0);
 
       // Steady loop, six blocks that every unit predicts alike
-      add(place(40, 3), KIND_CALL, 4, function_steady);
+      add(place(40, 4), KIND_CALL, 4, function_steady);
       add(place(40, 8), KIND_INDIRECT, 2, place(41, 1));
       add(place(41, 6), KIND_BRANCH, 2, place(41, 10), RULE_NEVER);
       add(place(41, 11), KIND_BRANCH, 2, boot_address, RULE_FLAG, EXIT_TRAINING);
@@ -330,10 +359,10 @@ package bpu_model_pkg;
       add(accuracy_place(THIRD_TARGET_WINDOW, 5), KIND_JUMP, 2, accuracy_place(8, 1));
 
       // Nested calls, a branch to a second call site, and the jump back
-      add(accuracy_place(8, 3), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW, 0));
+      add(accuracy_place(8, 4), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW, 0));
       add(accuracy_place(8, 8), KIND_BRANCH, 2, accuracy_place(9, 1), RULE_SWITCH);
       add(accuracy_place(8, 10), KIND_JUMP, 2, accuracy_place(EARLY_EXIT_WINDOW, 0));
-      add(accuracy_place(9, 3), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW, 0));
+      add(accuracy_place(9, 4), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW, 0));
       add(accuracy_place(9, 8), KIND_JUMP, 2, accuracy_place(SECOND_PATH_WINDOW, 0));
 
       // Rest of the second path, none of it seen before the switch
@@ -341,7 +370,7 @@ package bpu_model_pkg;
       add(accuracy_place(SECOND_PATH_WINDOW, 6), KIND_JUMP, 2, accuracy_place(SECOND_PATH_WINDOW + 1, 3));
       add(accuracy_place(SECOND_PATH_WINDOW + 1, 10), KIND_BRANCH, 2, accuracy_place(SECOND_PATH_WINDOW + 2, 1), RULE_ONE_MISS, 0, -1);
       add(accuracy_place(SECOND_PATH_WINDOW + 2, 3), KIND_BRANCH, 2, accuracy_place(SECOND_PATH_WINDOW + 2, 5), RULE_ONE_MISS, 0, -1);
-      add(accuracy_place(SECOND_PATH_WINDOW + 2, 5), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW + CALL_DEPTH - 1, 0));
+      add(accuracy_place(SECOND_PATH_WINDOW + 2, 6), KIND_CALL, 4, accuracy_place(FUNCTION_WINDOW + CALL_DEPTH - 1, 0));
       add(accuracy_place(SECOND_PATH_WINDOW + 2, 7), KIND_JUMP, 2, accuracy_place(0, 0));
 
       // Branch taken in one run of three ahead of a branch that is always taken
@@ -378,12 +407,85 @@ package bpu_model_pkg;
         int window = FUNCTION_WINDOW + level;
         add(accuracy_place(window, 0), KIND_JUMP, 2, accuracy_place(window, 2));
         if (level < CALL_DEPTH - 1) begin
-          add(accuracy_place(window, 2), KIND_CALL, 4, accuracy_place(window + 1, 0));
+          add(accuracy_place(window, 3), KIND_CALL, 4, accuracy_place(window + 1, 0));
           add(accuracy_place(window, 4), KIND_RETURN, 2, 0);
         end else begin
           add(accuracy_place(window, 2), KIND_RETURN, 2, 0);
         end
       end
+    endfunction
+
+    // One loop through transfers at the window edges, nested calls and two
+    // branches that the history ties together
+    function void build_slots();
+      address_t chain = slots_place(CHAIN_WINDOW, 0);
+      boot_address = slots_place(0, 0);
+      steady_address = boot_address;
+      detour_address = slots_place(3, 0);
+      fresh_a_address = chain;
+      fresh_b_address = 0;
+
+      // Branch taken in one pass of three
+      add(slots_place(0, 2), KIND_BRANCH, 2, slots_place(0, 4), RULE_PATTERN, 3, 3'b001);
+      add(slots_place(0, 4), KIND_JUMP, 2, slots_place(1, 0));
+
+      // Jump whose first half is the last slot of window 1
+      add(slots_place(2, 0), KIND_JUMP, 4, slots_place(3, 0));
+
+      // Call whose first half is the last slot of window 3, returning to slot 1 of window 4
+      add(slots_place(4, 0), KIND_CALL, 4, slots_place(20, 0));
+      add(slots_place(20, 3), KIND_RETURN, 2, 0);
+
+      // Branch that repeats the first one, then calls in the last slot
+      add(slots_place(4, 5), KIND_BRANCH, 2, slots_place(4, 7), RULE_PATTERN, 3, 3'b001);
+      add(slots_place(4, 15), KIND_CALL, 4, slots_place(21, 0));
+      add(slots_place(21, 2), KIND_RETURN, 2, 0);
+      add(slots_place(5, 15), KIND_INDIRECT_CALL_SHORT, 2, slots_place(22, 0));
+      add(slots_place(22, 1), KIND_RETURN, 2, 0);
+
+      // Outer function that calls an inner one
+      add(slots_place(6, 3), KIND_CALL, 4, slots_place(23, 0));
+      add(slots_place(23, 5), KIND_CALL, 4, slots_place(24, 0));
+      add(slots_place(23, 8), KIND_RETURN, 2, 0);
+      add(slots_place(24, 6), KIND_RETURN, 2, 0);
+
+      // Way out to call sites that no table has seen, and back to the head
+      add(slots_place(6, 6), KIND_BRANCH, 2, chain, RULE_FLAG, EXIT_FRESH_A);
+      add(slots_place(6, 9), KIND_JUMP, 2, boot_address);
+      for (int k = 0; k < CHAIN_LENGTH; k++)
+        add(slots_place(CHAIN_WINDOW + k, 15), KIND_CALL, 4, slots_place(21, 0));
+      add(slots_place(CHAIN_WINDOW + CHAIN_LENGTH, 1), KIND_JUMP, 2, boot_address);
+    endfunction
+
+    // Two-block loop: a branch taken on its first run only, then an indirect
+    // jump that the first run skips
+    function void build_update();
+      boot_address = update_place(0, 0);
+      steady_address = boot_address;
+      detour_address = boot_address;
+      fresh_a_address = 0;
+      fresh_b_address = 0;
+      add(update_place(0, 3), KIND_BRANCH, 2, update_place(2, 0), RULE_FIRST);
+      add(update_place(0, 9), KIND_INDIRECT, 2, update_place(1, 0));
+      add(update_place(1, 2), KIND_JUMP, 2, boot_address);
+      add(update_place(2, 2), KIND_JUMP, 2, boot_address);
+    endfunction
+
+    // Find overlaps, and targets on the last halfword of a 4-byte transfer
+    function void check_layout();
+      address_t starts[$];
+      foreach (transfers[k]) begin
+        if (transfers[k].length == 4 && index_of.exists(transfers[k].address - 2))
+          layout_errors.push_back($sformatf("transfer at %h overlaps the 4-byte one at %h", transfers[k].address - 2, transfers[k].address));
+        if (transfers[k].kind != KIND_RETURN)
+          for (int t = 0; t < transfers[k].target_count; t++) starts.push_back(transfers[k].targets[t]);
+      end
+      starts.push_back(boot_address);
+      starts.push_back(steady_address);
+      if (detour_address != 0) starts.push_back(detour_address);
+      foreach (starts[k])
+        if (index_of.exists(starts[k]) && transfers[index_of[starts[k]]].length == 4)
+          layout_errors.push_back($sformatf("target %h is the last halfword of a 4-byte transfer", starts[k]));
     endfunction
 
     function void restart();
@@ -437,13 +539,9 @@ package bpu_model_pkg;
             default: taken = 1;
           endcase
         end
-        KIND_CALL: push(item.address + 4);
+        KIND_CALL: push(item.address + 2);
         KIND_INDIRECT: target = item.targets[seen % item.target_count];
-        KIND_INDIRECT_CALL: begin
-          target = item.targets[seen % item.target_count];
-          push(item.address + 4);
-        end
-        KIND_INDIRECT_CALL_SHORT: begin
+        KIND_INDIRECT_CALL, KIND_INDIRECT_CALL_SHORT: begin
           target = item.targets[seen % item.target_count];
           push(item.address + 2);
         end
@@ -458,6 +556,9 @@ package bpu_model_pkg;
     endfunction
 
     // Walk the window from the start and find the first place where the prediction leaves the true path
+    // A slot that names nothing may hold the first half of a 4-byte transfer.
+    // In slot 15 that transfer belongs to the next window's block, and a block
+    // that starts on its last halfword, in slot 0, still runs it.
     function outcome_t resolve(address_t start, logic predicted_taken, logic [3:0] predicted_slot, address_t predicted_next);
       outcome_t result;
       address_t window = {start[38:5], 5'b0};
@@ -470,7 +571,7 @@ package bpu_model_pkg;
         bit taken;
         address_t target;
 
-        // Predicted taken where no transfer starts
+        // Predicted taken where no transfer is named
         if (!index_of.exists(here)) begin
           if (predicted_taken && slot == predicted_slot) begin
             result.mispredict = 1;
@@ -506,7 +607,7 @@ package bpu_model_pkg;
               result.agent = repair_agent(item.kind);
             end
           end else begin
-            result.next = here + address_t'(item.length);
+            result.next = here + 2;
             result.mispredict = 1;
             result.agent = AGENT_BACKEND;
           end
@@ -520,20 +621,7 @@ package bpu_model_pkg;
           result.agent = repair_agent(item.kind);
           return result;
         end
-
-        // Predicted taken on the second half of a 4-byte instruction
-        if (item.length == 4 && predicted_taken && slot + 1 == predicted_slot) begin
-          result.mispredict = 1;
-          result.implausible = 1;
-          result.agent = AGENT_PREDECODE;
-          result.slot = 4'd15;
-          result.kind = KIND_NONE;
-          result.taken = 0;
-          result.target = 0;
-          result.next = here + 4;
-          return result;
-        end
-        slot += item.length / 2;
+        slot++;
       end
 
       // Fall through to the next window

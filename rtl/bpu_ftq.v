@@ -26,6 +26,7 @@ module bpu_ftq #(
   input              flush,
   input              restore_valid,
   input              restore_boot,
+  input              restore_keep,
   input      [4:0]   restore_index,
   input      [31:0]  restore_select,
   input      [31:0]  restore_cond_select,
@@ -191,7 +192,7 @@ module bpu_ftq #(
   assign restore_ras_top = restore_word[RAS_TOP +: 38];
 
   assign commit_pc = commit_word[START +: 38];
-  assign commit_redirected = |(commit_select & (redirected | ({FTQ_DEPTH{truncate}} & restore_select[FTQ_DEPTH-1:0])));
+  assign commit_redirected = |(commit_select & (redirected | ({FTQ_DEPTH{truncate & restore_keep}} & restore_select[FTQ_DEPTH-1:0])));
 
   // Mark entries that a redirect or a correction named
   // The commit port flags only back-end redirects, and the update must also
@@ -200,20 +201,23 @@ module bpu_ftq #(
     if (!rst_n) begin
       redirected <= {FTQ_DEPTH{1'b0}};
     end else begin
-      redirected <= (redirected | ({FTQ_DEPTH{truncate}} & restore_select[FTQ_DEPTH-1:0]))
+      redirected <= (redirected | ({FTQ_DEPTH{truncate & restore_keep}} & restore_select[FTQ_DEPTH-1:0]))
                     & ~({FTQ_DEPTH{enqueue_valid}} & ({{(FTQ_DEPTH-1){1'b0}}, 1'b1} << enqueue_pointer[4:0]));
     end
   end
   assign commit_fold = commit_word[FOLD +: 124];
 
   // Cut the queue after the redirected entry
-  // The entry stays, so the new tail is one past it. When that equals the
-  // head index, the queue is either full again (the redirect named its
-  // youngest entry) or empty (the entry is already committed).
-  assign truncated_index = (restore_index == LAST) ? 5'd0 : restore_index + 5'd1;
+  // A kept entry stays, so the new tail is one past it. When that equals
+  // the head index, the queue is either full again (the redirect named its
+  // youngest entry) or empty (the entry is already committed). An entry
+  // that is given up is removed too, so the new tail is the entry itself,
+  // and when that equals the head index the queue is empty.
+  assign truncated_index = ~restore_keep ? restore_index :
+                           (restore_index == LAST) ? 5'd0 : restore_index + 5'd1;
   assign truncated_wrap = (truncated_index > commit_pointer[4:0]) ? commit_pointer[5] :
                           (truncated_index < commit_pointer[4:0]) ? ~commit_pointer[5] :
-                          (full ? ~commit_pointer[5] : commit_pointer[5]);
+                          (restore_keep & full ? ~commit_pointer[5] : commit_pointer[5]);
   assign truncated_pointer = {truncated_wrap, truncated_index};
   assign truncate = restore_valid & ~restore_boot;
   assign tail_pointer = truncate ? truncated_pointer : enqueue_pointer;

@@ -14,6 +14,7 @@ module bpu_predict_pipe (
   input  [3:0]   be_redirect_slot,
   input  [2:0]   be_redirect_kind,
   input          be_redirect_taken,
+  input          be_redirect_keep,
   input  [38:1]  be_redirect_target,
 
   // Predecode correction
@@ -104,6 +105,7 @@ module bpu_predict_pipe (
   output         redirect_flush,
   output         restore_valid,
   output         restore_boot,
+  output         restore_keep,
   output [4:0]   restore_index,
   output [31:0]  restore_select,
   output [31:0]  restore_cond_select,
@@ -152,6 +154,7 @@ module bpu_predict_pipe (
   reg  [3:0]   restore_q_slot;
   reg  [2:0]   restore_q_kind;
   reg          restore_q_taken;
+  reg          restore_q_keep;
   wire [4:0]   restore_source_index;
   wire         restore_cond;
   wire         restore_call;
@@ -258,7 +261,9 @@ module bpu_predict_pipe (
   assign correction_act = correction_valid & ~be_redirect_valid;
 
   // Treat a correction that names a transfer as taken
-  assign correction_taken = (correction_kind != 3'd0) & (correction_slot != 4'd15);
+  // Kind 0 says that the block has no transfer; every slot, 15 included,
+  // can hold one.
+  assign correction_taken = correction_kind != 3'd0;
 
   // Register the restore request
   // Only be_redirect_valid and be_redirect_target act in the cycle they
@@ -274,6 +279,7 @@ module bpu_predict_pipe (
     restore_q_slot <= be_redirect_valid ? be_redirect_slot : correction_slot;
     restore_q_kind <= be_redirect_valid ? be_redirect_kind : correction_kind;
     restore_q_taken <= be_redirect_valid ? be_redirect_taken : correction_taken;
+    restore_q_keep <= ~be_redirect_valid | be_redirect_keep;
   end
 
   always @(posedge clk) begin
@@ -289,6 +295,7 @@ module bpu_predict_pipe (
   assign restore_valid = restore_q_valid;
   assign restore_boot = restore_q_valid & restore_q_boot;
   assign restore_index = restore_q_index;
+  assign restore_keep = restore_q_keep;
   assign restore_select = restore_q_select;
 
   // Read the entry's branch flag through a copy of the select
@@ -297,19 +304,23 @@ module bpu_predict_pipe (
   assign restore_cond_select = restore_q_cond_select;
 
   // Apply the resolved transfer to the restored history and stack
+  // An entry that is kept gets its resolved transfer. One that is given up
+  // leaves the state as it was before its block, which the entry holds.
   assign restore_cond = restore_q_kind == KIND_COND;
   assign restore_call = (restore_q_kind == KIND_CALL) | (restore_q_kind == KIND_INDIRECT_CALL) | (restore_q_kind == KIND_SHORT_CALL);
 
   assign history_restore_valid = restore_valid & ~restore_boot;
-  assign history_restore_shift = restore_cond | restore_has_cond;
-  assign history_restore_bit = restore_cond & restore_q_taken;
+  assign history_restore_shift = restore_q_keep & (restore_cond | restore_has_cond);
+  assign history_restore_bit = restore_q_keep & restore_cond & restore_q_taken;
 
   assign ras_restore_valid = restore_valid & ~restore_boot;
-  assign ras_restore_push = restore_q_taken & restore_call;
-  assign ras_restore_pop = restore_q_taken & (restore_q_kind == KIND_RETURN);
+  assign ras_restore_push = restore_q_keep & restore_q_taken & restore_call;
+  assign ras_restore_pop = restore_q_keep & restore_q_taken & (restore_q_kind == KIND_RETURN);
 
   // Give the return address offset within the window
-  assign ras_restore_offset = {1'b0, restore_q_slot} + ((restore_q_kind == KIND_SHORT_CALL) ? 5'd1 : 5'd2);
+  // A slot names the last halfword of its transfer, so every call returns
+  // to the halfword after its slot, which may open the next window.
+  assign ras_restore_offset = {1'b0, restore_q_slot} + 5'd1;
 
   // Decide the stall
   // An update stall holds only F1. A block already past the table read
@@ -572,7 +583,7 @@ module bpu_predict_pipe (
   assign stack_call = (stack_kind == KIND_CALL) | (stack_kind == KIND_INDIRECT_CALL) | (stack_kind == KIND_SHORT_CALL);
   assign ras_push = f3_fire & stack_taken & stack_call;
   assign ras_pop = f3_fire & stack_taken & (stack_kind == KIND_RETURN);
-  assign push_low = {1'b0, record_slot} + ((stack_kind == KIND_SHORT_CALL) ? 5'd1 : 5'd2);
+  assign push_low = {1'b0, record_slot} + 5'd1;
   assign ras_push_address = {push_low[4] ? f3_next_window : f3_start[38:5], push_low[3:0]};
 
   // Report events

@@ -35,6 +35,7 @@ module sirente_bpu #(
   input  [3:0]   be_redirect_slot,
   input  [2:0]   be_redirect_kind,
   input          be_redirect_taken,
+  input          be_redirect_keep,
   input  [38:0]  be_redirect_target,
 
   // Commit update
@@ -148,6 +149,7 @@ module sirente_bpu #(
   wire         redirect_flush;
   wire         restore_valid;
   wire         restore_boot;
+  wire         restore_keep;
   wire [4:0]   restore_index;
   wire [31:0]  restore_select;
   wire [31:0]  restore_cond_select;
@@ -251,6 +253,7 @@ module sirente_bpu #(
     .be_redirect_slot         (be_redirect_slot),
     .be_redirect_kind         (be_redirect_kind),
     .be_redirect_taken        (be_redirect_taken),
+    .be_redirect_keep         (be_redirect_keep),
     .be_redirect_target       (be_redirect_target[38:1]),
     .fetch_pd_valid           (fetch_pd_valid),
     .fetch_pd_ftq_index       (fetch_pd_ftq_index),
@@ -327,6 +330,7 @@ module sirente_bpu #(
     .redirect_flush           (redirect_flush),
     .restore_valid            (restore_valid),
     .restore_boot             (restore_boot),
+    .restore_keep             (restore_keep),
     .restore_index            (restore_index),
     .restore_select           (restore_select),
     .restore_cond_select      (restore_cond_select),
@@ -434,6 +438,7 @@ module sirente_bpu #(
     .flush                   (redirect_flush),
     .restore_valid           (restore_valid),
     .restore_boot            (restore_boot),
+    .restore_keep            (restore_keep),
     .restore_index           (restore_index),
     .restore_select          (restore_select),
     .restore_cond_select     (restore_cond_select),

@@ -41,6 +41,7 @@ module sirente_bpu_tb;
   logic [3:0] be_redirect_slot;
   logic [2:0] be_redirect_kind;
   logic be_redirect_taken;
+  logic be_redirect_keep;
   logic [38:0] be_redirect_target;
 
   // Commit update
@@ -87,6 +88,7 @@ module sirente_bpu_tb;
     .be_redirect_slot      (be_redirect_slot),
     .be_redirect_kind      (be_redirect_kind),
     .be_redirect_taken     (be_redirect_taken),
+    .be_redirect_keep      (be_redirect_keep),
     .be_redirect_target    (be_redirect_target),
     .be_commit_valid       (be_commit_valid),
     .be_commit_taken       (be_commit_taken),
@@ -114,11 +116,16 @@ module sirente_bpu_tb;
   localparam int SCENARIO_COMMIT_ONE = 7;
   localparam int SCENARIO_EMPTY_COMMIT = 8;
   localparam int SCENARIO_CORRECTION_PAIR = 9;
+  localparam int SCENARIO_COMMITS_AFTER = 10;
 
   // How the back end flags a repaired block at its commit
   localparam int FLAG_AS_REDIRECTED = 0;
   localparam int FLAG_NEVER = 1;
   localparam int FLAG_RANDOM = 2;
+
+  // Where a redirect that gives up its entry sends fetch
+  localparam int RETARGET_RETRY = 0;
+  localparam int RETARGET_NEW_PATH = 1;
 
   localparam address_t NOWHERE = 39'h12_3400_0780;
 
@@ -229,6 +236,25 @@ module sirente_bpu_tb;
   logic [2:0] scenario_epoch;
   logic [4:0] scenario_index;
   int scenario_blocks;
+  bit scenario_keep;
+  int scenario_retarget;
+  bit scenario_oldest;
+  address_t scenario_start;
+  bit scenario_need_taken;
+  int scenario_younger;
+  int scenario_empty_commits;
+  int give_up_percent;
+  longint give_ups;
+  longint new_paths;
+
+  // Taken transfers on the true path, by address and target
+  bit transfer_log;
+  int predicted_right[string];
+  int predicted_wrong[string];
+  int starts_seen[address_t];
+  address_t watch_address;
+  address_t watch_target;
+  block_record watched_block;
 
   // Statistics
   longint transfers_total;
@@ -419,6 +445,23 @@ module sirente_bpu_tb;
     scenario_epoch = 0;
     scenario_index = 0;
     scenario_blocks = 0;
+    scenario_keep = 1;
+    scenario_retarget = RETARGET_RETRY;
+    scenario_oldest = 0;
+    scenario_start = 0;
+    scenario_need_taken = 0;
+    scenario_younger = 0;
+    scenario_empty_commits = 0;
+    give_up_percent = 0;
+    give_ups = 0;
+    new_paths = 0;
+    transfer_log = 0;
+    predicted_right.delete();
+    predicted_wrong.delete();
+    starts_seen.delete();
+    watch_address = 0;
+    watch_target = 0;
+    watched_block = null;
     transfers_total = 0;
     path_blocks = 0;
     mispredicts = 0;
@@ -483,6 +526,7 @@ module sirente_bpu_tb;
     be_redirect_slot = 0;
     be_redirect_kind = 0;
     be_redirect_taken = 0;
+    be_redirect_keep = 1;
     be_redirect_target = 0;
     be_commit_valid = 0;
     be_commit_taken = 0;
@@ -556,16 +600,17 @@ module sirente_bpu_tb;
     return null;
   endfunction
 
-  // Restart the true path after the block that a redirect or correction named
-  function automatic void restart_path(block_record block, address_t target);
+  // Restart the true path after the block that a redirect or correction named,
+  // or before it where the redirect gives the block up
+  function automatic void restart_path(block_record block, address_t target, bit keep = 1);
     if (!block.on_path) begin
       fail($sformatf("bench repaired wrong-path block %0d", block.index));
       return;
     end
-    model.state = block.state_after.copy();
+    model.state = keep ? block.state_after.copy() : block.state_before.copy();
     path_ok = 1;
     path_next = target;
-    block.repaired = 1;
+    if (keep) block.repaired = 1;
     if (repair_block != null) begin
       if (repair_block.serial >= block.serial) repair_block = null;
     end
@@ -667,6 +712,53 @@ module sirente_bpu_tb;
     return {block.start[38:5], 5'b0} + address_t'(block.outcome.slot) * 2;
   endfunction
 
+  function automatic string transfer_key(address_t address, address_t target);
+    return $sformatf("%h>%h", address, target);
+  endfunction
+
+  // Log a taken transfer of the true path and whether the block predicted it
+  function automatic void log_transfer(block_record block);
+    string key;
+    address_t address;
+    if (starts_seen.exists(block.start)) starts_seen[block.start]++;
+    else starts_seen[block.start] = 1;
+    if (!block.outcome.taken) return;
+    address = {block.start[38:5], 5'b0} + address_t'(block.outcome.slot) * 2;
+    if (watched_block == null && address == watch_address && block.outcome.target == watch_target) watched_block = block;
+    key = transfer_key(address, block.outcome.target);
+    if (!predicted_right.exists(key)) begin
+      predicted_right[key] = 0;
+      predicted_wrong[key] = 0;
+    end
+    if (block.outcome.mispredict) predicted_wrong[key]++;
+    else predicted_right[key]++;
+  endfunction
+
+  function automatic void clear_transfer_log();
+    predicted_right.delete();
+    predicted_wrong.delete();
+    starts_seen.delete();
+  endfunction
+
+  function automatic int right_count(address_t address, address_t target);
+    string key = transfer_key(address, target);
+    return predicted_right.exists(key) ? predicted_right[key] : 0;
+  endfunction
+
+  function automatic int wrong_count(address_t address, address_t target);
+    string key = transfer_key(address, target);
+    return predicted_wrong.exists(key) ? predicted_wrong[key] : 0;
+  endfunction
+
+  // Check that a transfer ran since the log was cleared and was predicted every time
+  function automatic void expect_predicted(address_t address, address_t target, string what);
+    int right = right_count(address, target);
+    int wrong = wrong_count(address, target);
+    if (wrong != 0 || right == 0)
+      fail($sformatf("%s at %h to %h: predicted %0d times, mispredicted %0d times", what, address, target, right, wrong));
+    else note($sformatf("%s at %h to %h predicted in all %0d runs", what, address, target, right));
+  endfunction
+
   // A block that fetch takes in this cycle
   function automatic void take_block();
     block_record block = new();
@@ -688,8 +780,10 @@ module sirente_bpu_tb;
     // Judge it against the true path
     if (path_ok) begin
       if (fetch_start != path_next) fail($sformatf("block %h is not on the true path, which continues at %h", fetch_start, path_next));
+      block.state_before = model.state.copy();
       block.outcome = model.resolve(fetch_start, fetch_taken, fetch_taken_slot, fetch_next);
       block.state_after = model.state.copy();
+      if (transfer_log) log_transfer(block);
       path_blocks++;
       if (fetch_start == model.steady_address) steady_visits++;
       if (fetch_start == model.fresh_a_address || fetch_start == model.fresh_b_address) fresh_visits++;
@@ -781,10 +875,22 @@ module sirente_bpu_tb;
       fail("bench drove a redirect without a block");
       return;
     end
-    redirect_block.backend_redirected = 1;
     remove_younger(redirect_block.serial);
-    restart_path(redirect_block, be_redirect_target);
-    expect_first(be_redirect_target, index_after(redirect_block.index), cycle, cycle + 4, 1);
+    if (be_redirect_keep) begin
+      redirect_block.backend_redirected = 1;
+      restart_path(redirect_block, be_redirect_target);
+      expect_first(be_redirect_target, index_after(redirect_block.index), cycle, cycle + 4, 1);
+      return;
+    end
+
+    // Remove the given-up entry as well, so the new block takes its index
+    if (alive.size() == 0 || alive[alive.size() - 1] != redirect_block) begin
+      fail($sformatf("bench gave up entry %0d, which is not alive", redirect_block.index));
+      return;
+    end
+    void'(alive.pop_back());
+    restart_path(redirect_block, be_redirect_target, 0);
+    expect_first(be_redirect_target, redirect_block.index, cycle, cycle + 4, 1);
   endfunction
 
   // The correction registered in the previous cycle acts in this one unless it is dropped
@@ -860,9 +966,14 @@ module sirente_bpu_tb;
     // A block waits in F3 only if no update stall held the pipeline as the
     // queue filled, which commits held for a while make sure of
     if (be_commit_valid) begin
-      if (alive.size() == depth && depth_known && !be_redirect_valid && !first_pending && cycle > last_commit_cycle + 20)
-        full_release_due = cycle + 4;
-      take_commit();
+      // Ignore a commit of the entry that a redirect gives up in the same cycle
+      if (be_redirect_valid && !be_redirect_keep && !boot_pending && alive.size() > 0 && alive[0] == redirect_block) begin
+        if (verbose) note($sformatf("commit ignored, entry %0d is given up in the same cycle", redirect_block.index));
+      end else begin
+        if (alive.size() == depth && depth_known && !be_redirect_valid && !first_pending && cycle > last_commit_cycle + 20)
+          full_release_due = cycle + 4;
+        take_commit();
+      end
       last_commit_cycle = cycle;
     end
     epoch_next = epoch;
@@ -905,16 +1016,59 @@ module sirente_bpu_tb;
   endfunction
 
   // Drivers for the next cycle
-  task automatic drive_redirect(block_record block);
+  // A redirect that gives its entry up sends fetch to the given target, and
+  // its resolved-transfer fields are ignored, so they carry the block's own
+  // outcome or noise.
+  task automatic drive_redirect(block_record block, bit keep = 1, address_t target = 0, bit resolved_fields = 1);
     be_redirect_valid <= 1'b1;
     be_redirect_ftq_index <= block.index;
-    be_redirect_slot <= block.outcome.slot;
-    be_redirect_kind <= block.outcome.kind;
-    be_redirect_taken <= block.outcome.taken;
-    be_redirect_target <= block.outcome.next;
+    be_redirect_keep <= keep;
+    if (keep || resolved_fields) begin
+      be_redirect_slot <= block.outcome.slot;
+      be_redirect_kind <= block.outcome.kind;
+      be_redirect_taken <= block.outcome.taken;
+    end else begin
+      be_redirect_slot <= 4'(random_source.next());
+      be_redirect_kind <= 3'(random_source.next());
+      be_redirect_taken <= random_source.percent(50);
+    end
+    be_redirect_target <= keep ? block.outcome.next : target;
     redirect_block = block;
-    block.repair_sent = 1;
+    if (keep) block.repair_sent = 1;
   endtask
+
+  // Give up an entry, as after a trap, and fetch again at its start or elsewhere
+  // A new path starts only from a block outside any call, at a place of the
+  // program that runs at that depth too.
+  task automatic give_up(block_record block, int retarget, bit resolved_fields);
+    address_t target = block.start;
+    if (retarget == RETARGET_NEW_PATH && block.state_before.depth == 0 && model.detour_address != 0)
+      target = (block.start == model.detour_address) ? model.boot_address : model.detour_address;
+    give_ups++;
+    if (target != block.start) new_paths++;
+    drive_redirect(block, 0, target, resolved_fields);
+  endtask
+
+  function automatic int random_retarget();
+    return random_source.percent(50) ? RETARGET_NEW_PATH : RETARGET_RETRY;
+  endfunction
+
+  // Pick the block that a directed redirect names
+  function automatic block_record scenario_pick();
+    if (scenario_oldest) begin
+      if (alive.size() > 0 && alive[0].on_path) return alive[0];
+      return null;
+    end
+    if (scenario_start != 0) begin
+      for (int k = alive.size() - 1; k >= 0; k--) begin
+        if (alive[k].on_path && alive[k].start == scenario_start && !alive[k].outcome.mispredict
+            && (!scenario_need_taken || alive[k].outcome.taken) && alive.size() - 1 - k >= scenario_younger)
+          return alive[k];
+      end
+      return null;
+    end
+    return pick_on_path(scenario_distance);
+  endfunction
 
   task automatic drive_correction(block_record block, logic [2:0] correction_epoch, logic [4:0] index, bit bogus);
     fetch_pd_valid <= 1'b1;
@@ -966,9 +1120,10 @@ module sirente_bpu_tb;
     quiet = repair_block == null && !first_pending && !correction_previous && !fetch_pd_valid && !be_redirect_valid;
     case (scenario)
       SCENARIO_REDIRECT: begin
-        older = pick_on_path(scenario_distance);
+        older = scenario_pick();
         if (quiet && older != null) begin
-          drive_redirect(older);
+          if (scenario_keep) drive_redirect(older);
+          else give_up(older, scenario_retarget, scenario_start != 0);
           redirect_used = 1;
           if (scenario_commit && alive.size() > 0) begin
             if (commit_ready(alive[0], 1)) begin
@@ -977,7 +1132,24 @@ module sirente_bpu_tb;
             end
           end
           scenario = SCENARIO_NONE;
+          if (scenario_empty_commits > 0) begin
+            scenario = SCENARIO_COMMITS_AFTER;
+            scenario_step = scenario_empty_commits;
+          end
         end
+      end
+      SCENARIO_COMMITS_AFTER: begin
+        be_commit_valid <= 1'b1;
+        be_commit_taken <= 1'b1;
+        be_commit_slot <= 4'd5;
+        be_commit_kind <= KIND_JUMP;
+        be_commit_branch_mask <= 16'h0001;
+        be_commit_mispredict <= 1'b0;
+        be_commit_target <= NOWHERE;
+        commit_block = null;
+        commit_used = 1;
+        scenario_step--;
+        if (scenario_step == 0) scenario = SCENARIO_NONE;
       end
       SCENARIO_RACE_SAME: begin
         younger = pick_on_path(0);
@@ -1038,13 +1210,15 @@ module sirente_bpu_tb;
           younger = pick_on_path(0);
           older = pick_on_path(scenario_distance + 1);
           if (quiet && younger != null && older != null) begin
-            drive_redirect(younger);
+            if (give_up_percent > 0 && random_source.percent(give_up_percent)) give_up(younger, random_retarget(), 0);
+            else drive_redirect(younger);
             redirect_used = 1;
             scenario_block = older;
             scenario_step = 1;
           end
         end else begin
-          drive_redirect(scenario_block);
+          if (give_up_percent > 0 && random_source.percent(give_up_percent)) give_up(scenario_block, random_retarget(), 0);
+          else drive_redirect(scenario_block);
           redirect_used = 1;
           scenario = SCENARIO_NONE;
         end
@@ -1116,6 +1290,7 @@ module sirente_bpu_tb;
       be_redirect_slot <= 4'(random_source.next());
       be_redirect_kind <= 3'(random_source.next());
       be_redirect_taken <= random_source.percent(50);
+      be_redirect_keep <= random_source.percent(50);
       be_redirect_target <= {random_source.next(), random_source.next()};
       be_commit_taken <= random_source.percent(50);
       be_commit_slot <= 4'(random_source.next());
@@ -1133,6 +1308,7 @@ module sirente_bpu_tb;
       if (reset_noise) begin
         be_redirect_valid <= random_source.percent(40);
         be_redirect_ftq_index <= random_source.range(0, 31);
+        be_redirect_keep <= random_source.percent(50);
         be_redirect_target <= NOWHERE;
         be_commit_valid <= random_source.percent(50);
         be_commit_taken <= 1'b1;
@@ -1154,6 +1330,7 @@ module sirente_bpu_tb;
       be_redirect_slot <= 4'd0;
       be_redirect_kind <= KIND_JUMP;
       be_redirect_taken <= 1'b1;
+      be_redirect_keep <= random_source.percent(50);
       be_redirect_target <= boot_target;
       redirect_boot = 1;
       redirect_used = 1;
@@ -1178,12 +1355,16 @@ module sirente_bpu_tb;
               correction_used = 1;
             end
           end else if (!correction_used) begin
-            drive_redirect(repair_block);
-            redirect_used = 1;
-            if (commit_with_redirect && !commit_used && alive[0] == repair_block && cycle + 1 - repair_block.cycle >= commit_latency) begin
-              drive_commit(repair_block);
-              commit_used = 1;
+            if (give_up_percent > 0 && random_source.percent(give_up_percent)) begin
+              give_up(repair_block, random_retarget(), 0);
+            end else begin
+              drive_redirect(repair_block);
+              if (commit_with_redirect && !commit_used && alive[0] == repair_block && cycle + 1 - repair_block.cycle >= commit_latency) begin
+                drive_commit(repair_block);
+                commit_used = 1;
+              end
             end
+            redirect_used = 1;
           end
         end
       end
@@ -1392,6 +1573,7 @@ module sirente_bpu_tb;
 
   task automatic start_traffic(int outer, int delay, int hold, int layout = LAYOUT_TRAINING);
     model = new(outer, layout);
+    foreach (model.layout_errors[k]) fail($sformatf("program layout: %s", model.layout_errors[k]));
     boot_target = model.boot_address;
     auto_boot = 1;
     boot_delay = delay;
@@ -2134,6 +2316,7 @@ module sirente_bpu_tb;
     commit_with_redirect = 1;
     commit_flag_mode = FLAG_RANDOM;
     junk_fields = 1;
+    give_up_percent = 15;
     for (int round = 0; round < 10; round++) begin
       ready_percent = random_source.range(55, 100);
       commit_latency = random_source.range(5, 14);
@@ -2149,14 +2332,266 @@ module sirente_bpu_tb;
           register_write(REG_CTRL, 32'h3F);
           register_write(REG_INIT, 1);
         end
-        default: play(SCENARIO_REDIRECT, random_source.range(0, 2));
+        default: begin
+          scenario_keep = random_source.percent(50);
+          scenario_retarget = random_retarget();
+          play(SCENARIO_REDIRECT, random_source.range(0, 2));
+          scenario_keep = 1;
+        end
       endcase
       wait_cycles(500);
       register_read(REG_BLOCKS + 6'(random_source.range(0, 6)), value);
     end
     ready_percent = 100;
+    give_up_percent = 0;
     register_write(REG_CTRL, 32'h3F);
     register_read(REG_COMMIT, value);
+    if (give_ups == 0 || new_paths == 0) fail("no entry was given up for a retry and for a new path");
+  endtask
+
+  // Give up an entry and wait until the redirect has been driven
+  task automatic play_give_up(int distance, int retarget, bit oldest = 0, int empty_commits = 0, bit same_cycle_commit = 0);
+    scenario_keep = 0;
+    scenario_retarget = retarget;
+    scenario_oldest = oldest;
+    scenario_empty_commits = empty_commits;
+    scenario_commit = same_cycle_commit;
+    play(SCENARIO_REDIRECT, distance);
+    scenario_keep = 1;
+    scenario_oldest = 0;
+    scenario_empty_commits = 0;
+    scenario_commit = 0;
+  endtask
+
+  // Give up a correctly predicted block that starts at an address, once younger blocks follow it, and fetch it again
+  task automatic retry_block_at(address_t start, int younger, bit need_taken);
+    scenario_keep = 0;
+    scenario_retarget = RETARGET_RETRY;
+    scenario_start = start;
+    scenario_younger = younger;
+    scenario_need_taken = need_taken;
+    play(SCENARIO_REDIRECT, 0);
+    scenario_keep = 1;
+    scenario_start = 0;
+    scenario_younger = 0;
+    scenario_need_taken = 0;
+  endtask
+
+  task automatic run_redirect_keep();
+    logic [31:0] commits_before;
+    logic [31:0] commits_after;
+    logic [31:0] value;
+    longint first_give_ups;
+    start_traffic(1, 2, 12, LAYOUT_SLOTS);
+    read_status();
+    commit_latency = 20;
+    wait_steady(40);
+
+    // Give up the oldest, a middle and the youngest entry
+    note("keep = 0 on the oldest, a middle and the youngest entry, retried and on a new path");
+    for (int retarget = RETARGET_RETRY; retarget <= RETARGET_NEW_PATH; retarget++) begin
+      play_give_up(0, retarget, 1);
+      wait_cycles(12);
+      play_give_up(4, retarget);
+      wait_cycles(12);
+      play_give_up(0, retarget);
+      wait_cycles(12);
+    end
+
+    // Give up the youngest entry of a full queue
+    note("keep = 0 on the youngest entry of a full queue, which must not wait");
+    fill_queue();
+    wait_cycles(10);
+    play_give_up(0, RETARGET_RETRY);
+    wait_cycles(20);
+    note("keep = 1 on the youngest entry of a full queue, which waits for a commit");
+    play(SCENARIO_REDIRECT, 0);
+    wait_cycles(20);
+    play(SCENARIO_COMMIT_ONE, 0);
+    wait_cycles(20);
+    commit_enable = 1;
+    wait_cycles(100);
+
+    // Give up the oldest entry forty times in a row
+    note("40 keep = 0 redirects in a row on the oldest entry, with commits held");
+    commit_enable = 0;
+    wait_cycles(20);
+    register_read(REG_COMMIT, commits_before);
+    first_give_ups = give_ups;
+    for (int k = 0; k < 40 && error_count < 40; k++) play_give_up(0, (k % 3 == 2) ? RETARGET_NEW_PATH : RETARGET_RETRY, 1);
+    if (give_ups - first_give_ups != 40) fail($sformatf("%0d of 40 redirects gave up the oldest entry", give_ups - first_give_ups));
+
+    // Send commits that find no entry
+    note("commits in the cycle of a give-up on the oldest entry and in the three cycles after it");
+    play_give_up(0, RETARGET_RETRY, 1, 3, 1);
+    play_give_up(0, RETARGET_NEW_PATH, 1, 3, 1);
+    wait_cycles(20);
+    register_read(REG_COMMIT, commits_after);
+    if (commits_after != commits_before) fail($sformatf("CNT_COMMIT moved from %0d to %0d with no entry to commit", commits_before, commits_after));
+
+    // Fill the queue again, then commit the rest in order
+    note("the queue fills to its depth, and commits retire the remaining entries in order");
+    fill_queue();
+    wait_cycles(10);
+    play_give_up(3, RETARGET_NEW_PATH);
+    fill_queue();
+    commit_enable = 1;
+    wait_cycles(200);
+    register_read(REG_COMMIT, value);
+
+    // Mix keep = 0 with keep = 1
+    note("keep = 0 and keep = 1 mixed, and in consecutive cycles");
+    for (int k = 0; k < 24 && error_count < 40; k++) begin
+      if (random_source.percent(50)) play(SCENARIO_REDIRECT, random_source.range(0, 4));
+      else play_give_up(random_source.range(0, 4), random_retarget());
+      wait_cycles(random_source.range(0, 12));
+    end
+    give_up_percent = 50;
+    for (int k = 0; k < 8 && error_count < 40; k++) play(SCENARIO_DOUBLE_REDIRECT, random_source.range(0, 2));
+    give_up_percent = 0;
+    wait_steady(10);
+
+    // Check the return stack after a retry
+    // The inner call's block is given up after the two returns and the next
+    // call have been predicted, so the stack has moved past it. Applying the
+    // call on the restore would leave a second copy of the inner return
+    // address, and the outer return would take it.
+    note("return stack after the block of the inner call is given up and retried");
+    for (int round = 0; round < 3 && error_count < 40; round++) begin
+      wait_steady(3);
+      retry_block_at(slots_place(23, 0), 10, 0);
+      clear_transfer_log();
+      transfer_log = 1;
+      wait_steady(2);
+      transfer_log = 0;
+      expect_predicted(slots_place(24, 6), slots_place(23, 6), "inner return after the retry");
+      expect_predicted(slots_place(23, 8), slots_place(6, 4), "outer return after the retry");
+    end
+
+    // Check the history after a retry
+    // The block of a taken branch is given up, so its bit must not enter the
+    // history on the restore. A second copy would shift the history that the
+    // retried branch and the branch that repeats it are predicted from.
+    note("history after the block of a taken branch is given up and retried");
+    for (int round = 0; round < 3 && error_count < 40; round++) begin
+      wait_steady(6);
+      retry_block_at(slots_place(0, 0), 3, 1);
+      open_accuracy_window();
+      clear_transfer_log();
+      transfer_log = 1;
+      wait_steady(4);
+      transfer_log = 0;
+      close_accuracy_window("after the retry");
+      expect_predicted(slots_place(0, 2), slots_place(0, 4), "retried branch");
+      expect_predicted(slots_place(4, 5), slots_place(4, 7), "branch that repeats it");
+      expect_errors(slots_place(0, 2), 0, "retried branch");
+      expect_errors(slots_place(4, 5), 0, "branch that repeats it");
+    end
+    register_read(REG_COMMIT, value);
+    register_read(REG_REDIRECT, value);
+  endtask
+
+  task automatic run_slot_crossing();
+    longint corrections_before;
+    start_traffic(1, 2, 12, LAYOUT_SLOTS);
+    read_status();
+    note("training the loop through transfers at the window edges");
+    wait_steady(30);
+    open_accuracy_window();
+    clear_transfer_log();
+    transfer_log = 1;
+    wait_steady(12);
+    transfer_log = 0;
+    close_accuracy_window("trained loop");
+
+    // Check the jump and the call that cross into the next window
+    expect_fall_through(slots_place(1, 0), "window 1, which holds the first half of the jump");
+    expect_predicted(slots_place(2, 0), slots_place(3, 0), "4-byte jump named by slot 0");
+    expect_fall_through(slots_place(3, 0), "window 3, which holds the first half of the call");
+    expect_predicted(slots_place(4, 0), slots_place(20, 0), "4-byte call named by slot 0");
+    expect_predicted(slots_place(20, 3), slots_place(4, 1), "return from the call named by slot 0");
+
+    // Check the calls in slot 15 that do not cross
+    expect_predicted(slots_place(4, 15), slots_place(21, 0), "4-byte call in slot 15");
+    expect_predicted(slots_place(21, 2), slots_place(5, 0), "return from the 4-byte call in slot 15");
+    expect_predicted(slots_place(5, 15), slots_place(22, 0), "2-byte indirect call in slot 15");
+    expect_predicted(slots_place(22, 1), slots_place(6, 0), "return from the 2-byte indirect call in slot 15");
+
+    // Correct new calls in slot 15
+    note("predecode corrections that name new calls in slot 15");
+    corrections_before = corrections_total;
+    clear_transfer_log();
+    transfer_log = 1;
+    model.exit_flag = EXIT_FRESH_A;
+    wait_steady(2);
+    transfer_log = 0;
+    if (corrections_total - corrections_before < CHAIN_LENGTH)
+      fail($sformatf("%0d corrections for %0d new calls", corrections_total - corrections_before, CHAIN_LENGTH));
+    for (int k = 0; k < CHAIN_LENGTH; k++) begin
+      address_t call = slots_place(CHAIN_WINDOW + k, 15);
+      if (wrong_count(call, slots_place(21, 0)) != 1 || right_count(call, slots_place(21, 0)) != 0)
+        fail($sformatf("new call at %h was not mispredicted exactly once", call));
+      expect_predicted(slots_place(21, 2), slots_place(CHAIN_WINDOW + k + 1, 0), "return after a correction of a call in slot 15");
+    end
+    wait_steady(4);
+  endtask
+
+  // Check that a block with no taken transfer was predicted to fall through in every run
+  function automatic void expect_fall_through(address_t start, string what);
+    longint runs = starts_seen.exists(start) ? starts_seen[start] : 0;
+    if (runs == 0 || errors_of(start) != 0) fail($sformatf("block of %s at %h: %0d runs, %0d mispredicted", what, start, runs, errors_of(start)));
+    else note($sformatf("block of %s at %h falls through in all %0d runs", what, start, runs));
+  endfunction
+
+  // One commit of a block with a branch that falls through and an indirect
+  // jump seen for the first time writes the BTB, TAGE, the corrector and
+  // ITTAGE together. The branch's BTB entry comes from its first run, so the
+  // merge finds it and moves its counter, which has not saturated yet.
+  // Prediction reads the rows of the next run before that update is written
+  // if no idle cycle comes between, so the jump is judged from its third run on.
+  task automatic run_update_whole();
+    logic [31:0] drops;
+    address_t branch = update_place(0, 3);
+    address_t jump = update_place(0, 9);
+    address_t target = update_place(1, 0);
+    int jump_id;
+    longint deadline;
+    note("boot once initialization has ended, fetch always ready, commits as early as possible");
+    commit_latency = 0;
+    commit_interval = 0;
+    ready_percent = 100;
+    clear_transfer_log();
+    watch_address = jump;
+    watch_target = target;
+    transfer_log = 1;
+    start_traffic(1, 300, 12, LAYOUT_UPDATE);
+    jump_id = model.id_at(jump);
+
+    // Find the first run of the jump
+    deadline = cycle + 4000;
+    while (model.state.count[jump_id] < 2 && error_count < 40 && cycle < deadline) wait_cycles(1);
+    if (watched_block == null) begin
+      fail("the indirect jump never ran");
+      return;
+    end
+    if (watched_block.start != update_place(0, 0) || !watched_block.outcome.branch_mask[3] || !watched_block.outcome.mispredict)
+      fail($sformatf("the jump first ran in block %h (branch mask %h, mispredicted %0d), not after the branch in one block",
+                     watched_block.start, watched_block.outcome.branch_mask, watched_block.outcome.mispredict));
+    else note($sformatf("block %h falls through the branch at %h and mispredicts the new jump at %h",
+                        watched_block.start, branch, jump));
+    note($sformatf("first two runs of the jump: %0d predicted, %0d mispredicted", right_count(jump, target), wrong_count(jump, target)));
+
+    // Judge the later runs
+    clear_transfer_log();
+    while (model.state.count[jump_id] < 12 && error_count < 40 && cycle < deadline) wait_cycles(1);
+    transfer_log = 0;
+    if (right_count(jump, target) < 10 || wrong_count(jump, target) != 0)
+      fail($sformatf("jump at %h from its third run on: %0d predicted at its slot with its target, %0d mispredicted",
+                     jump, right_count(jump, target), wrong_count(jump, target)));
+    else note($sformatf("jump at %h predicted at its slot with its target in all %0d runs from its third on", jump, right_count(jump, target)));
+    register_read(REG_DROP, drops);
+    if (drops != 0) fail($sformatf("%0d updates dropped", drops));
+    register_read(REG_COMMIT, drops);
   endtask
 
   // Accuracy windows over the loop of the accuracy program
@@ -2205,19 +2640,22 @@ module sirente_bpu_tb;
   function automatic void expect_fixed_transfers();
     address_t fixed[$];
     fixed = '{accuracy_place(6, 5), accuracy_place(7, 5), accuracy_place(THIRD_TARGET_WINDOW, 5),
-              accuracy_place(8, 3), accuracy_place(8, 10), accuracy_place(FOUR_WAY_WINDOW + 1, 2)};
+              accuracy_place(8, 4), accuracy_place(8, 10), accuracy_place(FOUR_WAY_WINDOW + 1, 2)};
     foreach (fixed[k]) expect_errors(fixed[k], 0, "trained jump or call");
     for (int level = 0; level < CALL_DEPTH; level++) begin
       int window = FUNCTION_WINDOW + level;
       expect_errors(accuracy_place(window, 0), 0, $sformatf("jump in function %0d", level + 1));
-      expect_errors(accuracy_place(window, 2), 0, $sformatf("%s in function %0d", level < CALL_DEPTH - 1 ? "call" : "return", level + 1));
+      expect_errors(accuracy_place(window, level < CALL_DEPTH - 1 ? 3 : 2), 0,
+                    $sformatf("%s in function %0d", level < CALL_DEPTH - 1 ? "call" : "return", level + 1));
       if (level < CALL_DEPTH - 1) expect_errors(accuracy_place(window, 4), 0, $sformatf("return in function %0d", level + 1));
     end
   endfunction
 
   task automatic close_accuracy_window(string setting);
     accuracy_window = 0;
-    note($sformatf("%s: %0d prediction errors in %0d loop iterations", setting, accuracy_errors, runs_of(accuracy_place(0, 0))));
+    if (model.index_of.exists(model.steady_address))
+      note($sformatf("%s: %0d prediction errors in %0d loop iterations", setting, accuracy_errors, runs_of(model.steady_address)));
+    else note($sformatf("%s: %0d prediction errors", setting, accuracy_errors));
     foreach (errors_at[where]) note($sformatf("  %0d errors at %h", errors_at[where], where));
   endtask
 
@@ -2252,8 +2690,8 @@ module sirente_bpu_tb;
     history_branch = accuracy_place(4, 6);
     indirect = accuracy_place(5, 3);
     short_indirect = accuracy_place(NOISE_WINDOW + NOISE_BRANCHES + QUIET_BRANCHES + 1, 5);
-    learned = '{accuracy_place(8, 8), accuracy_place(9, 3), accuracy_place(9, 8),
-                accuracy_place(SECOND_PATH_WINDOW, 6), accuracy_place(SECOND_PATH_WINDOW + 2, 5),
+    learned = '{accuracy_place(8, 8), accuracy_place(9, 4), accuracy_place(9, 8),
+                accuracy_place(SECOND_PATH_WINDOW, 6), accuracy_place(SECOND_PATH_WINDOW + 2, 6),
                 accuracy_place(SECOND_PATH_WINDOW + 2, 7)};
     missed_once = '{accuracy_place(SECOND_PATH_WINDOW, 2), accuracy_place(SECOND_PATH_WINDOW + 1, 10),
                     accuracy_place(SECOND_PATH_WINDOW + 2, 3)};
@@ -2373,7 +2811,7 @@ module sirente_bpu_tb;
     expect_fixed_transfers();
     foreach (learned[k]) expect_errors(learned[k], runs_of(learned[k]), "transfer that updates off keep unlearned");
     foreach (missed_once[k]) expect_errors(missed_once[k], runs_of(missed_once[k]), "transfer that updates off keep unlearned");
-    if (runs_of(accuracy_place(9, 3)) < 10) fail("the second call site ran too rarely");
+    if (runs_of(accuracy_place(9, 4)) < 10) fail("the second call site ran too rarely");
 
     // Updates on again, TAGE and corrector off, each new transfer learned from its first run
     // Commits are spaced, and fetch stops for a while after a new transfer's
@@ -2420,6 +2858,7 @@ module sirente_bpu_tb;
     if (worst_override_bubbles >= 0) $display("FIGURE override_bubbles %0d", worst_override_bubbles);
     note($sformatf("%0d blocks, %0d on the true path, %0d mispredicted (%0d by predecode), %0d redirects, %0d corrections, %0d commits",
                    transfers_total, path_blocks, mispredicts, predecode_mispredicts, redirects_total, corrections_total, commits_total));
+    if (give_ups > 0) note($sformatf("%0d entries given up, %0d of them for a new path", give_ups, new_paths));
     if (error_count > 0) $display("BENCH FAIL %s: %0d mismatches", test_name, error_count);
     else $display("BENCH PASS");
     $finish;
@@ -2481,6 +2920,9 @@ module sirente_bpu_tb;
       "rst_traffic": run_rst_traffic();
       "reg_access": run_reg_access();
       "mixed_traffic": run_mixed_traffic();
+      "redirect_keep": run_redirect_keep();
+      "slot_crossing": run_slot_crossing();
+      "update_whole": run_update_whole();
       default: fail($sformatf("unknown test %s", test_list[k]));
     endcase
 

@@ -53,6 +53,7 @@ module scan_shift_tb;
     .be_redirect_slot      (4'd0),
     .be_redirect_kind      (3'd0),
     .be_redirect_taken     (1'b0),
+    .be_redirect_keep      (1'b0),
     .be_redirect_target    (39'd0),
     .be_commit_valid       (1'b0),
     .be_commit_taken       (1'b0),

@@ -51,6 +51,7 @@ module xprop_tb;
     .be_redirect_slot      (4'd0),
     .be_redirect_kind      (3'd0),
     .be_redirect_taken     (1'b0),
+    .be_redirect_keep      (1'b1),
     .be_redirect_target    (be_redirect_target),
     .be_commit_valid       (1'b0),
     .be_commit_taken       (1'b0),
