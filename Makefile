@@ -135,11 +135,12 @@ OWN_CHECKS := check-floorplan checks checks-cases
 
 # Rebuild from a clean tree, then run the sign-off command and the own checks,
 # all of them even where one fails
+# Pass SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 signoff:
 	rm -rf $(FLOW_BUILD) $(SYNTH_DIR)
 	$(MAKE) --no-print-directory layout
 	status=0; \
-	signoff run signoff/sirente_bpu.toml || status=1; \
+	signoff run signoff/sirente_bpu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1;) \
 	exit $$status
 

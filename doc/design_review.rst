@@ -3,7 +3,9 @@ Sirente-BPU design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone. Each finding below comes with the case that broke the plan. The plan was then fixed, and the
-specification carries the fixes. Bench runs are named by their ``+test=NAME``
+specification carries the fixes. Findings R12 to R16 came from a second review
+of the plan after the first full pass, and each was tested on the design as it
+stood. Bench runs are named by their ``+test=NAME``
 argument, and each prints ``FIGURE override_bubbles`` and
 ``FIGURE redirect_cycles`` when it sees an override or a redirect.
 
@@ -110,6 +112,56 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - The locked limits give them the same budgets in ``shift`` as in
        ``func``.
      - ``signoff run --early`` in both modes
+   * - R12
+     - high
+     - A redirect kept its named entry for a commit, and commits carried no
+       index. A block whose first instruction trapped was never committed, so
+       every later commit trained the block before it, and 32 such traps
+       filled the queue for good.
+     - ``be_redirect_keep``: at 0 the named entry is removed as well, the new
+       block reuses its index, and history and return stack are restored to
+       the state before it. The boot redirect ignores its index and keep bit.
+     - ``+test=redirect_keep``, random given-up entries in
+       ``+test=mixed_traffic``
+   * - R13
+     - high
+     - A 4-byte jump starting in slot 15 was named by that slot, so its block
+       ended at the window's end and its second half, in the next window, was
+       never fetched.
+     - A slot names a transfer's last halfword on every port and in every
+       table. A crossing transfer belongs to the next window's block, and every
+       call returns to its slot address plus 2.
+     - ``+test=slot_crossing``
+   * - R14
+     - medium
+     - The plan let the override move to F4 if F3 missed timing. A redirect's
+       block would then reach fetch in *r* + 5, or be taken by fetch before F4
+       changed it.
+     - None needed in the design, which decides in F3. The F4 fallback is
+       struck from the specification, and F3 work moves into F2 if it runs
+       short.
+     - Routed timing of F3 at SS (runs/08), and the override bubbles and
+       redirect cycles of every bench run
+   * - R15
+     - medium
+     - The buffer was sized at one row a commit, but a mispredicted block
+       changes several (BTB, direction, corrector, ITTAGE). Part of a commit's
+       update could find no room and be lost on every pass.
+     - None needed in the design. A buffer entry holds the whole update of one
+       commit, at most one row in each of the 12 macros, read and written
+       together, so an update is kept or dropped whole.
+     - ``+test=update_whole``, ``+test=commit_flood``
+   * - R16
+     - high
+     - A reset registered inside the block would leave F1 in reset for the
+       first cycle with ``rst_n`` at 1, and lose a boot redirect sent then,
+       so prediction never started.
+     - None needed in the design. ``rst_n`` reaches every ``clk`` flop
+       directly and meets its 640 ps budget. A copy of the RTL with a
+       registered reset fails ``+test=init_traffic`` at the boot redirect
+       (runs/08).
+     - ``+test=init_traffic``, ``+test=rst_traffic`` and routed ``rst_n``
+       timing at SS
    * - not taken
      - not rated
      - The cells ceiling of 100,000 was questioned against the planned 50,000.

@@ -121,9 +121,16 @@ The back end:
   one in a cycle. ``be_commit_valid`` is never refused, so don't raise it for a
   block that has not been offered.
 - Name in a redirect only an entry that was transferred and is not yet
-  committed, except the boot redirect, whose index is ignored.
-- Send the boot redirect after ``rst_n`` rises. Prediction does not start
-  without it.
+  committed, except the boot redirect, whose index is ignored. With
+  ``be_redirect_keep`` at 1 you will commit the named entry later. Set it to 0
+  when you will not, such as on a trap in the block's first instruction, so
+  that the entry is removed and its index reused. Never name with
+  ``be_redirect_keep`` at 0 an entry that you have already committed.
+- Report every slot as the slot of the transfer's last halfword. A 4-byte
+  transfer that starts at the end of a window belongs to the next window's
+  block, at slot 0.
+- Send the boot redirect after ``rst_n`` rises, in the first cycle with
+  ``rst_n`` at 1 or later. Prediction does not start without it.
 - Give the commit fields of the block that is committed, with
   ``be_commit_mispredict`` set for a block that was redirected.
 

@@ -14,10 +14,17 @@ Addresses and fetch blocks
 Virtual addresses are 39 bits wide. Instructions are 2 or 4 bytes long and
 start on a 2-byte boundary, so bit 0 of every address on the ports is 0. A
 *window* is an aligned 32-byte range, and a *slot* is a 2-byte position in it
-(address bits 4 to 1). A 4-byte instruction is named by the slot of its first
-half.
+(address bits 4 to 1).
 
-A fetch block starts at its start address and ends at the first control
+A control transfer is named by the slot of its last halfword, on every port and
+in every table. A 4-byte transfer that starts in slot 15 of one window therefore
+belongs to the next window, at slot 0. For example, a 4-byte jump at 0x101E is
+named by slot 0 of window 0x1020. The block of window 0x1000 ends at 0x101F and
+falls through to 0x1020, and the block of window 0x1020 ends taken at slot 0.
+Fetch joins the two halves as it does for any other instruction that crosses a
+window.
+
+A fetch block starts at its start address and ends with the first control
 transfer in its window that is predicted taken, or at the end of the window.
 Its next address is the predicted target in the first case, and the start of
 the following window in the second.
@@ -25,9 +32,10 @@ the following window in the second.
 Control-transfer kinds
 ----------------------
 
-The ``*_kind`` fields use one encoding. Direct calls are always 4 bytes long
-(RV64C has no compressed direct call), so only the indirect call needs two
-codes for the return address.
+The ``*_kind`` fields use one encoding. Because a slot names the last halfword
+of its transfer, every call returns to the address 2 bytes after its slot,
+whatever its length. Codes 5 and 7 therefore act alike and only record the
+length of an indirect call.
 
 ======  ========================  =========================================
 code    kind                      return-stack action
@@ -35,9 +43,9 @@ code    kind                      return-stack action
 0       none                      none
 1       conditional branch        none
 2       direct jump               none
-3       direct call, 4 bytes      push the address 4 bytes after the slot
+3       direct call, 4 bytes      push the address 2 bytes after the slot
 4       indirect jump             none
-5       indirect call, 4 bytes    push the address 4 bytes after the slot
+5       indirect call, 4 bytes    push the address 2 bytes after the slot
 6       return                    pop, and predict the popped address
 7       indirect call, 2 bytes    push the address 2 bytes after the slot
 ======  ========================  =========================================
@@ -91,8 +99,8 @@ port                          dir  description
 fetch_pd_valid                in   fetch found a misprediction by predecode
 fetch_pd_ftq_index[4:0]       in   entry of the mispredicted block
 fetch_pd_epoch[2:0]           in   epoch that came with that block
-fetch_pd_slot[3:0]            in   slot of the control transfer, or 15 for none
-fetch_pd_kind[2:0]            in   kind of that transfer
+fetch_pd_slot[3:0]            in   slot of the control transfer
+fetch_pd_kind[2:0]            in   kind of that transfer, 0 when the block has none
 fetch_pd_target[38:0]         in   address at which fetch must continue
 ============================  ===  ===============================================
 
@@ -107,6 +115,7 @@ be_redirect_ftq_index[4:0]      in   entry of the mispredicted block
 be_redirect_slot[3:0]           in   slot of the resolved transfer
 be_redirect_kind[2:0]           in   its kind
 be_redirect_taken               in   it was taken
+be_redirect_keep                in   1 when the named entry stays and will be committed
 be_redirect_target[38:0]        in   address at which fetch must continue
 ==============================  ===  =============================================
 
@@ -143,8 +152,9 @@ Prediction
 ----------
 
 Prediction starts at the first back-end redirect after ``rst_n`` rises, which
-names no entry (the FTQ is empty) and gives the boot address as its target. From
-then on the block predicts one block after the other. The next address of each
+gives the boot address as its target. The FTQ is empty then, so the boot
+redirect names no entry, and its other fields are ignored. From then on the
+block predicts one block after the other. The next address of each
 block is the start address of the next block of the same epoch, and the FTQ
 index counts up by one for each block, modulo ``FTQ_DEPTH``.
 
@@ -166,29 +176,44 @@ than three entries.
 Back-end redirect
 ^^^^^^^^^^^^^^^^^
 
-A redirect in cycle *r* names the entry *i* of the mispredicted block. The
-block accepts it in every cycle in which ``rst_n`` is 1. Its effects are:
+A redirect in cycle *r* names an entry *i*. The block accepts it in every
+cycle in which ``rst_n`` is 1, the first cycle after ``rst_n`` rises included.
+``be_redirect_keep`` says what happens to entry *i*:
 
-- The entries younger than *i* are removed. Entry *i* stays, to be committed.
-- The block starting at ``be_redirect_target`` is offered in cycle *r* + 4,
-  with FTQ index *i* + 1 and the next epoch.
-- No block of the old path is offered from cycle *r* + 1 on.
-- The history and the return stack are those of entry *i* with the resolved
-  transfer applied.
+- With ``be_redirect_keep`` at 1, *i* is the block of the mispredicted
+  transfer. The entries younger than *i* are removed, and entry *i* stays, to
+  be committed. The history and the return stack are those of entry *i* with
+  the resolved transfer (``be_redirect_slot``, ``be_redirect_kind``,
+  ``be_redirect_taken``) applied, and the new block gets FTQ index *i* + 1.
+- With ``be_redirect_keep`` at 0, entry *i* is given up as well, for example
+  because its first instruction trapped and the back end will send no commit
+  for it. Entry *i* and every younger entry are removed. The history and the
+  return stack are those from before block *i*, the resolved-transfer fields
+  are ignored, and the new block gets FTQ index *i*.
 
-If the FTQ holds ``FTQ_DEPTH`` entries after the removal (a redirect on the
-youngest entry of a full queue), the new block waits until a commit frees an
-entry, and is offered in the cycle after that commit at the earliest.
+In both cases the block starting at ``be_redirect_target`` is offered in cycle
+*r* + 4 with the next epoch, and no block of the old path is offered from cycle
+*r* + 1 on.
 
-The boot redirect's ``be_redirect_ftq_index`` is ignored, and the first block
-gets entry 0.
+If the FTQ holds ``FTQ_DEPTH`` entries after the removal (a redirect with
+``be_redirect_keep`` at 1 on the youngest entry of a full queue), the new block
+waits until a commit frees an entry, and is offered in the cycle after that
+commit at the earliest. A redirect with ``be_redirect_keep`` at 0 always
+leaves room.
+
+The boot redirect's ``be_redirect_ftq_index``, ``be_redirect_keep`` and
+resolved-transfer fields are ignored, the history and the return stack are
+empty, and the first block gets entry 0.
 
 Predecode correction
 ^^^^^^^^^^^^^^^^^^^^
 
 A correction in cycle *c* is registered, and acts in cycle *c* + 1 like a
-back-end redirect on entry ``fetch_pd_ftq_index``: the block at
-``fetch_pd_target`` is offered in cycle *c* + 5 with the next epoch. A
+back-end redirect on entry ``fetch_pd_ftq_index`` with ``be_redirect_keep`` at
+1: the block at ``fetch_pd_target`` is offered in cycle *c* + 5 with the next
+epoch. A ``fetch_pd_kind`` other than 0 names a taken transfer at
+``fetch_pd_slot``, in any slot, and a call or return there moves the return
+stack. A
 correction is dropped, with no effect, when any of these holds:
 
 - ``fetch_pd_epoch`` is not the current epoch in cycle *c*.
@@ -209,8 +234,8 @@ Commit and update
 ^^^^^^^^^^^^^^^^^
 
 A commit retires the oldest entry that has been offered to fetch and not yet
-committed. A block whose entry a back-end redirect or an accepted
-correction named is learned as mispredicted at its commit, whatever
+committed. A block whose entry a back-end redirect with ``be_redirect_keep`` at
+1 or an accepted correction named is learned as mispredicted at its commit, whatever
 ``be_commit_mispredict`` says, so a transfer that only predecode found reaches
 the tables. A commit that finds no such entry, or comes while ``rst_n`` is 0, is
 ignored and not counted. A commit is never refused otherwise. It frees the entry
@@ -341,8 +366,12 @@ Where requests meet
      - each acts, and the second decides the path
    * - commit and redirect in the same cycle
      - both act, and the commit retires the oldest entry
-   * - commit of the entry that a redirect names
+   * - commit of the entry that a redirect names, with ``be_redirect_keep`` at 1
      - both act, and the entry is retired
+   * - commit of the entry that a redirect names, with ``be_redirect_keep`` at 0
+     - the redirect acts, and the commit finds no entry and is ignored
+   * - redirect with ``be_redirect_keep`` at 0 on the oldest entry
+     - the FTQ is empty, and the new block takes that entry
    * - commit while the FTQ is full and F3 waits
      - the waiting block enters in the next cycle
    * - two updates to one row
@@ -353,8 +382,10 @@ Where requests meet
      - accepted as usual, and the update is dropped
    * - ``INIT`` written during initialization
      - initialization starts again
-   * - full FTQ, redirect on its youngest entry
+   * - full FTQ, redirect on its youngest entry with ``be_redirect_keep`` at 1
      - the new block waits for the next commit
+   * - full FTQ, redirect with ``be_redirect_keep`` at 0
+     - the new block enters without waiting
    * - counter write and an event of that counter
      - the written value is loaded and the event is lost, so a testbench allows one lost event
    * - register write and ``rst_n``

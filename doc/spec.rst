@@ -72,14 +72,24 @@ F3     Make the final prediction from one-hot selects of provider, alternate,
 =====  ============================================================================
 
 A block is offered to fetch in the cycle after its F3. An override squashes the
-two younger blocks in F1 and F2 and costs two bubbles. If the F3 selects miss
-timing, the override moves to an added F4 stage and costs exactly three bubbles,
-which is the specification's limit.
+two younger blocks in F1 and F2 and costs two bubbles. The final prediction must
+be made in F3. An F4 stage is not an option, even at the three bubbles that the
+override limit would allow. A redirect's block leaves F3 in *r* + 3, so with a
+decision in F4 it would be offered in *r* + 5, one cycle past the redirect
+limit. Offered after F3 instead, fetch could take it in *r* + 4 while F4 still
+decides, and no port can correct a block that fetch has taken. Where F3 runs
+short of time, more of the selection moves into F2. The routed block meets F3 at
+SS with the margin given in the README, and every bench run prints its worst
+override bubbles and redirect cycles.
 
 A back-end redirect in cycle *r* loads ``pc`` at the end of *r*. Only the
 redirect's valid and target use the port unregistered. The rest of it is
 registered at the south edge, and the history pointer, the folded copies and the
-return stack are restored in *r* + 1 from the FTQ entry it names. The restored
+return stack are restored in *r* + 1 from the FTQ entry it names. Each entry
+holds the state from before its block. A kept entry (``be_redirect_keep`` at 1)
+then gets its resolved transfer applied, and a given-up entry does not, so the
+new block starts from the state before the given-up one. The FTQ's write pointer
+moves to one past a kept entry and to a given-up entry itself. The restored
 history reaches the F1 hash through a bypass. The redirect's block is in F3 in
 *r* + 3 and is offered in *r* + 4. The first F1 after a redirect, a correction
 or an override always gets the table ports.
@@ -188,23 +198,45 @@ bits     field       content
 =======  ==========  ===============================
 
 FTQ metadata (``bpu_update``) holds what the update of a committed block needs
-to know, such as whether a correct outcome would leave each row unchanged. Its
-layout is not fixed yet. At present bits 15 to 0 mark, per slot, that a correct
-outcome changes no direction row, bit 16 marks the same for the ITTAGE row, and
-bits 45 to 17 are unused.
+to know, namely whether a correct outcome would still change a row:
+
+=======  ============  ===================================================
+bits     field         content
+=======  ============  ===================================================
+3:0      way changes   the conditional branch in BTB way *w* moves a
+                       direction row even when it resolves as predicted
+19:4     way slots     slot of the branch in each way, four bits a way
+20       target moves  a correct indirect target still moves its ITTAGE row
+45:21    unused        0
+=======  ============  ===================================================
 
 Updates
 -------
 
 A commit can't be refused. It frees the oldest FTQ entry and queues an update
-only for rows that the committed outcome changes, so a correctly predicted block
-with saturated counters queues nothing. The update buffer holds four rows. The
-engine reads a row in a cycle in which prediction leaves the port idle, merges
-the change, and writes the row back in the next idle cycle. Two updates to one
-row merge in the buffer, so the second sees the first. From three buffered rows
-on, the engine takes the ports and prediction stalls, except in a protected F1
-cycle. A commit that still finds the buffer full drops its update and counts it
-in ``CNT_DROP``.
+only where the committed outcome changes a row, so a correctly predicted block
+with saturated counters queues nothing.
+
+The update buffer holds four entries, and each entry holds the whole update of
+one commit. All tables are indexed by the block's address and history, so one
+commit changes at most one row in each of the 12 table macros: one BTB way, the
+bimodal row, the corrector row, the row of each TAGE table (every branch of the
+block is in it, so provider training and allocation of several branches share
+it), and the rows of both ITTAGE tables (provider and allocation). The engine
+reads all of the head entry's rows in one cycle in which prediction leaves the
+ports idle, merges every change in the next cycle, and writes the rows back
+together in the next idle cycle. A commit therefore needs exactly one place,
+and its update is kept or dropped whole, never in part.
+
+From three buffered entries on, the engine takes the ports and prediction
+stalls, except in a protected F1 cycle. That leaves one place for a commit
+that arrives while the engine drains. Draining takes three cycles an entry
+(read, merge, write), so commits that need updates faster than one in three
+cycles can still find the buffer full. Such a commit drops its update and
+counts it in ``CNT_DROP``, as the specification allows. Below three entries an
+update waits for idle ports, and while the pipe has no idle cycle it waits
+until later commits fill the buffer to three. Two updates to one row merge in
+the buffer, so the second sees the first.
 
 Initialization
 --------------
@@ -300,6 +332,14 @@ Resets
 Each reset is synchronous and acts on its own domain. ASAP7 scan flops have no
 asynchronous reset. Control registers are reset, and data registers that need no
 reset (table payloads, addresses, held request fields and read data) have none.
+
+``rst_n`` goes straight from its pin to the reset input of every ``clk`` flop,
+with no register stage in between, so every flop leaves reset on the same edge.
+A redirect in the first cycle with ``rst_n`` at 1 therefore finds F1, the
+redirect registers and the FTQ out of reset and is accepted as the boot
+redirect. The reset reaches about 900 flops (the synthesized netlist has 899
+with a synchronous reset) and the enables of the clock gates that open for it,
+within the port's 640 ps budget. The README gives its routed margin at SS.
 
 The outcome of every reset case is given in "Sirente-BPU interface", section
 "Resets". The RTL reaches it as follows.
