@@ -616,9 +616,11 @@ timing across a hierarchy does not apply to it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 39485ae. From then on an RTL change needs a reason
+The RTL was frozen at commit 39485ae. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message names
-it.
+it. One change has followed, in commit 7f26227, for review findings R12 and R13
+(the redirect keep bit and the slot rule) and for a predecode correction in
+slot 15, which had been taken as naming no transfer.
 
 Size
 ----
@@ -637,8 +639,8 @@ clock gates                   124
 ``FTQ_DEPTH``                 32
 ============================  ==============================================
 
-At the signed-off layout (runs/07) synthesis gives 38,351 cells, and the
-routed block holds 57,850 with 9,932.6 um2 of cell area. The clock tree and the
+At the signed-off layout (runs/08) synthesis gives 38,204 cells, and the
+routed block holds 58,230 with 9,942.8 um2 of cell area. The clock tree and the
 hold repair add most of the difference, because every scan connection between
 flops on different gated subtrees needs delay at FF.
 

@@ -93,3 +93,14 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 57,850
      - 9,932.6
+
+   * - `08 <08-second-review.rst>`_
+     - 7cbfe8d
+     - sign-off
+     - +130.7
+     - 0.0
+     - +4.32
+     - 0
+     - 0
+     - 58,230
+     - 9,942.8

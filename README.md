@@ -5,7 +5,7 @@ cycle of its 850 MHz clock it predicts one 32-byte fetch block and writes it to
 a 32-entry fetch target queue that runs ahead of instruction fetch. It holds a
 32-entry micro-BTB, a four-way main BTB, a TAGE direction predictor with a
 bimodal base and a statistical corrector, a two-table ITTAGE, a 32-entry return
-stack and a 128-bit global history. It is one flat ASAP7 block of 57,850 placed
+stack and a 128-bit global history. It is one flat ASAP7 block of 58,230 placed
 cells and 13 SRAM macros, with a register port on its own 100 MHz clock and 12
 scan chains.
 
@@ -15,34 +15,39 @@ The picture shows the routed block: BTB and ITTAGE macros in the west pair of
 columns, TAGE, bimodal and corrector macros in the east pair, the FTQ metadata
 register file at the south of the center, and the M8 and M9 power straps.
 
-**Status: signed off.** The sign-off command gave SIGNOFF PASS on commit
-fa2c54b (runs/07), and `make signoff` from a fresh clone of 841fb34 rebuilt the
-same routed database and gave SIGNOFF PASS again, with every own check
-passing. The
-RTL is frozen at 39485ae. The figures below come from that run unless a row
-says otherwise. Figures at the SRAMs are estimates, because the macros have a
-typical timing view only and their power is the specification's.
+**Status: signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record`, run on
+commit 7cbfe8d from a clean build, gave SIGNOFF PASS and passed every own check
+(runs/08). Later commits change documents only. The RTL was frozen at 39485ae
+and changed once since, at 7f26227, for review findings R12 and R13 (see
+doc/spec.rst, "RTL freeze"). The figures below come from that run. Figures at
+the SRAMs are estimates, because the macros have a typical timing view only and
+their power is the specification's.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 5% OCV, both modes | slack >= 0 | +126.4 ps (`func`), +1,027.6 ps (`shift`) | sign-off, runs/07 |
-| hold at SS, TT and FF | slack >= 0 | +5.86 ps at FF, +10.2 ps at SS | sign-off, runs/07 |
-| clock insertion delay, SRAM clock pins included | <= 350 ps | 313.9 ps SS, 232.2 ps TT, 186.0 ps FF | own check, runs/07 |
-| clock skew, SRAM clock pins included | <= 80 ps | 64.6 ps SS, 46.6 ps TT, 37.8 ps FF | own check, runs/07 |
-| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | sign-off, runs/07 |
-| SLVT share | <= 35% of cells | 0.50% | own check, runs/07 |
-| static IR drop | <= 2% per rail | 1.37% (9.58 mV) | sign-off, runs/07 |
-| manufacturability rules on the routed database | zero violations | 0 trunk-layer, 0 padding, 0 reserved-track | own check, runs/07 |
-| starting utilization, aspect | 52%, 1.5 | 52.2%, 1.500 (210.6 x 140.4 um die) | own floorplan check, runs/07 |
-| cells | about 50,000 (ceiling 100,000) | 38,351 synthesized, 57,850 placed, `FTQ_DEPTH` 32 | sign-off, runs/07 |
-| scan | 12 chains | 12 chains of 1,305 or 1,306 flops, all shift | own check, runs/07 |
-| DRC, LVS, routing, antennas | clean | clean; ASAP7 has no antenna rules | sign-off, runs/07 |
-| throughput, sustained workload | 100 blocks per 100 cycles | 100 | sign-off bench, runs/07 |
-| worst override bubbles | <= 3 | 2 | sign-off bench, runs/07 |
-| worst redirect latency | <= 4 cycles | 4 | sign-off bench, runs/07 |
-| mutants caught, all / control | >= 85% / >= 70% | 86.7% / 90% | sign-off, runs/07 |
-| coverage, lines / branches | >= 90% | 100% / 99.1% | sign-off, runs/07 |
-| power, sustained workload at TT | | 58.3 mW, 51.4 mW of it the SRAMs | sign-off, runs/07 |
+| setup at SS, 5% OCV, both modes | slack >= 0 | +130.7 ps (`func`), +1,055.0 ps (`shift`) | sign-off, runs/08 |
+| hold at SS, TT and FF | slack >= 0 | +4.32 ps at FF, +14.3 ps at SS | sign-off, runs/08 |
+| clock insertion delay, SRAM clock pins included | <= 350 ps | 311.8 ps SS, 233.7 ps TT, 191.7 ps FF | own check, runs/08 |
+| clock skew, SRAM clock pins included | <= 80 ps | 58.1 ps SS, 48.7 ps TT, 46.3 ps FF | own check, runs/08 |
+| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | sign-off, runs/08 |
+| SLVT share | <= 35% of cells | 0.44% | own check, runs/08 |
+| static IR drop | <= 2% per rail | 1.37% (9.58 mV) | sign-off, runs/08 |
+| manufacturability rules on the routed database | zero violations | 0 trunk-layer, 0 padding, 0 reserved-track | own check, runs/08 |
+| starting utilization, aspect | 52%, 1.5 | 52.2%, 1.500 (210.6 x 140.4 um die) | own floorplan check, runs/08 |
+| cells | about 50,000 (ceiling 100,000) | 38,204 synthesized, 58,230 placed, `FTQ_DEPTH` 32 | sign-off, runs/08 |
+| scan | 12 chains | 12 chains of 1,306 flops, all shift | own check, runs/08 |
+| DRC, LVS, routing, antennas | clean | clean; ASAP7 has no antenna rules | sign-off, runs/08 |
+| throughput, sustained workload | 100 blocks per 100 cycles | 100 | sign-off bench, runs/08 |
+| worst override bubbles | <= 3 | 2 | sign-off bench, runs/08 |
+| worst redirect latency | <= 4 cycles | 4 | sign-off bench, runs/08 |
+| mutants caught, all / control | >= 85% / >= 70% | 86.7% / 90% | sign-off, runs/08 |
+| coverage, lines / branches | >= 90% | 100% / 99.1% | sign-off, runs/08 |
+| power, sustained workload at TT | | 58.4 mW, 51.4 mW of it the SRAMs | sign-off, runs/08 |
+
+Two margins back review findings R14 and R16. The worst path from `rst_n`,
+which resets every `clk` flop without a register stage, has +130.8 ps at SS,
+and the worst path into `pc`, which the F3 override drives, has +143.4 ps
+(runs/08).
 
 ## What is closed and open
 
@@ -52,11 +57,20 @@ reference model, the constraints of both modes, the flow from synthesis
 through clock tree, routing, ECO and GDS to the hand-off views, the project's
 own checks, and a whole sign-off run that passes. signoff/pending is empty.
 
+Closed since: the five cases of the second plan review (R12 to R16 in
+doc/design_review.rst). The redirect keep bit and the last-halfword slot rule
+are built and tested, and the other three cases are shown to hold for the
+design as it stands (runs/08).
+
 Open, and known:
 
 - Four mutants over all modules and two in control logic survive, within the
-  bars (runs/07 lists them). Each changes only learning speed or a
-  redundant write that no exact guarantee of the specification observes.
+  bars (runs/07 and runs/08 list them). Each changes only learning speed or a
+  redundant write that no exact guarantee of the specification observes. The
+  score over all modules sits exactly at its bar.
+- An update below three buffered entries waits for idle table ports, so while
+  the pipe runs with no idle cycle it can wait until later commits fill the
+  buffer to three (doc/spec.rst, "Updates").
 - About 15,000 of the placed cells are hold buffers, mostly on scan
   connections between flops on different gated subtrees at FF (runs/04).
 
