@@ -38,9 +38,9 @@
       "+test=workload",
       "+test=override_latency",
       "+test=commit_flood,update_whole",
-      "+test=buffer_full_redirect",
+      "+test=buffer_full_redirect,commit_offered",
       "+test=correction_race,slot_crossing",
-      "+test=stall_capture",
+      "+test=stall_capture,corrector_history",
       "+test=init_traffic",
       "+test=ftq_full_redirect,redirect_keep",
       "+test=reg_reset,reg_access",

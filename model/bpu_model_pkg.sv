@@ -32,6 +32,7 @@ package bpu_model_pkg;
   localparam int LAYOUT_ACCURACY = 1;
   localparam int LAYOUT_SLOTS = 2;
   localparam int LAYOUT_UPDATE = 3;
+  localparam int LAYOUT_CORRECTOR = 4;
 
   // Agents that repair a misprediction
   localparam int AGENT_NONE = 0;
@@ -69,6 +70,11 @@ package bpu_model_pkg;
   // Directed programs, each in a region of its own
   localparam address_t SLOTS_BASE = 39'h2C_5600_0000;
   localparam address_t UPDATE_BASE = 39'h31_0E40_0000;
+  localparam address_t CORRECTOR_BASE = 39'h47_9A00_0000;
+  localparam int SELECT_WINDOW = 32;
+  localparam int FOLLOW_WINDOW = 34;
+  localparam int FILLER_WINDOW = 3;
+  localparam int FILLER_BRANCHES = 8;
   localparam int CHAIN_WINDOW = 30;
   localparam int CHAIN_LENGTH = 4;
 
@@ -112,6 +118,10 @@ package bpu_model_pkg;
 
   function automatic address_t update_place(int window, int slot);
     return UPDATE_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic address_t corrector_place(int window, int slot);
+    return CORRECTOR_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
   endfunction
 
   function automatic address_t window_end(address_t start);
@@ -225,6 +235,7 @@ package bpu_model_pkg;
         LAYOUT_ACCURACY: build_accuracy();
         LAYOUT_SLOTS: build_slots();
         LAYOUT_UPDATE: build_update();
+        LAYOUT_CORRECTOR: build_corrector();
         default: build();
       endcase
       check_layout();
@@ -469,6 +480,28 @@ package bpu_model_pkg;
       add(update_place(0, 9), KIND_INDIRECT, 2, update_place(1, 0));
       add(update_place(1, 2), KIND_JUMP, 2, boot_address);
       add(update_place(2, 2), KIND_JUMP, 2, boot_address);
+    endfunction
+
+    // Loop of a branch that alternates, a branch that follows it, and eight
+    // branches that are always taken
+    // The eight fill the rest of the last 8 history bits, so the follower's
+    // history holds only the newest bit of the first branch and its own
+    // last outcome never reaches its corrector index.
+    function void build_corrector();
+      address_t follow = corrector_place(FOLLOW_WINDOW, 0);
+      address_t filler = corrector_place(FILLER_WINDOW, 0);
+      boot_address = corrector_place(SELECT_WINDOW, 0);
+      steady_address = boot_address;
+      detour_address = boot_address;
+      fresh_a_address = 0;
+      fresh_b_address = 0;
+      add(corrector_place(SELECT_WINDOW, 2), KIND_BRANCH, 2, follow, RULE_PATTERN, 2, 2'b01);
+      add(corrector_place(SELECT_WINDOW, 5), KIND_JUMP, 2, follow);
+      add(corrector_place(FOLLOW_WINDOW, 4), KIND_BRANCH, 2, filler, RULE_PATTERN, 2, 2'b01);
+      add(corrector_place(FOLLOW_WINDOW, 7), KIND_JUMP, 2, filler);
+      for (int k = 0; k < FILLER_BRANCHES; k++)
+        add(corrector_place(FILLER_WINDOW + k, 2), KIND_BRANCH, 2,
+            k == FILLER_BRANCHES - 1 ? boot_address : corrector_place(FILLER_WINDOW + k + 1, 0));
     endfunction
 
     // Find overlaps, and targets on the last halfword of a 4-byte transfer

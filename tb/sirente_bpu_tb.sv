@@ -117,6 +117,7 @@ module sirente_bpu_tb;
   localparam int SCENARIO_EMPTY_COMMIT = 8;
   localparam int SCENARIO_CORRECTION_PAIR = 9;
   localparam int SCENARIO_COMMITS_AFTER = 10;
+  localparam int SCENARIO_COMMIT_OFFER = 11;
 
   // How the back end flags a repaired block at its commit
   localparam int FLAG_AS_REDIRECTED = 0;
@@ -224,6 +225,9 @@ module sirente_bpu_tb;
   bit hold_at[address_t];
   longint ready_low_until;
   longint last_commit_cycle;
+  int stop_after_index;
+  block_record offer_commit;
+  bit offer_retired;
 
   // Directed scenario
   int scenario;
@@ -425,6 +429,9 @@ module sirente_bpu_tb;
     hold_after_repair = 0;
     ready_low_until = 0;
     last_commit_cycle = 0;
+    stop_after_index = -1;
+    offer_commit = null;
+    offer_retired = 0;
     accuracy_window = 0;
     errors_at.delete();
     accuracy_errors = 0;
@@ -574,6 +581,8 @@ module sirente_bpu_tb;
     ctrl_since = cycle;
     correction_previous = 0;
     correction_acted_previous = 0;
+    offer_commit = null;
+    offer_retired = 0;
   endfunction
 
   function automatic void remove_younger(longint serial);
@@ -814,9 +823,16 @@ module sirente_bpu_tb;
         path_next = block.outcome.next;
       end
     end
-    alive.push_back(block);
+    // Keep a block that the back end committed while it was on offer out of the queue
+    if (offer_retired && block.index == offer_commit.index && block.epoch == offer_commit.epoch) begin
+      offer_retired = 0;
+      offer_commit = null;
+    end else begin
+      alive.push_back(block);
+    end
     last_block = block;
     first_pending = 0;
+    if (stop_after_index >= 0 && int'(block.index) == stop_after_index) ready_hold_low = 1;
 
     // Gaps between blocks of one epoch
     if (gap_valid && gap_clean && gap_last_epoch == block.epoch) begin
@@ -843,6 +859,14 @@ module sirente_bpu_tb;
 
   // A commit on the port in this cycle
   function automatic void take_commit();
+    if (commit_block != null && commit_block == offer_commit) begin
+      offer_retired = 1;
+      commits_total++;
+      last_progress_cycle = cycle;
+      count_event(counter_slot(REG_COMMIT), 1);
+      if (!updates_off_known()) count_event(counter_slot(REG_DROP), 0);
+      return;
+    end
     if (alive.size() == 0) return;
     if (commit_block != null && alive[0] != commit_block) fail("bench committed a block that is not the oldest");
     if (!alive[0].on_path) fail($sformatf("bench committed wrong-path block %0d", alive[0].index));
@@ -1245,6 +1269,44 @@ module sirente_bpu_tb;
             commit_used = 1;
             scenario = SCENARIO_NONE;
           end
+        end
+      end
+      // Commit the block on offer before fetch takes it, then send one more commit
+      // Every older block is committed, so the second commit finds no entry.
+      SCENARIO_COMMIT_OFFER: begin
+        if (scenario_step == 0) begin
+          if (quiet && path_ok && alive.size() == 0 && fetch_valid === 1'b1 && !fetch_ready && ready_hold_low
+              && fetch_epoch == epoch && int'(fetch_ftq_index) == scenario_distance) begin
+            arch_state saved_state = model.state.copy();
+            int saved_exit = model.exit_flag;
+            block_record offer = new();
+            offer.index = fetch_ftq_index;
+            offer.epoch = fetch_epoch;
+            offer.start = fetch_start;
+            offer.on_path = 1;
+            offer.outcome = model.resolve(fetch_start, fetch_taken, fetch_taken_slot, fetch_next);
+            model.state = saved_state;
+            model.exit_flag = saved_exit;
+            if (offer.outcome.mispredict) begin
+              scenario = SCENARIO_NONE;
+            end else begin
+              drive_commit(offer);
+              offer_commit = offer;
+              commit_used = 1;
+              scenario_step = 1;
+            end
+          end
+        end else begin
+          be_commit_valid <= 1'b1;
+          be_commit_taken <= 1'b0;
+          be_commit_slot <= 4'd0;
+          be_commit_kind <= KIND_NONE;
+          be_commit_branch_mask <= 16'h0000;
+          be_commit_mispredict <= 1'b0;
+          be_commit_target <= 0;
+          commit_block = null;
+          commit_used = 1;
+          scenario = SCENARIO_NONE;
         end
       end
       SCENARIO_EMPTY_COMMIT: begin
@@ -2594,6 +2656,121 @@ module sirente_bpu_tb;
     register_read(REG_COMMIT, drops);
   endtask
 
+  // Commit the block on offer at the last FTQ entry before fetch takes it
+  // A block on offer counts as offered, so its commit retires it. The queue
+  // holds younger blocks behind it, none of them offered yet, so the commit
+  // after it must be ignored and not counted.
+  task automatic run_commit_offered();
+    logic [31:0] commits_before;
+    logic [31:0] commits_after;
+    int judged;
+    start_traffic(6, 2, 12);
+    read_status();
+    commit_latency = 4;
+    wait_steady(20);
+    judged = 0;
+    for (int attempt = 0; attempt < 8 && judged < 3 && error_count < 40; attempt++) begin
+      longint deadline = cycle + 3000;
+
+      // Hold fetch at the last entry and commit every block before it
+      note($sformatf("hold fetch at entry %0d and commit every block taken before it", depth - 1));
+      stop_after_index = depth - 2;
+      while (!(ready_hold_low && alive.size() == 0 && repair_block == null && fetch_valid === 1'b1
+               && int'(fetch_ftq_index) == depth - 1) && error_count < 40 && cycle < deadline) wait_cycles(1);
+      stop_after_index = -1;
+      if (cycle >= deadline) begin
+        note("no quiet hold at the last entry, trying the next pass");
+        ready_hold_low = 0;
+        wait_cycles(50);
+        continue;
+      end
+      wait_cycles(40);
+      register_read(REG_COMMIT, commits_before);
+
+      // Commit the held block, then once more
+      offer_commit = null;
+      scenario_distance = depth - 1;
+      scenario_step = 0;
+      scenario = SCENARIO_COMMIT_OFFER;
+      deadline = cycle + 200;
+      while (scenario != SCENARIO_NONE && cycle < deadline) wait_cycles(1);
+      scenario = SCENARIO_NONE;
+      if (offer_commit == null) begin
+        note("the held block is not a quiet block of the true path, trying the next pass");
+        ready_hold_low = 0;
+        wait_cycles(50);
+        continue;
+      end
+      wait_cycles(10);
+      register_read(REG_COMMIT, commits_after);
+      if (commits_after - commits_before != 1)
+        fail($sformatf("commit of the held block at entry %0d and one more commit moved CNT_COMMIT by %0d, expected 1",
+                       offer_commit.index, commits_after - commits_before));
+      else note($sformatf("held block at entry %0d committed, and the commit after it ignored", offer_commit.index));
+      judged++;
+
+      // Let fetch take the held block, which the bench does not commit again
+      ready_hold_low = 0;
+      wait_cycles(100);
+    end
+    if (judged < 3) fail($sformatf("only %0d of 3 holds at the last entry were judged", judged));
+    register_read(REG_COMMIT, commits_after);
+  endtask
+
+  task automatic wait_runs(int id, int count);
+    int target = model.state.count[id] + count;
+    longint deadline = cycle + 200 * count + 2000;
+    while (model.state.count[id] < target && error_count < 40 && cycle < deadline) wait_cycles(8);
+    if (cycle >= deadline) fail($sformatf("the branch at %h did not run %0d times", model.transfers[id].address, count));
+  endtask
+
+  // Judge the follower over a window, unless an update was dropped
+  task automatic judge_follower(address_t follower, int id, string setting);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    register_read(REG_DROP, drops_before);
+    open_accuracy_window();
+    wait_runs(id, 120);
+    close_accuracy_window(setting);
+    register_read(REG_DROP, drops_after);
+    // Fail a window that can't be judged, so the run never passes unjudged
+    if (drops_after != drops_before)
+      fail($sformatf("%0d updates dropped in the window, which the accuracy guarantee excludes", drops_after - drops_before));
+    else expect_errors(follower, 0, "branch that follows the newest history bit");
+  endtask
+
+  // Corrector counters of a branch that follows the newest history bit
+  // With TAGE off the follower's bimodal counter swings with every run, so
+  // its two corrector counters, one for each history, decide its direction.
+  // Fetch takes blocks at random, so the update engine often finds the
+  // buffer empty and the ports idle. The second phase swaps the follower's
+  // direction in both histories, so each counter must cross from one end
+  // of its range to the other.
+  task automatic run_corrector_history();
+    address_t follower = corrector_place(FOLLOW_WINDOW, 4);
+    int id;
+    note("TAGE off, corrector on: a branch that repeats the newest history bit");
+    fork
+      start_traffic(1, 300, 12, LAYOUT_CORRECTOR);
+      begin
+        wait_cycles(20);
+        register_write(REG_CTRL, 32'h3D);
+      end
+    join
+    id = model.id_at(follower);
+    ready_percent = 60;
+    wait_runs(id, 300);
+    judge_follower(follower, id, "follower trained");
+
+    // Swap the direction in both histories
+    note("the follower now takes the opposite of the newest history bit");
+    model.transfers[id].pattern = 2'b10;
+    wait_runs(id, 500);
+    judge_follower(follower, id, "follower trained again");
+    ready_percent = 100;
+    register_write(REG_CTRL, 32'h3F);
+  endtask
+
   // Accuracy windows over the loop of the accuracy program
   task automatic wait_iterations(int count);
     int head = model.id_at(accuracy_place(0, 0));
@@ -2923,6 +3100,8 @@ module sirente_bpu_tb;
       "redirect_keep": run_redirect_keep();
       "slot_crossing": run_slot_crossing();
       "update_whole": run_update_whole();
+      "commit_offered": run_commit_offered();
+      "corrector_history": run_corrector_history();
       default: fail($sformatf("unknown test %s", test_list[k]));
     endcase
 
