@@ -104,3 +104,14 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 58,230
      - 9,942.8
+
+   * - `09 <09-mutant-tests.rst>`_
+     - 7fefe15
+     - sign-off
+     - +130.7
+     - 0.0
+     - +4.32
+     - 0
+     - 0
+     - 58,230
+     - 9,942.8

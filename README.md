@@ -17,7 +17,9 @@ register file at the south of the center, and the M8 and M9 power straps.
 
 **Status: signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record`, run on
 commit 7cbfe8d from a clean build, gave SIGNOFF PASS and passed every own check
-(runs/08). Later commits change documents only. The RTL was frozen at 39485ae
+(runs/08). The whole sign-off ran again on commit 7fefe15, which adds bench
+runs only, on the same routed database, and passed with its figures equal to
+the recorded ones (runs/09). Later commits change documents only. The RTL was frozen at 39485ae
 and changed once since, at 7f26227, for review findings R12 and R13 (see
 doc/spec.rst, "RTL freeze"). The figures below come from that run. Figures at
 the SRAMs are estimates, because the macros have a typical timing view only and
@@ -40,8 +42,8 @@ their power is the specification's.
 | throughput, sustained workload | 100 blocks per 100 cycles | 100 | sign-off bench, runs/08 |
 | worst override bubbles | <= 3 | 2 | sign-off bench, runs/08 |
 | worst redirect latency | <= 4 cycles | 4 | sign-off bench, runs/08 |
-| mutants caught, all / control | >= 85% / >= 70% | 86.7% / 90% | sign-off, runs/08 |
-| coverage, lines / branches | >= 90% | 100% / 99.1% | sign-off, runs/08 |
+| mutants caught, all / control | >= 85% / >= 70% | 93.3% / 95% | sign-off, runs/09 |
+| coverage, lines / branches | >= 90% | 100% / 99.7% | sign-off, runs/09 |
 | power, sustained workload at TT | | 58.4 mW, 51.4 mW of it the SRAMs | sign-off, runs/08 |
 
 Two margins back review findings R14 and R16. The worst path from `rst_n`,
@@ -64,10 +66,9 @@ design as it stands (runs/08).
 
 Open, and known:
 
-- Four mutants over all modules and two in control logic survive, within the
-  bars (runs/07 and runs/08 list them). Each changes only learning speed or a
-  redundant write that no exact guarantee of the specification observes. The
-  score over all modules sits exactly at its bar.
+- Two mutants over all modules and one in control logic survive, within the
+  bars (runs/09). One is outside every guarantee of the specification, one
+  needs a test that was not written, and one is probably equivalent.
 - An update below three buffered entries waits for idle table ports, so while
   the pipe runs with no idle cycle it can wait until later commits fill the
   buffer to three (doc/spec.rst, "Updates").
