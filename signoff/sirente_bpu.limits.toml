@@ -113,3 +113,10 @@ max = 3
 [[goal]]
 figure = "bench_max_redirect_cycles"
 max = 4
+
+# Outline at RTL freeze: 210.6 x 140.4 um, 1.5 to 1, from 52% starting
+# utilization of the frozen netlist, held within 1%
+[[goal]]
+figure = "die_area_um2"
+min = 29270
+max = 29870
