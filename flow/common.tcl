@@ -279,14 +279,18 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
-# Source a hook of the tools in use, where they give one
+# Source a hook of the tools in use
+# A missing hook stops the stage, because the step it stands for would
+# otherwise be left out without a word.
 proc tool_hook {name} {
-  if {[info exists ::env(FLOW_HOOKS)]} {
-    set file [file join $::env(FLOW_HOOKS) $name.tcl]
-    if {[file exists $file]} {
-      uplevel #0 [list source $file]
-    }
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    fail "FLOW_HOOKS is not set, so the stage has no $name hook"
   }
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {![file readable $file]} {
+    fail "no $name hook at $file"
+  }
+  uplevel #0 [list source $file]
 }
 
 # Write a stage's worst paths and its figures, at every corner loaded
