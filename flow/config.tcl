@@ -101,6 +101,10 @@ set m8_clearance 0.54
 set m9_width 0.4
 set m9_spacing 1.2
 set m9_pitch 32.4
+# Stacks pass M5 on the free tracks within this reach of a strap's middle, so that
+# their single cuts stay inside the strap's M4 and M6 bars
+set m9_track_reach 0.168
+set m5_min_column 0.084
 # Space the cuts of every stacked via for the V6 and V8 spacing rules
 set stack_cut_pitch 0.114
 set m8_resistance 8.4e-3

@@ -87,11 +87,55 @@ foreach offset [plan_m8_pairs] {
   puts [format "M8 pair from y %.3f um" [expr {$core_ly + $offset}]]
   add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $core_height -offset $offset
 }
+
+# Find the reserved tracks and the free track midway between each two of them
+proc track_pattern {layer_name} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [[block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    return [$grid getGridPatternX 0]
+  }
+  return [$grid getGridPatternY 0]
+}
+proc free_tracks {pattern low high} {
+  lassign $pattern origin count step
+  set middle [expr {($::reserved_track_index + $::reserved_track_step / 2) % $::reserved_track_step}]
+  set tracks {}
+  for {set index [expr {max(0, int(ceil(double($low - $origin) / $step)))}]} {$index < $count} {incr index} {
+    set center [expr {$origin + $index * $step}]
+    if {$center > $high} {
+      break
+    }
+    if {$index % $::reserved_track_step == $middle} {
+      lappend tracks $center
+    }
+  }
+  return $tracks
+}
+set m5_tracks [track_pattern M5]
+set m6_tracks [track_pattern M6]
+
+# Place the M9 pairs with each strap's middle near a reserved M5 track
+# Both free M5 tracks beside that reserved track then lie under the strap, where
+# each via stack passes M5 on them. The pair's second strap lies 1.6 um on, which
+# is a third of a reserved pitch off, so the first strap sits just before its
+# reserved track and the second just after.
+lassign $m5_tracks m5_origin m5_count m5_step
+set reserved_pitch [expr {$reserved_track_step * $m5_step}]
+set first_reserved [expr {$m5_origin + $reserved_track_index * $m5_step}]
 set pair_span [expr {2.0 * $m9_width + $m9_spacing}]
+set strap_pitch [dbu [expr {$m9_width + $m9_spacing}]]
+set strap_lead [expr {($strap_pitch % $reserved_pitch) / 2}]
+if {$reserved_pitch / 2 + $strap_lead > [dbu $m9_track_reach]} {
+  fail "the M9 pair pitch leaves a strap off its M5 tracks"
+}
 foreach position [plan_straps $m9_pitch $pair_span] {
-  set offset [expr {$position - $pair_span / 2.0 - $core_lx}]
-  puts [format "M9 pair at x %.3f um" $position]
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $core_width -offset $offset -snap_to_grid
+  set first [dbu [expr {$position - $pair_span / 2.0 + $m9_width / 2.0}]]
+  set reserved [expr {$first_reserved + round(double($first - $first_reserved) / $reserved_pitch) * $reserved_pitch}]
+  set first [expr {$reserved - $strap_lead}]
+  set offset [expr {[microns $first] - $m9_width / 2.0 - $core_lx}]
+  puts [format "M9 pair at x %.3f um, first strap on %.3f um" $position [microns $first]]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $core_width -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
@@ -102,6 +146,87 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells -g
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
 
 pdngen
+
+# Move each via stack off the reserved M5 and M6 tracks
+# The generated stacks pass M5 in a bar as wide as the strap, across two reserved
+# tracks, and meet M6 at the rail, often on a reserved track. Each stack now takes
+# single cuts up to M5 on the free tracks under its strap, runs up them to the
+# nearest free M6 track, and continues above M6 as before, shifted to that track.
+set tech [[ord::get_db] getTech]
+set via45 [$tech findVia VIA45]
+set via56 [$tech findVia VIA56]
+set reach [dbu $m9_track_reach]
+set min_column [dbu $m5_min_column]
+set moved 0
+set columns_total 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    set stacks {}
+    set upper [dict create]
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom eq "M4"} {
+          lappend stacks $sbox
+        } elseif {$bottom in {M5 M6 M7 M8}} {
+          dict lappend upper [$sbox getViaXY] $sbox
+        }
+      } elseif {[[$sbox getTechLayer] getName] in {M5 M6 M7 M8} && [$sbox getDX] < [dbu 1.0] && [$sbox getDY] < [dbu 1.0]} {
+        dict lappend upper [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]] $sbox
+      }
+    }
+    foreach stack $stacks {
+      lassign [$stack getViaXY] x y
+      set type [$stack getWireShapeType]
+      set columns [free_tracks $m5_tracks [expr {$x - $reach}] [expr {$x + $reach}]]
+      if {[llength $columns] == 0 || ![dict exists $upper [list $x $y]]} {
+        fail "via stack of $net_name at ([microns $x], [microns $y]) um can't be moved off the reserved tracks"
+      }
+      set landing [lindex [lsort -real -index 1 [lmap track [free_tracks $m6_tracks [expr {$y - 2 * $reach}] [expr {$y + 2 * $reach}]] {list $track [expr {abs($track - $y)}]}]] 0 0]
+      set shift [expr {$landing - $y}]
+
+      # Shift the shapes above M6, and drop the old M5 bar and its M6 patch
+      foreach member [dict get $upper [list $x $y]] {
+        if {[$member isVia]} {
+          set via [$member getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$member getTechVia]
+          }
+          if {[[$via getBottomLayer] getName] ne "M5"} {
+            odb::dbSBox_create $swire $via $x [expr {$y + $shift}] $type
+          }
+        } elseif {[[$member getTechLayer] getName] in {M7 M8}} {
+          odb::dbSBox_create $swire [$member getTechLayer] [$member xMin] [expr {[$member yMin] + $shift}] \
+            [$member xMax] [expr {[$member yMax] + $shift}] $type
+        }
+        odb::dbSBox_destroy $member
+      }
+      odb::dbSBox_destroy $stack
+
+      # Rise on each free M5 track from the rail to the M6 landing
+      set m5_layer [$tech findLayer M5]
+      set half [expr {[$m5_layer getWidth] / 2}]
+      set low [expr {min($y, $landing) - [dbu 0.027]}]
+      set high [expr {max($y, $landing) + [dbu 0.027]}]
+      if {$high - $low < $min_column} {
+        set low [expr {($low + $high - $min_column) / 2}]
+        set high [expr {$low + $min_column}]
+      }
+      foreach column $columns {
+        odb::dbSBox_create $swire $via45 $column $y $type
+        odb::dbSBox_create $swire $via56 $column $landing $type
+        odb::dbSBox_create $swire $m5_layer [expr {$column - $half}] $low [expr {$column + $half}] $high $type
+      }
+      incr moved
+      incr columns_total [llength $columns]
+    }
+  }
+}
+puts "moved $moved via stacks onto $columns_total free M5 tracks"
 
 # Check both nets
 foreach net [list $power_net $ground_net] {

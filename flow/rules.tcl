@@ -35,7 +35,9 @@ foreach net [[block] getNets] {
   }
 }
 
-# Block every fourth track, leaving gaps where the grid's vias pass
+# Block every fourth track from edge to edge
+# The grid's via stacks keep off these tracks, so a supply shape on one means
+# the grid has changed and the core could no longer route over the block.
 set die [[block] getDieArea]
 set total 0
 foreach layer_name $reserved_track_layers {
@@ -46,51 +48,31 @@ foreach layer_name $reserved_track_layers {
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
   if {$vertical} {
     lassign [$grid getGridPatternX 0] origin count step
-    set span_low [$die yMin]
-    set span_high [$die yMax]
   } else {
     lassign [$grid getGridPatternY 0] origin count step
-    set span_low [$die xMin]
-    set span_high [$die xMax]
   }
-  set cuts [dict create]
   foreach box [expr {[dict exists $supply_boxes $layer_name] ? [dict get $supply_boxes $layer_name] : {}}] {
     lassign $box x1 y1 x2 y2
-    if {$vertical} {
-      lassign [list $x1 $x2 $y1 $y2] across_low across_high along_low along_high
-    } else {
-      lassign [list $y1 $y2 $x1 $x2] across_low across_high along_low along_high
-    }
-    set first [expr {int(ceil(double($across_low - $clearance - $origin) / $step))}]
-    set last [expr {int(floor(double($across_high + $clearance - $origin) / $step))}]
+    lassign [expr {$vertical ? [list $x1 $x2] : [list $y1 $y2]}] low high
+    set first [expr {int(ceil(double($low - $clearance + 1 - $origin) / $step))}]
+    set last [expr {int(floor(double($high + $clearance - 1 - $origin) / $step))}]
     for {set index $first} {$index <= $last} {incr index} {
       if {$index % $reserved_track_step == $reserved_track_index} {
-        dict lappend cuts $index [list [expr {$along_low - $clearance}] [expr {$along_high + $clearance}]]
+        fail "a supply shape on $layer_name at ([microns $x1] [microns $y1]) ([microns $x2] [microns $y2]) um lies on reserved track $index"
       }
     }
   }
   set tracks 0
-  set pieces 0
   for {set index $reserved_track_index} {$index < $count} {incr index $reserved_track_step} {
     set center [expr {$origin + $index * $step}]
-    set low $span_low
-    set intervals [expr {[dict exists $cuts $index] ? [lsort -integer -index 0 [dict get $cuts $index]] : {}}]
-    lappend intervals [list $span_high $span_high]
-    foreach interval $intervals {
-      lassign $interval cut_low cut_high
-      if {$cut_low > $low} {
-        if {$vertical} {
-          odb::dbObstruction_create [block] $layer [expr {$center - $width / 2}] $low [expr {$center + $width / 2}] $cut_low
-        } else {
-          odb::dbObstruction_create [block] $layer $low [expr {$center - $width / 2}] $cut_low [expr {$center + $width / 2}]
-        }
-        incr pieces
-      }
-      set low [expr {max($low, $cut_high)}]
+    if {$vertical} {
+      odb::dbObstruction_create [block] $layer [expr {$center - $width / 2}] [$die yMin] [expr {$center + $width / 2}] [$die yMax]
+    } else {
+      odb::dbObstruction_create [block] $layer [$die xMin] [expr {$center - $width / 2}] [$die xMax] [expr {$center + $width / 2}]
     }
     incr tracks
   }
-  puts "reserved $tracks of $count $layer_name tracks (every $reserved_track_step, from index $reserved_track_index) in $pieces pieces"
+  puts "reserved $tracks of $count $layer_name tracks (every $reserved_track_step, from index $reserved_track_index), whole from edge to edge"
   incr total $tracks
 }
 puts "reserved tracks $total"

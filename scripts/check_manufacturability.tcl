@@ -391,11 +391,121 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Rule 4: whole reserved tracks
+# A track is whole when no shape of any net comes within the layer's spacing of
+# a wire on it, from die edge to die edge. Supply shapes there count as violations.
+lappend report "Rule 4: no supply shape within spacing of a reserved track, so that each runs whole"
+dict set totals supply 0
+proc reserved_tracks {rule low high clearance} {
+  lassign $rule direction origin count step half_width
+  set first [expr {int(ceil(double($low - $clearance - $half_width + 1 - $origin) / $step))}]
+  set last [expr {int(floor(double($high + $clearance + $half_width - 1 - $origin) / $step))}]
+  set tracks {}
+  for {set index [expr {max($first, 0)}]} {$index <= min($last, $count - 1)} {incr index} {
+    if {$index % $::reserved_track_step == $::reserved_track_index} {
+      lappend tracks $index
+    }
+  }
+  return $tracks
+}
+proc across {rule box} {
+  lassign $box x1 y1 x2 y2
+  if {[lindex $rule 0] eq "VERTICAL"} {
+    return [list $x1 $x2]
+  }
+  return [list $y1 $y2]
+}
+proc supply_boxes {sbox} {
+  if {![$sbox isVia]} {
+    return [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+  }
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  if {$via eq "NULL"} {
+    fail_run "a supply via has no definition"
+  }
+  lassign [$sbox getViaXY] x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] \
+      [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  if {[llength $boxes] == 0} {
+    fail_run "supply via [$via getName] has no shapes"
+  }
+  return $boxes
+}
+set blocked [dict create]
+set supply_on [dict create]
+foreach layer_name $reserved_track_layers {
+  dict set blocked $layer_name {}
+  dict set supply_on $layer_name 0
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      foreach box [supply_boxes $sbox] {
+        set shape [lassign $box layer_name]
+        if {![dict exists $track_rules $layer_name]} {
+          continue
+        }
+        set rule [dict get $track_rules $layer_name]
+        set tracks [reserved_tracks $rule {*}[across $rule $shape] [[$tech findLayer $layer_name] getSpacing]]
+        if {[llength $tracks] > 0} {
+          dict incr supply_on $layer_name
+          record supply "[$net getName]: $layer_name shape at [box_text $shape] near track [join $tracks {, }]"
+          dict lappend blocked $layer_name {*}$tracks
+        }
+      }
+    }
+  }
+}
+dict for {net shapes} $routes {
+  foreach shape $shapes {
+    set layer_name [lindex $shape 0]
+    if {[dict exists $track_rules $layer_name]} {
+      set rule [dict get $track_rules $layer_name]
+      dict lappend blocked $layer_name {*}[reserved_tracks $rule {*}[across $rule [lrange $shape 1 end]] [[$tech findLayer $layer_name] getSpacing]]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer_name [[$box getTechLayer] getName]
+      if {[dict exists $track_rules $layer_name]} {
+        set rule [dict get $track_rules $layer_name]
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend blocked $layer_name {*}[reserved_tracks $rule {*}[across $rule $shape] [[$tech findLayer $layer_name] getSpacing]]
+      }
+    }
+  }
+}
+set whole_lines {}
+foreach layer_name $reserved_track_layers {
+  lassign [dict get $track_rules $layer_name] direction origin count step
+  set reserved 0
+  for {set index $reserved_track_index} {$index < $count} {incr index $reserved_track_step} {
+    incr reserved
+  }
+  set cut [llength [lsort -unique -integer [dict get $blocked $layer_name]]]
+  set line [format "%s: %d of %d reserved tracks whole from edge to edge, %d supply shapes on reserved tracks" \
+    $layer_name [expr {$reserved - $cut}] $reserved [dict get $supply_on $layer_name]]
+  lappend whole_lines $line
+  puts $line
+}
+
 # Write the report
 set summary [list \
   [list "clock trunk layers" [dict get $totals trunk] nets] \
   [list "padding" [dict get $totals padding] "cell pairs"] \
-  [list "reserved tracks" [dict get $totals tracks] shapes]]
+  [list "reserved tracks" [dict get $totals tracks] shapes] \
+  [list "supply on tracks" [dict get $totals supply] shapes]]
 file mkdir [file dirname $report_file]
 set handle [open $report_file w]
 puts $handle "Manufacturability rules"
@@ -412,6 +522,11 @@ puts $handle "$clock_trunk_layers counts only where it reaches more than [micron
 puts $handle "Padding is measured between neighbors in a row, where fill and decap cells are left out."
 puts $handle "Reserved tracks are those that the flow blocks, and every wire, via and port pin of a"
 puts $handle "signal net on them counts."
+puts $handle ""
+puts $handle "Whole reserved tracks"
+foreach line $whole_lines {
+  puts $handle "  $line"
+}
 puts $handle ""
 foreach line $report {
   puts $handle $line
