@@ -10,17 +10,18 @@ MANUFACTURABILITY_REPORT ?= $(FLOW_BUILD)/reports/manufacturability.rpt
 CLOCK_TREE_DEF ?= $(FINAL_DEF)
 CLOCK_TREE_SPEF ?=
 VT_DEF ?= $(FINAL_DEF)
+CLOCK_GATING_DEF ?= $(FINAL_DEF)
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/6_stitch.v)
 SCAN_CHAINS ?= $(FLOW_BUILD)/6_stitch.chains
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 
-.PHONY: checks checks-cases check-manufacturability check-clock-tree check-vt check-scan-shift check-xprop
-.PHONY: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-scan-shift-cases check-xprop-cases
+.PHONY: checks checks-cases check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop
+.PHONY: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases check-scan-shift-cases check-xprop-cases
 
 # Every own check, and every bad case
-checks: check-manufacturability check-clock-tree check-vt check-scan-shift check-xprop
-checks-cases: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-scan-shift-cases check-xprop-cases
+checks: check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop
+checks-cases: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases check-scan-shift-cases check-xprop-cases
 
 check-manufacturability:
 	CHECK_DEF=$(MANUFACTURABILITY_DEF) CHECK_REPORT=$(if $(CHECK_DIR),$(CHECK_DIR)/manufacturability.rpt,$(MANUFACTURABILITY_REPORT)) \
@@ -32,6 +33,9 @@ check-clock-tree:
 
 check-vt:
 	CHECK_DEF=$(VT_DEF) $(CHECK_OPENROAD) scripts/check_vt.tcl
+
+check-clock-gating:
+	CHECK_DEF=$(CLOCK_GATING_DEF) $(CHECK_OPENROAD) scripts/check_clock_gating.tcl
 
 check-scan-shift:
 	SIMULATOR="$(CHECK_SIM_GATES)" OPENROAD="$(CHECK_OPENROAD)" SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
@@ -50,6 +54,9 @@ check-clock-tree-cases:
 
 check-vt-cases:
 	GOOD_DEF=$(VT_DEF) tests/run_check_cases.sh vt
+
+check-clock-gating-cases:
+	GOOD_DEF=$(CLOCK_GATING_DEF) tests/run_check_cases.sh clock_gating
 
 check-scan-shift-cases:
 	GOOD_DEF=$(basename $(SCAN_NETLIST)).def GOOD_CHAINS=$(SCAN_CHAINS) tests/run_check_cases.sh scan_shift
