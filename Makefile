@@ -1,6 +1,6 @@
 # Sirente-BPU build
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_BUILD ?= build/flow
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
