@@ -1,7 +1,7 @@
 # Tool commands and their targets
 
 SYNTH = gatesyn
-PNR = laypnr -no_init -no_splash -exit -threads 4
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 EQUIV = tools/equiv.sh
 FLOW_HOOKS = tools/hooks
 export FLOW_HOOKS
