@@ -5,13 +5,13 @@ Every fourth track on M5 and M6 is kept free for the core's routes over the
 block. The rules stage blocked those tracks, but cut each obstruction wherever a
 supply via stack passed, and the manufacturability check counted only signal
 shapes. Measured on the routed database of run 09's flow (commit 72129d2, built
-again with 8 threads), almost no reserved track ran from edge to edge:
+again with 8 threads), 86 of the M5 and 383 of the M6 reserved tracks were cut:
 
 .. code-block:: text
 
-   M5: 162 of 1097 reserved tracks whole from edge to edge, 19290 supply shapes on reserved tracks
-   M6: 2 of 548 reserved tracks whole from edge to edge, 12180 supply shapes on reserved tracks
-   FAIL: supply on tracks: 31470 violations (shapes)
+   M5: 1011 of 1097 reserved tracks whole from edge to edge, 19290 supply shapes on reserved tracks
+   M6: 165 of 548 reserved tracks whole from edge to edge, 12108 supply shapes on reserved tracks
+   FAIL: supply on tracks: 31398 violations (shapes)
 
 The same stacks were the router's markers. Its checker set aside 68,706 of them
 on that database (50,114 in run 06), all between a supply net and a reserved-track
@@ -63,13 +63,13 @@ check has a rule and a line of its own for this.
      - before (72129d2)
      - after (17022dc)
    * - whole reserved M5 tracks
-     - 162 of 1,097
+     - 1,011 of 1,097
      - 1,097 of 1,097
    * - whole reserved M6 tracks
-     - 2 of 548
+     - 165 of 548
      - 548 of 548
    * - supply shapes on reserved tracks
-     - 31,470
+     - 31,398
      - 0
    * - router markers set aside
      - 68,706
