@@ -66,7 +66,7 @@ $(STAMPS)/11_eco: $(STAMPS)/10_route_spef flow/eco.tcl $(FLOW_COMMON) $(wildcard
 	$(hash_inputs)
 $(STAMPS)/gds: $(STAMPS)/11_eco flow/gds.py flow/config.tcl FORCE
 	$(hash_inputs)
-$(STAMPS)/views: $(STAMPS)/11_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(STAMPS)/views: $(STAMPS)/11_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(STAMPS)/picture: $(STAMPS)/7_place flow/picture.tcl flow/config.tcl FORCE
 	$(hash_inputs)

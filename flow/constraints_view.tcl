@@ -1,6 +1,7 @@
 # Constraints view of one mode
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views.tcl]
 
 set mode $::env(VIEW_MODE)
 set_thread_count $threads
@@ -13,3 +14,4 @@ read_sdc constraints/$mode.sdc
 set view_dir $build_dir/views
 file mkdir $view_dir
 write_sdc $view_dir/${design}_$mode.sdc
+stamp_view $view_dir/${design}_$mode.sdc "# Written by make views"

@@ -1,6 +1,7 @@
 # Timing views of one corner
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views.tcl]
 
 set corner $::env(VIEW_CORNER)
 set_thread_count $threads
@@ -27,7 +28,13 @@ foreach name {func.sdc common.sdc} {
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 
-# Extract, then write the parasitics and the timing model
+# Extract, and read the written parasitics back
+# The extraction alone does not reach the timer, so the model would see no wires.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $view_dir/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+read_spef $view_dir/${design}_$corner.spef
+
+# Write the timing model
+set model $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+stamp_view $model "/* Written by make views */"

@@ -99,6 +99,7 @@ puts "$unannotated clock drivers without parasitics"
 set earliest ""
 set latest ""
 set macro_sinks 0
+set groups [dict create registers {} SRAMs {}]
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
@@ -106,6 +107,9 @@ foreach pin $sinks {
   }
   if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_cells} {
     incr macro_sinks
+    dict lappend groups SRAMs $arrival
+  } else {
+    dict lappend groups registers $arrival
   }
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
     set earliest [list $arrival [get_full_name $pin]]
@@ -122,6 +126,17 @@ set lines {}
 lappend lines [format "%s: %d sinks of %s (%d SRAM clock pins)" $check_corner [llength $sinks] $clock_name $macro_sinks]
 lappend lines [format "%s: earliest %.1f ps at %s" $check_corner {*}$earliest]
 lappend lines [format "%s: latest %.1f ps at %s" $check_corner {*}$latest]
+dict for {group arrivals} $groups {
+  if {[llength $arrivals] == 0} {
+    fail_run "no $group among the sinks of $clock_name"
+  }
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  lappend lines [format "%s: %s, %d clock pins: least %.1f ps, greatest %.1f ps, mean %.1f ps" $check_corner $group \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {$sum / [llength $arrivals]}]]
+}
 set verdicts {}
 if {$insertion > $insertion_limit} {
   lappend verdicts [format "FAIL: %s: insertion delay %.1f ps, limit %.0f ps" $check_corner $insertion $insertion_limit]

@@ -11,17 +11,25 @@ CLOCK_TREE_DEF ?= $(FINAL_DEF)
 CLOCK_TREE_SPEF ?=
 VT_DEF ?= $(FINAL_DEF)
 CLOCK_GATING_DEF ?= $(FINAL_DEF)
+ABSTRACT_LEF ?= $(FLOW_BUILD)/views/sirente_bpu.lef
+ABSTRACT_DEF ?= $(FINAL_DEF)
+SDC_VIEWS_DIR ?= $(FLOW_BUILD)/views
+SIGNOFF_REPORT ?= build/signoff/sirente_bpu/report.json
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/6_stitch.v)
 SCAN_CHAINS ?= $(FLOW_BUILD)/6_stitch.chains
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: checks checks-cases check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop
+.PHONY: check-abstract check-sdc-views
 .PHONY: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases check-scan-shift-cases check-xprop-cases
+.PHONY: check-abstract-cases check-sdc-views-cases
 
 # Every own check, and every bad case
-checks: check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop
-checks-cases: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases check-scan-shift-cases check-xprop-cases
+checks: check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop \
+  check-abstract check-sdc-views
+checks-cases: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases \
+  check-scan-shift-cases check-xprop-cases check-abstract-cases check-sdc-views-cases
 
 check-manufacturability:
 	CHECK_DEF=$(MANUFACTURABILITY_DEF) CHECK_REPORT=$(if $(CHECK_DIR),$(CHECK_DIR)/manufacturability.rpt,$(MANUFACTURABILITY_REPORT)) \
@@ -36,6 +44,14 @@ check-vt:
 
 check-clock-gating:
 	CHECK_DEF=$(CLOCK_GATING_DEF) $(CHECK_OPENROAD) scripts/check_clock_gating.tcl
+
+check-abstract:
+	CHECK_LEF=$(ABSTRACT_LEF) CHECK_DEF=$(ABSTRACT_DEF) $(CHECK_OPENROAD) scripts/check_abstract.tcl
+
+# The written constraints against the sign-off run's slack on the same database
+check-sdc-views:
+	VIEW_DIR=$(SDC_VIEWS_DIR) SIGNOFF_REPORT=$(SIGNOFF_REPORT) CHECK_DIR=$(or $(CHECK_DIR),$(CHECKS_BUILD)/sdc_views) \
+	  scripts/check_sdc_views.sh
 
 check-scan-shift:
 	SIMULATOR="$(CHECK_SIM_GATES)" OPENROAD="$(CHECK_OPENROAD)" SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
@@ -57,6 +73,12 @@ check-vt-cases:
 
 check-clock-gating-cases:
 	GOOD_DEF=$(CLOCK_GATING_DEF) tests/run_check_cases.sh clock_gating
+
+check-abstract-cases:
+	GOOD_LEF=$(ABSTRACT_LEF) tests/run_check_cases.sh abstract
+
+check-sdc-views-cases:
+	GOOD_VIEWS=$(SDC_VIEWS_DIR) tests/run_check_cases.sh sdc_views
 
 check-scan-shift-cases:
 	GOOD_DEF=$(basename $(SCAN_NETLIST)).def GOOD_CHAINS=$(SCAN_CHAINS) tests/run_check_cases.sh scan_shift
