@@ -105,6 +105,7 @@ set m9_pitch 32.4
 # their single cuts stay inside the strap's M4 and M6 bars
 set m9_track_reach 0.168
 set m5_min_column 0.084
+set landing_inset 0.064
 # Space the cuts of every stacked via for the V6 and V8 spacing rules
 set stack_cut_pitch 0.114
 set m8_resistance 8.4e-3

@@ -159,6 +159,10 @@ set reach [dbu $m9_track_reach]
 set min_column [dbu $m5_min_column]
 set moved 0
 set columns_total 0
+
+# Keep the landings inside the core, where the M9 straps end
+set landing_low [expr {[[[block] getCoreArea] yMin] + [dbu $landing_inset]}]
+set landing_high [expr {[[[block] getCoreArea] yMax] - [dbu $landing_inset]}]
 foreach net_name [list $power_net $ground_net] {
   foreach swire [[[block] findNet $net_name] getSWires] {
     set stacks {}
@@ -186,7 +190,12 @@ foreach net_name [list $power_net $ground_net] {
       if {[llength $columns] == 0 || ![dict exists $upper [list $x $y]]} {
         fail "via stack of $net_name at ([microns $x], [microns $y]) um can't be moved off the reserved tracks"
       }
-      set landing [lindex [lsort -real -index 1 [lmap track [free_tracks $m6_tracks [expr {$y - 2 * $reach}] [expr {$y + 2 * $reach}]] {list $track [expr {abs($track - $y)}]}]] 0 0]
+      set low [expr {max($y - 2 * $reach, $landing_low)}]
+      set high [expr {min($y + 2 * $reach, $landing_high)}]
+      set landing [lindex [lsort -real -index 1 [lmap track [free_tracks $m6_tracks $low $high] {list $track [expr {abs($track - $y)}]}]] 0 0]
+      if {$landing eq ""} {
+        fail "no free M6 track for the via stack of $net_name at ([microns $x], [microns $y]) um"
+      }
       set shift [expr {$landing - $y}]
 
       # Shift the shapes above M6, and drop the old M5 bar and its M6 patch
@@ -201,7 +210,7 @@ foreach net_name [list $power_net $ground_net] {
           }
         } elseif {[[$member getTechLayer] getName] in {M7 M8}} {
           odb::dbSBox_create $swire [$member getTechLayer] [$member xMin] [expr {[$member yMin] + $shift}] \
-            [$member xMax] [expr {[$member yMax] + $shift}] $type
+            [$member xMax] [expr {[$member yMax] + $shift}] [$member getWireShapeType]
         }
         odb::dbSBox_destroy $member
       }

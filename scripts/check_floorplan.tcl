@@ -415,10 +415,21 @@ if {$enabled != $scan_flops || $inverted > 0} {
 }
 
 # Supply wiring on the rail and strap layers alone, vias between
+# A via stack may carry short wires of its own, where it moves off the reserved
+# tracks, but only within the width of a top strap of its net.
 set stray 0
+set top_layer [lindex $target_power_layers end]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
+  }
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $top_layer} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -426,7 +437,15 @@ foreach net [$block getNets] {
         continue
       }
       set layer [[$sbox getTechLayer] getName]
-      if {$layer ni [concat $rail_layers $target_power_layers]} {
+      set under_strap 0
+      foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        if {[$sbox xMin] >= $x1 && [$sbox xMax] <= $x2} {
+          set under_strap 1
+          break
+        }
+      }
+      if {$layer ni [concat $rail_layers $target_power_layers] && !$under_strap} {
         fail_check "[$net getName] has a wire on $layer"
         incr stray
         break
@@ -435,7 +454,7 @@ foreach net [$block getNets] {
   }
 }
 if {$stray == 0} {
-  pass_check "supply wires on [join $rail_layers /] rails and [join $target_power_layers /] straps alone"
+  pass_check "supply wires on [join $rail_layers /] rails and [join $target_power_layers /] straps alone, stack wires under the straps"
 }
 set high_pins 0
 foreach bterm [$block getBTerms] {
