@@ -50,11 +50,11 @@ $(STAMPS)/4_rules: $(STAMPS)/3_pdn flow/rules.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/5_global: $(STAMPS)/4_rules flow/global_place.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
-$(STAMPS)/6_stitch: $(STAMPS)/5_global flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/6_stitch: $(STAMPS)/5_global flow/scan_stitch.tcl flow/scan_order.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/7_place: $(STAMPS)/6_stitch flow/place_repair.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
-$(STAMPS)/8_cts: $(STAMPS)/7_place flow/cts.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/8_cts: $(STAMPS)/7_place flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/9_groute: $(STAMPS)/8_cts flow/global_route.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
 	$(hash_inputs)

@@ -137,6 +137,9 @@ set scan_enable_fanout 32
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+# Leaves of one gate that the tree clocks within this many ps of each other are
+# ordered by location, the rest latest first
+set scan_leaf_window 5
 
 # Clock tree
 set repair_corners {SS FF}

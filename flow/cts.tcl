@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 open_stage 7_place $repair_corners
 apply_padding
@@ -104,6 +105,69 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
+# Find each scan flop's clock, gate, leaf buffer and clock arrival
+set flops {}
+set domain_of [dict create]
+set gate_of [dict create]
+set leaf_of [dict create]
+foreach inst [[block] getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  lappend flops $inst
+  dict set domain_of $inst [clock_source $clock_pin]
+  dict set gate_of $inst [clock_gate $clock_pin]
+  dict set leaf_of $inst [expr {$leaf eq "" ? [$clock_pin getNet] : [$leaf getInst]}]
+}
+set arrival_of [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock"] {
+  set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+  dict set arrival_of $inst [get_property $pin arrival_max_rise]
+}
+foreach flop $flops {
+  if {[dict get $domain_of $flop] eq "" || [dict get $gate_of $flop] eq "" || ![dict exists $arrival_of $flop]} {
+    fail "no clock, gate or arrival found for [$flop getName]"
+  }
+}
+lassign [find_synchronizers $domain_of] first_stages second_of
+
+# Order each chain's gate segments by leaf buffer and wire them again
+set chains [trace_chains $flops]
+set orders {}
+set totals {0 0 0 0}
+set removed 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [dict get [lindex $chains $chain] members]
+  set ordered [order_chain $members $gate_of $leaf_of $arrival_of $second_of $scan_leaf_window]
+  set ordered [end_off_first_stage $ordered $first_stages $second_of]
+  if {[lsort $ordered] ne [lsort $members]} {
+    fail "chain $chain holds other cells after ordering"
+  }
+  lassign [crossings $members $gate_of $leaf_of] gates_before leaves_before
+  lassign [crossings $ordered $gate_of $leaf_of] gates_after leaves_after
+  set totals [lmap total $totals add [list $gates_before $leaves_before $gates_after $leaves_after] {expr {$total + $add}}]
+  incr removed [rewire_chain [lindex $chains $chain] $ordered]
+  lappend orders $ordered
+  puts [format "chain %2d: %5d cells, %3d gate and %4d leaf crossings, before %3d and %4d" \
+    $chain [llength $ordered] $gates_after $leaves_after $gates_before $leaves_before]
+}
+lassign $totals gates_before leaves_before gates_after leaves_after
+puts "scan order: $gates_after gate and $leaves_after leaf crossings, before $gates_before and $leaves_before, $removed idle buffers taken out"
+
+# Read the chains back and write their order
+set traced {}
+foreach chain_data [trace_chains $flops] {
+  lappend traced [dict get $chain_data members]
+}
+if {$traced ne $orders} {
+  fail "the chains read back differ from the order wired"
+}
+check_chain_rules $traced $domain_of $first_stages $second_of
+write_chains $build_dir/8_cts.chains $traced
+estimate_parasitics -placement
+
 # Repair at the slow and fast corners
 # Take in the ports under case analysis, since scan_en must be buffered for shift.
 repair_design -case_ports
@@ -111,7 +175,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Free the delay cells for hold repair
 # The weak cells are barred for their slow edges, the delay cells with them,
-# yet scan hops and macro inputs need hold delay in thousands of places.
+# yet macro inputs, input ports and some flop-to-flop hops need hold delay.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells

@@ -1,82 +1,9 @@
-# Scan stitching by location
+# Scan stitching by clock gate
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 open_stage 5_global
-
-# Follow a clock pin back through buffers and clock gates to its port
-proc clock_source {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set inputs {}
-    foreach candidate [$inst getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
-        lappend inputs $candidate
-      }
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-      set iterm $clock_pin
-    } elseif {[llength $inputs] == 1} {
-      set iterm [lindex $inputs 0]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  lassign [location $a] ax ay
-  lassign [location $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# Order flops along a serpentine over bands of rows
-proc serpentine {flops band} {
-  set keyed {}
-  foreach flop $flops {
-    lassign [location $flop] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list [expr {$row % 2 ? -$x : $x}] $row $flop]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
-
-proc net_of {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
 
 proc add_cell {master_name name near} {
   set master [[ord::get_db] findMaster $master_name]
@@ -105,51 +32,65 @@ dict for {source flops} $domains {
   puts "[llength $flops] scan flops on $source"
 }
 
-# Find the flop behind a data pin, through buffers and inverters
-proc source_flop {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[[$driver getMaster] isSequential]} {
-      return $driver
-    }
-    set inputs {}
-    foreach candidate [$driver getITerms] {
-      if {[$candidate isInputSignal]} {
-        lappend inputs $candidate
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set iterm [lindex $inputs 0]
-  }
-  return ""
+# Find the synchronizer stages
+lassign [find_synchronizers $domain_of] first_stages second_of
+dict for {flop unused} $first_stages {
+  puts "synchronizer first stage [$flop getName] on [dict get $domain_of $flop]"
 }
+puts "[dict size $first_stages] synchronizer first stages, [dict size $second_of] with a second stage"
 
-# Find synchronizer first stages, flops fed straight from another clock
-set first_stages [dict create]
+# Group the flops by the clock gate that drives them, the ungated ones by clock
+set groups [dict create]
 dict for {flop source} $domain_of {
-  set launch [source_flop [$flop findITerm D]]
-  if {$launch ne "" && [dict exists $domain_of $launch] && [dict get $domain_of $launch] ne $source} {
-    dict set first_stages $flop 1
-    puts "synchronizer first stage [$flop getName] on $source, from [$launch getName]"
+  set gate [clock_gate [$flop findITerm CLK]]
+  if {$gate eq ""} {
+    fail "no clock gate or port found for [$flop getName]"
+  }
+  dict lappend groups $gate $flop
+}
+set group_of [dict create]
+dict for {gate flops} $groups {
+  foreach flop $flops {
+    dict set group_of $flop $gate
   }
 }
-puts "[dict size $first_stages] synchronizer first stages"
+puts "[dict size $groups] clock groups"
 
-# Order the main clock's flops along a serpentine
+# Order one clock's groups by nearest neighbour from a point, each group along a
+# serpentine that starts at the end nearer the last
+proc group_sequence {flops band x y} {
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [dict get $::group_of $flop] $flop
+  }
+  set centers {}
+  dict for {gate group} $members {
+    set xs 0
+    set ys 0
+    foreach flop $group {
+      lassign [location $flop] fx fy
+      incr xs $fx
+      incr ys $fy
+    }
+    lappend centers [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}] $gate]
+  }
+  set sequence {}
+  set starts {}
+  foreach gate [nearest_order $centers $x $y] {
+    set part [serpentine [dict get $members $gate] $band]
+    if {[llength $sequence] > 0} {
+      set previous [lindex $sequence end]
+      if {[distance $previous [lindex $part end]] < [distance $previous [lindex $part 0]]} {
+        set part [lreverse $part]
+      }
+    }
+    lappend starts [llength $sequence]
+    lappend sequence {*}$part
+  }
+  return [list $sequence $starts]
+}
+
+# Order the main clock's groups from the scan inputs
 set band [dbu $scan_band]
 set main_clock ""
 dict for {source flops} $domains {
@@ -157,96 +98,93 @@ dict for {source flops} $domains {
     set main_clock $source
   }
 }
-set sequence [serpentine [dict get $domains $main_clock] $band]
+set in_box [[lindex [[[block] findBTerm "$scan_in_port\[0\]"] getBPins] 0] getBBox]
+lassign [group_sequence [dict get $domains $main_clock] $band [$in_box xMin] [$in_box yMin]] sequence starts
 set total [dict size $domain_of]
 set sizes {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend sizes [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
 }
 
-# Put each other clock's flops inside a chain, between main-clock flops, so that
-# no scan port meets a crossing
+# Put each other clock's flops inside a chain, between two main-clock groups,
+# so that no scan port meets a crossing
 set chain 0
 set chain_start 0
 foreach source [lsort [dict keys $domains]] {
   if {$source eq $main_clock} {
     continue
   }
-  set part [serpentine [dict get $domains $source] $band]
   set chain_end [expr {$chain_start + [lindex $sizes $chain]}]
-  set best_position [expr {$chain_start + 1}]
+  set length [llength [dict get $domains $source]]
+  set positions {}
+  foreach position $starts {
+    if {$position > $chain_start && $position < $chain_end - $length} {
+      lappend positions $position
+    }
+  }
+  if {[llength $positions] == 0} {
+    for {set position [expr {$chain_start + 1}]} {$position < $chain_end - $length} {incr position} {
+      lappend positions $position
+    }
+  }
+  set best_position ""
   set best_distance ""
-  for {set position [expr {$chain_start + 1}]} {$position < $chain_end - [llength $part]} {incr position} {
-    set previous [lindex $sequence [expr {$position - 1}]]
-    set gap [expr {min([distance $previous [lindex $part 0]], [distance $previous [lindex $part end]])}]
+  foreach position $positions {
+    lassign [location [lindex $sequence [expr {$position - 1}]]] x y
+    lassign [group_sequence [dict get $domains $source] $band $x $y] part
+    set gap [distance [lindex $sequence [expr {$position - 1}]] [lindex $part 0]]
     if {$best_distance eq "" || $gap < $best_distance} {
       set best_distance $gap
       set best_position $position
     }
   }
-  set previous [lindex $sequence [expr {$best_position - 1}]]
-  if {[distance $previous [lindex $part end]] < [distance $previous [lindex $part 0]]} {
-    set part [lreverse $part]
-  }
+  lassign [location [lindex $sequence [expr {$best_position - 1}]]] x y
+  lassign [group_sequence [dict get $domains $source] $band $x $y] part
   set sequence [linsert $sequence $best_position {*}$part]
+  puts "[llength $part] flops of $source in chain $chain from position [expr {$best_position - $chain_start}]"
   set chain_start $chain_end
   incr chain
 }
 
-# Cut the sequence into chains of equal length, give or take one
-set chains {}
-set start 0
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set length [lindex $sizes $chain]
-  set members [lrange $sequence $start [expr {$start + $length - 1}]]
-  incr start $length
-
-  # Keep synchronizer first stages off the chain ends
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0 && [dict exists $first_stages [lindex $members $index]]} {incr index -1} {}
-  if {$index < 0} {
-    fail "chain $chain holds only synchronizer first stages"
-  }
-  if {$index != $last} {
-    set member [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $member
-  }
-  lappend chains $members
-}
-
 # Follow each synchronizer first stage by its own second stage
 # A first stage may feed nothing but the next flop of its synchronizer, so the
-# chain runs from it straight into that flop, whatever the serpentine gave.
-set second_stages [dict create]
-dict for {flop source} $domain_of {
-  set launch [source_flop [$flop findITerm D]]
-  if {$launch ne "" && [dict exists $first_stages $launch] && [dict get $domain_of $launch] eq $source} {
-    dict set second_stages $launch $flop
-  }
+# chain runs from it straight into that flop.
+dict for {first second} $second_of {
+  set index [lsearch -exact $sequence $second]
+  set sequence [lreplace $sequence $index $index]
+  set index [lsearch -exact $sequence $first]
+  set sequence [linsert $sequence [expr {$index + 1}] $second]
+  puts "synchronizer [$first getName] followed by [$second getName]"
 }
-dict for {first second} $second_stages {
-  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set members [lindex $chains $chain]
-    set index [lsearch -exact $members $second]
-    if {$index >= 0} {
-      lset chains $chain [lreplace $members $index $index]
+
+# Cut the sequence into chains of equal length, give or take one
+# A synchronizer that would overrun a chain waits for the next single flop.
+set units [scan_units $sequence $second_of]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set length [lindex $sizes $chain]
+  set members {}
+  while {[llength $members] < $length} {
+    set index 0
+    if {[llength [lindex $units 0]] > $length - [llength $members]} {
+      for {} {$index < [llength $units] && [llength [lindex $units $index]] > 1} {incr index} {}
     }
-  }
-  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set members [lindex $chains $chain]
-    set index [lsearch -exact $members $first]
-    if {$index >= 0} {
-      lset chains $chain [linsert $members [expr {$index + 1}] $second]
-      puts "synchronizer [$first getName] followed by [$second getName] in chain $chain"
+    if {$index >= [llength $units]} {
+      fail "chain $chain cannot be filled to $length flops"
     }
+    lappend members {*}[lindex $units $index]
+    set units [lreplace $units $index $index]
   }
+  lappend chains [end_off_first_stage $members $first_stages $second_of]
 }
-puts "[dict size $second_stages] synchronizers kept together on their chains"
+if {[llength $units] > 0} {
+  fail "[llength $units] flops are left over after the cut"
+}
 
 # Wire each chain from its scan input to its scan output
 set chain_file [open $build_dir/6_stitch.chains w]
 set removed_ties 0
+set wired {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set in_port [[block] findBTerm "$scan_in_port\[$chain\]"]
@@ -261,6 +199,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set previous ""
   set names {}
+  set cells {}
   set latches 0
   foreach flop $members {
     if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $flop]} {
@@ -270,13 +209,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set previous_net [net_of $latch Q]
       lappend names [$latch getName]
+      lappend cells $latch
       incr latches
     }
     [$flop findITerm SI] connect $previous_net
     set previous_net [net_of $flop QN]
     set previous $flop
     lappend names [$flop getName]
+    lappend cells $flop
   }
+  lappend wired $cells
 
   # Drive the scan output through a buffer, dropping the tie that held it
   set out_net [$out_port getNet]
@@ -305,6 +247,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts [format "chain %2d: %5d flops, %d lockup latches, from %s to %s" $chain [llength $members] $latches [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $chain_file
+check_chain_rules $wired $domain_of $first_stages $second_of
 
 # Remove tie cells left without loads
 foreach inst [[block] getInsts] {
@@ -358,18 +301,6 @@ proc split_loads {loads limit} {
 }
 
 # Take out the repeaters that placement put on the scan enable
-proc repeater {inst} {
-  set inputs 0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]}]
-}
 set enable_net [[[block] findBTerm $scan_enable_port] getNet]
 set sinks {}
 set removed 0

@@ -16,7 +16,8 @@ ABSTRACT_DEF ?= $(FINAL_DEF)
 SDC_VIEWS_DIR ?= $(FLOW_BUILD)/views
 SIGNOFF_REPORT ?= build/signoff/sirente_bpu/report.json
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/6_stitch.v)
-SCAN_CHAINS ?= $(FLOW_BUILD)/6_stitch.chains
+# The clock tree stage orders the chains again, so the routed layout has its own list
+SCAN_CHAINS ?= $(if $(wildcard $(FINAL_DEF)),$(FLOW_BUILD)/8_cts.chains,$(FLOW_BUILD)/6_stitch.chains)
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
 
