@@ -4,6 +4,7 @@ THREADS ?= 8
 FLOW_BUILD ?= build/flow
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
+STA ?= sta
 
 include $(wildcard tools/*.mk)
 include $(wildcard scripts/*.mk)
@@ -143,6 +144,11 @@ signoff:
 	signoff run signoff/sirente_bpu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1;) \
 	exit $$status
+
+# Slack of the known timing risks, timed on the hand-off views at SS
+.PHONY: report-margins
+report-margins: $(VIEWS)/stamp
+	VIEW_DIR=$(VIEWS) $(STA) -no_init -no_splash -exit scripts/report_margins.tcl
 
 # Floorplan and scan targets on the stitched placement
 CHECK_DEF ?= $(FLOW_BUILD)/6_stitch.def
