@@ -41,10 +41,10 @@
       "+test=buffer_full_redirect,commit_offered",
       "+test=correction_race,slot_crossing",
       "+test=stall_capture,corrector_history",
-      "+test=init_traffic",
+      "+test=init_traffic,corrector_way3",
       "+test=ftq_full_redirect,redirect_keep",
       "+test=reg_reset,reg_access",
-      "+test=rst_traffic",
+      "+test=rst_traffic,new_entry",
       "+test=accuracy",
       "+test=mixed_traffic"
     ]

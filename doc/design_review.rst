@@ -122,7 +122,8 @@ argument, and each prints ``FIGURE override_bubbles`` and
        block reuses its index, and history and return stack are restored to
        the state before it. The boot redirect ignores its index and keep bit.
      - ``+test=redirect_keep``, random given-up entries in
-       ``+test=mixed_traffic``
+       ``+test=mixed_traffic``, and the fault
+       ``tests/faults/redirect_keep_ignored.patch`` in every sign-off
    * - R13
      - high
      - A 4-byte jump starting in slot 15 was named by that slot, so its block
@@ -131,7 +132,8 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - A slot names a transfer's last halfword on every port and in every
        table. A crossing transfer belongs to the next window's block, and every
        call returns to its slot address plus 2.
-     - ``+test=slot_crossing``
+     - ``+test=slot_crossing``, and the fault
+       ``tests/faults/return_after_first_halfword.patch`` in every sign-off
    * - R14
      - medium
      - The plan let the override move to F4 if F3 missed timing. A redirect's
@@ -150,7 +152,9 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - None needed in the design. A buffer entry holds the whole update of one
        commit, at most one row in each of the 12 macros, read and written
        together, so an update is kept or dropped whole.
-     - ``+test=update_whole``, ``+test=commit_flood``
+     - ``+test=update_whole``, ``+test=commit_flood``, and the fault
+       ``tests/faults/btb_write_lost.patch`` (a BTB write lost when the same
+       update writes ITTAGE) in every sign-off
    * - R16
      - high
      - A reset registered inside the block would leave F1 in reset for the
@@ -160,8 +164,9 @@ argument, and each prints ``FIGURE override_bubbles`` and
        directly and meets its 640 ps budget. A copy of the RTL with a
        registered reset fails ``+test=init_traffic`` at the boot redirect
        (runs/08).
-     - ``+test=init_traffic``, ``+test=rst_traffic`` and routed ``rst_n``
-       timing at SS
+     - ``+test=init_traffic``, ``+test=rst_traffic``, routed ``rst_n``
+       timing at SS, and the fault ``tests/faults/reset_registered.patch``
+       in every sign-off
    * - not taken
      - not rated
      - The cells ceiling of 100,000 was questioned against the planned 50,000.

@@ -132,6 +132,55 @@ bits      table          history length  fold
 A fold of length *L* into *W* bits is the XOR of the *L* newest history bits cut
 into *W*-bit chunks, with the newest bit at bit 0 of the fold.
 
+Direction prediction
+--------------------
+
+A conditional branch in BTB way *w* takes its direction from entry *w* of each
+tagged row. The provider is the hit in the table with the longest history and
+the alternate is the hit in the next shorter table. Where no table hits, the
+slot's bimodal counter is the provider, and it is also the alternate of a
+provider that has no shorter hit. A tagged entry predicts taken from counter 4
+and a bimodal counter from 2. With the corrector on, the way's corrector
+counter for the history can then reverse the direction that TAGE gives.
+
+A provider whose counter is 3 or 4 and whose useful bit is 0 is new. It has
+not yet shown that it beats its alternate, so the alternate's direction is used
+in its place while the use-alternate count is at 8 or more. The count is one
+4-bit saturating counter for all branches, and no register shows it. ``rst_n``
+sets it to 7, so a new provider is trusted after a reset, and a write to
+``INIT`` leaves it as it is. Each update in which a new provider and its
+alternate disagree moves the count up by one when the alternate was right and
+down by one when it was wrong.
+
+An update trains the provider's counter toward the outcome, and the bimodal
+counter only where it was the provider. Where provider and alternate disagree,
+the provider's useful bit is set to whether the provider was right. After a
+misprediction the branch gets an entry in the shortest longer table whose
+entry is free (invalid, or with its useful bit at 0). The new entry has its
+useful bit at 0 and starts at counter 4 for a taken outcome and at 3 for a
+not-taken one, so it is new either way. Where no longer entry is free, the
+useful bits of the longer entries are cleared instead.
+
+The count decides what you see at the ports when a branch that is always
+taken in one history is not taken once, with TAGE on and the corrector off.
+The not-taken run is mispredicted. It moves the saturated provider one step,
+so that provider still predicts taken, and leaves a not-taken entry in the
+next longer table that is free. When that history comes back in the new
+entry's table, the run is judged as follows.
+
+=====================  ================================================  ======
+use-alternate count    run when the history comes back                   errors
+=====================  ================================================  ======
+below 8                the new entry provides and predicts not taken     2
+8 or more              the alternate, the old provider, predicts taken   1
+=====================  ================================================  ======
+
+The errors column counts the not-taken run too. Either way the taken outcome
+moves the new entry to 4, so every later run is predicted taken. Where no
+other update has moved the count, the first such case after ``rst_n`` costs two
+errors and moves the count to 8, so each later one costs one. This holds when
+each update is written before the next run in its history is predicted.
+
 Memories
 --------
 
@@ -289,6 +338,16 @@ updates on               A transfer mispredicted once is predicted correctly
 updates off              No row changes, so a transfer that the tables have not
                          seen is mispredicted at every run.
 =======================  ======================================================
+
+The corrector guarantee also needs each run of the branch to be predicted
+after the update of its run before has been written. The corrector trains only
+where its result, formed from the bimodal counter that the update reads, is
+wrong or differs from that counter. A run predicted from an older bimodal value
+can therefore be mispredicted on every pass while its update finds nothing to
+train. Prediction runs up to ``FTQ_DEPTH`` + 3 blocks ahead of the commits,
+and an update waits for a cycle without a lookup, which after a redirect comes
+only once the FTQ is full again. A loop of fewer blocks than that is therefore
+predicted ahead of its own updates.
 
 A loop that is predicted without error has saturated counters, so it queues no
 update and causes no update stall. After ``rst_n`` the micro-BTB holds no entry,

@@ -33,6 +33,8 @@ package bpu_model_pkg;
   localparam int LAYOUT_SLOTS = 2;
   localparam int LAYOUT_UPDATE = 3;
   localparam int LAYOUT_CORRECTOR = 4;
+  localparam int LAYOUT_FOURTH_WAY = 5;
+  localparam int LAYOUT_NEW_ENTRY = 6;
 
   // Agents that repair a misprediction
   localparam int AGENT_NONE = 0;
@@ -77,6 +79,28 @@ package bpu_model_pkg;
   localparam int FILLER_BRANCHES = 8;
   localparam int CHAIN_WINDOW = 30;
   localparam int CHAIN_LENGTH = 4;
+  localparam address_t FOURTH_WAY_BASE = 39'h63_1D80_0000;
+  localparam int FOURTH_WAY_SLOT = 6;
+  localparam int FOURTH_WAY_FILLERS = 3;
+  localparam int FOURTH_WAY_EMPTY = 60;
+  localparam address_t NEW_ENTRY_BASE = 39'h6E_4A20_0000;
+  localparam int NEW_ENTRY_SLOT = 6;
+  localparam int NEW_ENTRY_EMPTY = 40;
+  localparam int NEW_ENTRY_FILLERS = 7;
+
+  // TAGE entry rules
+  // A tagged entry predicts taken from counter 4. An entry allocated after a
+  // misprediction starts at 4 for a taken outcome and at 3 for a not-taken
+  // one, with its useful bit at 0. A provider at 3 or 4 with its useful bit
+  // at 0 is new, and a new provider gives the prediction to its alternate
+  // while the use-alternate count is at 8 or more. rst_n sets the count to 7.
+  // Each update in which a new provider and its alternate disagree moves it
+  // one step toward the alternate being right, within 0 to 15.
+  localparam int TAGE_TAKEN_FROM = 4;
+  localparam int NEW_NOT_TAKEN_COUNTER = 3;
+  localparam int ALTERNATE_COUNT_RESET = 7;
+  localparam int ALTERNATE_COUNT_USED = 8;
+  localparam int ALTERNATE_COUNT_MOST = 15;
 
   // Register map
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -122,6 +146,41 @@ package bpu_model_pkg;
 
   function automatic address_t corrector_place(int window, int slot);
     return CORRECTOR_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic address_t fourth_way_place(int window, int slot);
+    return FOURTH_WAY_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic address_t new_entry_place(int window, int slot);
+    return NEW_ENTRY_BASE + address_t'(window) * 32 + address_t'(slot) * 2;
+  endfunction
+
+  function automatic bit tage_counter_new(int counter);
+    return counter == 3 || counter == 4;
+  endfunction
+
+  // Errors of a branch that is always taken but once, over its not-taken run
+  // and the later runs in the same history, and the use-alternate count after
+  // them
+  // The not-taken run is mispredicted and allocates a not-taken entry in the
+  // table above the saturated provider. Each later run in the new entry's
+  // history finds it as provider and the old provider, still taken, as
+  // alternate. The taken outcome moves the entry up by one, and a new entry,
+  // which disagrees with the alternate, moves the count toward the
+  // alternate. A longer entry that a misprediction allocates holds the
+  // not-taken run in its history, so that history does not come back.
+  function automatic int one_miss_errors(inout int alternate_count);
+    int counter = NEW_NOT_TAKEN_COUNTER;
+    int errors = 1;
+    while (counter < TAGE_TAKEN_FROM) begin
+      bit fresh;
+      fresh = tage_counter_new(counter);
+      if (!(fresh && alternate_count >= ALTERNATE_COUNT_USED)) errors++;
+      if (fresh && alternate_count < ALTERNATE_COUNT_MOST) alternate_count++;
+      counter++;
+    end
+    return errors;
   endfunction
 
   function automatic address_t window_end(address_t start);
@@ -236,6 +295,8 @@ package bpu_model_pkg;
         LAYOUT_SLOTS: build_slots();
         LAYOUT_UPDATE: build_update();
         LAYOUT_CORRECTOR: build_corrector();
+        LAYOUT_FOURTH_WAY: build_fourth_way();
+        LAYOUT_NEW_ENTRY: build_new_entry();
         default: build();
       endcase
       check_layout();
@@ -502,6 +563,46 @@ package bpu_model_pkg;
       for (int k = 0; k < FILLER_BRANCHES; k++)
         add(corrector_place(FILLER_WINDOW + k, 2), KIND_BRANCH, 2,
             k == FILLER_BRANCHES - 1 ? boot_address : corrector_place(FILLER_WINDOW + k + 1, 0));
+    endfunction
+
+    // Loop of the branch's window, a run of empty windows and three branches
+    // that are always taken
+    // Three branches ahead of it in its window are taken once, so they hold
+    // BTB ways 0 to 2 and it gets way 3. Its block shifts one bit, 1 only
+    // when it is taken, so the last 8 history bits hold its last two
+    // outcomes. The empty windows fall through with no table entry and make
+    // the loop longer than the FTQ, so each run is predicted only after the
+    // update of the run before has been written.
+    function void build_fourth_way();
+      boot_address = fourth_way_place(0, 0);
+      steady_address = boot_address;
+      detour_address = boot_address;
+      fresh_a_address = 0;
+      fresh_b_address = 0;
+      for (int k = 1; k <= 3; k++) add(fourth_way_place(0, k), KIND_BRANCH, 2, fourth_way_place(2, 0), RULE_FIRST);
+      add(fourth_way_place(0, FOURTH_WAY_SLOT), KIND_BRANCH, 2, fourth_way_place(2, 0), RULE_PATTERN, 2, 2'b01);
+      for (int k = 0; k < FOURTH_WAY_FILLERS; k++)
+        add(fourth_way_place(FOURTH_WAY_EMPTY + 1 + k, 2), KIND_BRANCH, 2,
+            k == FOURTH_WAY_FILLERS - 1 ? boot_address : fourth_way_place(FOURTH_WAY_EMPTY + 2 + k, 0));
+    endfunction
+
+    // Loop of a branch that is always taken but once, a run of empty windows
+    // and seven branches that are always taken
+    // Three branches ahead of it in its window are taken once, so it gets BTB
+    // way 3. Each pass shifts 8 history bits, so the history of its not-taken
+    // run comes back after 2, 3, 5 and 9 passes in tables 1 to 4. The empty
+    // windows make the loop longer than the FTQ.
+    function void build_new_entry();
+      boot_address = new_entry_place(0, 0);
+      steady_address = boot_address;
+      detour_address = boot_address;
+      fresh_a_address = 0;
+      fresh_b_address = 0;
+      for (int k = 1; k <= 3; k++) add(new_entry_place(0, k), KIND_BRANCH, 2, new_entry_place(2, 0), RULE_FIRST);
+      add(new_entry_place(0, NEW_ENTRY_SLOT), KIND_BRANCH, 2, new_entry_place(2, 0), RULE_ONE_MISS, 0, -1);
+      for (int k = 0; k < NEW_ENTRY_FILLERS; k++)
+        add(new_entry_place(NEW_ENTRY_EMPTY + 2 + k, 2), KIND_BRANCH, 2,
+            k == NEW_ENTRY_FILLERS - 1 ? boot_address : new_entry_place(NEW_ENTRY_EMPTY + 3 + k, 0));
     endfunction
 
     // Find overlaps, and targets on the last halfword of a 4-byte transfer

@@ -2725,7 +2725,7 @@ module sirente_bpu_tb;
   endtask
 
   // Judge the follower over a window, unless an update was dropped
-  task automatic judge_follower(address_t follower, int id, string setting);
+  task automatic judge_follower(address_t follower, int id, string setting, string what = "branch that follows the newest history bit");
     logic [31:0] drops_before;
     logic [31:0] drops_after;
     register_read(REG_DROP, drops_before);
@@ -2736,7 +2736,7 @@ module sirente_bpu_tb;
     // Fail a window that can't be judged, so the run never passes unjudged
     if (drops_after != drops_before)
       fail($sformatf("%0d updates dropped in the window, which the accuracy guarantee excludes", drops_after - drops_before));
-    else expect_errors(follower, 0, "branch that follows the newest history bit");
+    else expect_errors(follower, 0, what);
   endtask
 
   // Corrector counters of a branch that follows the newest history bit
@@ -2767,6 +2767,100 @@ module sirente_bpu_tb;
     model.transfers[id].pattern = 2'b10;
     wait_runs(id, 500);
     judge_follower(follower, id, "follower trained again");
+    ready_percent = 100;
+    register_write(REG_CTRL, 32'h3F);
+  endtask
+
+  // Corrector counter of a branch in BTB way 3
+  // The branch's history holds its own last two outcomes, so each outcome
+  // pair has a corrector counter of its own. It alternates first, which
+  // drives the counter of the pair (taken, not taken) down while the
+  // bimodal counter swings between 1 and 2. It then repeats taken, taken,
+  // not taken, not taken, starting with a taken run, so that pair now comes
+  // before a taken run with the bimodal counter at 2, and its counter must
+  // climb back past the threshold of that bimodal value.
+  task automatic run_corrector_way3();
+    address_t branch = fourth_way_place(0, FOURTH_WAY_SLOT);
+    int id;
+    longint deadline;
+    note("TAGE off, corrector on: a branch in BTB way 3 that follows its own last two outcomes");
+    fork
+      start_traffic(1, 300, 12, LAYOUT_FOURTH_WAY);
+      begin
+        wait_cycles(20);
+        register_write(REG_CTRL, 32'h3D);
+      end
+    join
+    id = model.id_at(branch);
+    ready_percent = 60;
+    wait_runs(id, 30);
+
+    // Switch the pattern just before a run that it makes taken
+    deadline = cycle + 20000;
+    while (model.state.count[id] % 4 != 0 && error_count < 40 && cycle < deadline) wait_cycles(1);
+    if (cycle >= deadline) fail("the branch stopped running before its pattern changed");
+    note("the branch now goes taken twice and not taken twice");
+    model.transfers[id].period = 4;
+    model.transfers[id].pattern = 4'b0011;
+    wait_runs(id, 160);
+    judge_follower(branch, id, "branch in way 3 trained", "branch in way 3 that follows its own outcomes");
+    ready_percent = 100;
+    register_write(REG_CTRL, 32'h3F);
+  endtask
+
+  // New TAGE entries and the use-alternate count
+  // A branch in BTB way 3 that is always taken is not taken once, three
+  // times. Each one-off leaves a not-taken entry one table above the
+  // provider of the time: table 1 over the bimodal counter, then table 2
+  // and table 3. The first comes with the count at its reset value, so the
+  // new entry provides when its history comes back. That run moves the
+  // count, and the later ones are predicted through the alternate.
+  task automatic run_new_entry();
+    address_t branch = new_entry_place(0, NEW_ENTRY_SLOT);
+    int id;
+    int alternate_count;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    note("TAGE on, corrector off: a branch in BTB way 3 that is always taken but once");
+    fork
+      start_traffic(1, 300, 12, LAYOUT_NEW_ENTRY);
+      begin
+        wait_cycles(20);
+        register_write(REG_CTRL, 32'h3B);
+      end
+    join
+    id = model.id_at(branch);
+    ready_percent = 60;
+    wait_runs(id, 16);
+
+    // Stop fetch for a while after each repaired run of the branch commits
+    // Prediction otherwise runs ahead of the update on the idle FTQ that a
+    // redirect leaves, and the next run would be predicted from the old rows.
+    hold_after_repair = 120;
+    hold_at[branch] = 1;
+    alternate_count = ALTERNATE_COUNT_RESET;
+
+    // Make the branch not taken once, two runs ahead, with the history
+    // settled since the one-off before
+    for (int table_above = 1; table_above <= 3; table_above++) begin
+      int count_before;
+      int expected;
+      count_before = alternate_count;
+      expected = one_miss_errors(alternate_count);
+      register_read(REG_DROP, drops_before);
+      open_accuracy_window();
+      model.transfers[id].pattern = model.state.count[id] + 2;
+      wait_runs(id, 16);
+      close_accuracy_window($sformatf("not taken once, new entry in table %0d, use-alternate count %0d", table_above, count_before));
+      register_read(REG_DROP, drops_after);
+      if (drops_after != drops_before)
+        fail($sformatf("%0d updates dropped around the one-off, which the count excludes", drops_after - drops_before));
+      expect_errors(branch, expected, $sformatf("branch not taken once, new entry in table %0d", table_above));
+      if (accuracy_errors != errors_of(branch))
+        fail($sformatf("%0d prediction errors elsewhere in the loop", accuracy_errors - errors_of(branch)));
+    end
+    hold_after_repair = 0;
+    hold_at.delete();
     ready_percent = 100;
     register_write(REG_CTRL, 32'h3F);
   endtask
@@ -3102,6 +3196,8 @@ module sirente_bpu_tb;
       "update_whole": run_update_whole();
       "commit_offered": run_commit_offered();
       "corrector_history": run_corrector_history();
+      "corrector_way3": run_corrector_way3();
+      "new_entry": run_new_entry();
       default: fail($sformatf("unknown test %s", test_list[k]));
     endcase
 
