@@ -396,7 +396,9 @@ proc scan_output_pin {inst} {
 
 # Read the chains from the netlist, each from its scan input port to its scan
 # output port. Each chain is a dict of its members, flops and lockup latches in
-# order, the net that feeds the first and the pin that takes the last.
+# order, the net that feeds the first and the input of the scan output's buffer.
+# That buffer is the chain's own, where a buffer between it and the last flop
+# may also drive that flop's functional loads, so only the buffer is moved.
 proc trace_chains {flops} {
   set next_of [dict create]
   set head_of [dict create]
@@ -431,7 +433,8 @@ proc trace_chains {flops} {
     if {$out_driver eq "" || ![repeater [$out_driver getInst]]} {
       fail "chain $chain: no buffer drives $::scan_out_port\[$chain\]"
     }
-    lassign [scan_source [repeater_input [$out_driver getInst]]] last tail_pin
+    set tail_pin [repeater_input [$out_driver getInst]]
+    set last [lindex [scan_source $tail_pin] 0]
     if {$last eq "" || [string match *dbBTerm* $last]} {
       fail "chain $chain: no flop behind its scan output"
     }
