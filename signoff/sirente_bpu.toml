@@ -106,3 +106,12 @@ fails = "bench:run/test=init_traffic,corrector_way3"
 [[fault]]
 patch = "tests/faults/btb_write_lost.patch"
 fails = "bench:run/test=commit_flood,update_whole"
+
+# Hand-off views of the release, committed for integration
+[[rebuilt]]
+committed = "views/sirente_bpu.lef"
+built = "build/flow/views/sirente_bpu.lef"
+
+[[rebuilt]]
+committed = "views/sirente_bpu_*.lib"
+built = "build/flow/views/sirente_bpu_*.lib"
