@@ -448,19 +448,54 @@ each crossing to one ``clk`` period and skip hold on it.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop on one of 12 chains of nearly equal length. The flops
-are swapped for scan flops after the floorplan and stitched by location after
-the first global placement. The 77 ``reg_clk`` flops sit in the middle of
-chain 0 between two lockup latches, so that no scan port meets a clock
-crossing, and each synchronizer's first stage is followed on its chain by its
-own second stage. In ``shift`` both clocks run at 10 ns. The 15,671 flops make
-chains of 1,305 or 1,306.
+Every flop is a scan flop on one of 12 chains of equal length. The flops are
+swapped for scan flops after the floorplan and stitched after the first global
+placement, grouped by the clock gate that drives them, with the ungated flops of
+each clock as one more group. Once the clock tree is built, each chain's run of
+flops behind one gate is ordered again by leaf buffer, so that a scan connection
+crosses between gated subtrees only where the chain passes from one gate to the
+next. A connection between two leaves of one gate has enough hold at FF without
+delay cells, which one between gates does not (runs/13). The 77 ``reg_clk``
+flops sit in chain 0 between two lockup latches, so that no scan port meets a
+clock crossing, and each synchronizer's first stage is followed on its chain by
+its own second stage. In ``shift`` both clocks run at 10 ns. The 15,672 flops
+make 12 chains of 1,306.
 
 Register groups with a common enable sit behind ``bpu_clock_gate``, an ICG whose
 test enable is ``scan_en``. The gated groups are the micro-BTB entries, the FTQ
 entries, the return-stack entries, the event counters, the held register-port
 fields and read data, and pipeline stage registers where a stage holds for many
 cycles.
+
+The own clock-gating check (``make check-clock-gating``) walks both clocks on
+the routed layout, from the port through the tree buffers and the gates to
+every flop. It fails if a clock reaches any other pin, if an ungated flop is
+not in its list of ungated registers, or if fewer than 94% of the flops are
+gated. The specification gives no figure for gating, so the bound sits just
+under the share of the frozen RTL, and any register that loses its gate fails
+the check. 14,741 of the 15,672 flops (94.1%) sit behind 124 gates. The lockup
+latches and the 13 macro clock pins are reported apart.
+
+============  ==================================================================
+ungated flops reason
+============  ==================================================================
+224           one flop per entry or position, each written on its own cycle
+215           sampled every cycle and used only after its valid bit (predecode
+              correction, redirect fields, return-stack write stage)
+131           folded history and its pointer, which step on every predicted block
+93            queue pointers and their decoded selects
+84            fetch output register
+48            control state of eight bits or fewer
+42            fetch address, on the one-cycle next-address loop
+38            top of the return stack
+31            micro-BTB replacement tree
+21            valid and pulse bits
+4             synchronizer stages
+============  ==================================================================
+
+The 253 flops of the correction, redirect and return-stack registers and the
+top of the return stack load only on a valid cycle and could be gated by their
+valid bits. They were left ungated at RTL freeze.
 
 Floorplan
 ---------
@@ -597,11 +632,20 @@ straps.
 A macro's whole current passes through the stacks under the straps that cross
 its supply bars. With one pair over it, the narrow FTQ metadata register file
 dropped 2.50% (runs/07), so every macro gets at least two pairs. The grid then
-has 20 pairs, and sign-off's static drop, with the specification's SRAM powers
+has 18 pairs, and sign-off's static drop, with the specification's SRAM powers
 (1.5 mW for each 256x64, 1.0 mW for each 256x32, 0.6 mW for the 32x46) and the
-workload's activity, is 1.37% (9.58 mV), still worst at the register file.
-This figure rests on the specification's SRAM power, so it is an estimate at
-the macros.
+workload's activity, is 1.23% (8.61 mV, runs/10). This figure rests on the
+specification's SRAM power, so it is an estimate at the macros.
+
+The via stacks keep the reserved tracks whole. Every fourth track on M5 and M6
+is free for the core's routes over the block, so no stack may put metal on it.
+Each M9 strap is placed with its middle within 32 nm of a reserved M5 track,
+which puts the two free tracks midway between reserved tracks under the strap.
+A stack reaches M4 in arrays of cuts, passes M5 in single cuts on those two free
+tracks, runs up them to the free M6 track midway between two reserved M6 tracks,
+at most 128 nm from its rail, and continues to M9 in arrays from there. The
+rules stage blocks every reserved track from edge to edge and stops if a supply
+shape comes within spacing of one (runs/10).
 
 Timing budgets
 --------------
@@ -698,10 +742,13 @@ clock gates                   124
 ``FTQ_DEPTH``                 32
 ============================  ==============================================
 
-At the signed-off layout (runs/08) synthesis gives 38,204 cells, and the
-routed block holds 58,230 with 9,942.8 um2 of cell area. The clock tree and the
-hold repair add most of the difference, because every scan connection between
-flops on different gated subtrees needs delay at FF.
+At the signed-off layout (runs/14) synthesis gives 38,204 cells, and the
+routed block holds 43,958 with 9,037.6 um2 of cell area. The clock tree, the
+buffers of placement and the 1,239 hold cells make most of the difference. Most
+hold cells serve the SRAM inputs, which need about 50 ps of hold, and
+flop-to-flop connections with no logic between them. Until the scan chains were
+ordered by clock gate, about 15,000 hold cells sat on scan connections between
+gated subtrees (runs/13).
 
 The FTQ entries hold most of the flops, because each keeps its start and next
 addresses, the 124-bit folded history and the return-stack checkpoint. Every
