@@ -321,7 +321,9 @@ While ``rst_n`` is 0, ``fetch_valid`` is 0, redirects, corrections and commits
 are ignored, and no register request is served. When it rises, the FTQ is
 empty, the epoch is 0, the registers of the ``clk`` domain hold their reset
 values and initialization starts. A redirect in the first cycle after ``rst_n``
-rises is accepted as the boot redirect.
+rises is accepted as the boot redirect. ``rst_n`` also sets the direction
+predictor's use-alternate count to 7, and a write to ``INIT`` leaves it as it
+is ("Sirente-BPU specification", section "Direction prediction").
 
 A register access whose request is pending when ``rst_n`` falls always
 completes, because ``rst_n`` clears neither the acknowledge nor the read data.

@@ -115,3 +115,47 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 58,230
      - 9,942.8
+
+   * - `10 <10-reserved-tracks.rst>`_
+     - 17022dc
+     - sign-off, layout checks
+     - +129.4
+     - 0.0
+     - +6.88
+     - 0
+     - 0
+     - 58,122
+     - 9,941.8
+
+   * - `11 <11-hand-off-views.rst>`_
+     - b13536a
+     - hand-off views
+     - +129.4
+     - 0.0
+     - +6.88
+     - 0
+     - 0
+     - 58,122
+     - 9,941.8
+
+   * - `12 <12-mutants-and-faults.rst>`_
+     - 77bef9b
+     - bench, mutants, faults
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - `13 <13-scan-order.rst>`_
+     - 50c6120
+     - ECO, views
+     - +105.7
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 44,037
+     - 9,046.0
