@@ -34,8 +34,26 @@ cycles and the front end counts on that after ``reg_rst_n``. Don't stop ``clk``
 while a register access is open.
 
 The block's ``clk`` insertion delay is at most 350 ps with at most 80 ps of
-skew, macro clock pins included. Balance the fetch and rename neighbours to
-that insertion. ``reg_clk`` has no insertion target.
+skew, macro clock pins included. Balance the fetch and rename neighbours to the
+mean arrival at the registers below. The arrivals are late arrivals of the
+rising edge with the 5% late derate, counted from the ``clk`` pin, on the
+routed layout of runs/14 (``make check-clock-tree``). ``reg_clk`` has no
+insertion target.
+
+==========  ===========  ======  ==========  =========  =============
+corner      sinks        pins    least (ps)  mean (ps)  greatest (ps)
+==========  ===========  ======  ==========  =========  =============
+SS          registers    15,596  257.7       283.2      307.6
+SS          SRAMs        14      251.8       258.8      265.7
+TT          registers    15,596  190.7       209.6      230.9
+TT          SRAMs        14      186.0       191.5      198.4
+FF          registers    15,596  152.6       168.3      187.5
+FF          SRAMs        14      147.8       153.5      160.5
+==========  ===========  ======  ==========  =========  =============
+
+The FTQ metadata register file has two clock pins, so the 13 macros give 14
+SRAM clock pins. The SRAMs are clocked early on purpose, by about 25 ps at SS, because their inputs need about 50 ps
+of hold.
 
 Port timing
 -----------
@@ -66,18 +84,29 @@ Pins
 The fetch pins are spread over the north edge above the center of the block,
 and the back-end pins over the south edge below it. The register port, both
 clocks, both resets and the scan ports are spread over the west edge. Signal
-pins are on M4 and M5. Route to the block on M1 to M7. Every fourth track on M5
-and M6 is left free inside the block for your routes over it, and M8 and M9
-carry the block's power grid.
+pins are on M4 and M5. Route to the block on M1 to M7. M8 and M9 carry the
+block's power grid.
+
+Every fourth track on M5 and M6 is left free inside the block for your routes
+over it, from track index 3 of the kit's track grid (M5 tracks from 0.012 um
+every 0.048 um, M6 tracks from 0.016 um every 0.064 um, counted from the
+block's origin). All 1,097 reserved M5 tracks and all 548 reserved M6 tracks
+run whole from edge to edge: no wire, via, supply shape or pin of the block
+comes within the layer's spacing of a minimum-width wire on them. The own
+manufacturability check counts them on the routed layout, and the LEF abstract
+leaves a channel open along each (runs/10, runs/11).
 
 Power
 -----
 
-The block's supply pins are its M9 straps. One VDD and one VSS strap, each
-0.8 um wide, repeat every 21.6 um across the block. Continue your grid on them,
-along their whole length, because the block's static drop of at most 2% per
-rail is counted from those pins. Your own grid's drop adds to it, so budget your share of the
-core's drop separately.
+The block's supply pins are its M9 straps, 18 pairs of one VDD and one VSS
+strap, each 0.4 um wide and 1.2 um apart, over the full height of the core.
+Their positions follow the macro columns and the row segments, at most 32.4 um
+apart, and the LEF abstract gives each strap as a pin shape. Continue your grid
+on them, along their whole length, because the block's static drop of at most
+2% per rail is counted from those pins. The block's own drop is 1.23% at the
+specification's SRAM power (runs/14). Your own grid's drop adds to it, so
+budget your share of the core's drop separately.
 
 Scan
 ----
@@ -91,10 +120,13 @@ port          direction  description
 ``scan_out``  out        12 chain outputs
 ============  =========  ===================================================
 
-Every flop of the block is on one of the 12 chains, which have nearly equal
-lengths. In ``shift`` both clocks run at 10 ns. The ``reg_clk`` flops form a chain
-of their own or join one through a lockup latch. The chain lengths are given
-with the netlist.
+Every flop of the block is on one of the 12 chains, each 1,306 flops long,
+which gives 1,306 shift cycles to load or unload. In ``shift`` both clocks run
+at 10 ns. Chain 0 holds the 77 ``reg_clk`` flops as its flops 65 to 141,
+counted from ``scan_in[0]``. A lockup latch on the launching clock stands
+before flop 65 and another after flop 141, so the chain crosses between the
+clocks only there. The other chains hold ``clk`` flops alone. The flow writes
+each chain's cells in order to ``build/flow/8_cts.chains``.
 
 Register port crossing
 ----------------------
@@ -139,14 +171,50 @@ The register master:
 - Keep to the four-phase handshake above, with ``reg_clk`` at 100 MHz or
   slower.
 
+Known risks
+-----------
+
+The specification names four risks. Each has a margin on the routed layout of
+runs/14, and the same run gave every figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - what is measured
+     - margin
+   * - next-fetch-address loop
+     - worst setup slack into ``pc`` at SS, a one-cycle loop
+       (``make report-margins``)
+     - +113.3 ps of the 1,176 ps period
+   * - override latency
+     - worst override bubbles on the bench
+     - 2 bubbles, limit 3, because the override is taken in F3
+   * - redirect latency
+     - worst cycles from a redirect to the fetch output on the bench, and
+       setup slack from ``be_redirect_*`` at SS
+     - 4 cycles, limit 4, and +115.5 ps of setup slack
+   * - clock insertion
+     - latest ``clk`` arrival at SS, SRAM clock pins included
+     - 42.4 ps (307.6 ps against 350 ps)
+
+The redirect latency meets its limit exactly. A redirect in cycle *r* loads
+``pc`` at the end of *r*, its block leaves F3 in *r* + 3 and is offered in
+*r* + 4, so the margin is in the redirect's timing path into ``pc`` and not in
+cycles. A later decision, such as an F4 stage, would break the limit.
+
 Hand-off views
 --------------
 
 The views rest on a typical-only SRAM model, so every timing and power figure in
-them is an estimate at the macros. The Liberty views are made from an SDC
-without the driving-cell lines that name the slow library.
+them is an estimate at the macros.
 
-``make layout`` builds every view from the checkout into ``build/flow/views/``.
+``make views`` builds every view from the routed database into
+``build/flow/views/``. The LEF abstract and the three Liberty views of release
+1.0 are also committed under ``views/``, and each begins with a comment line
+that names the make target that wrote it. Every whole sign-off checks that the
+committed files equal the ones just built. At the default of 8 threads the
+build writes them byte for byte the same.
 
 =======================  ==========================================  ==========================
 view                     content                                     file
@@ -155,13 +223,90 @@ synthesized netlist      mapped, flat, macros as black boxes         ``build/syn
 routed netlist           scan stitched, with taps and fillers        ``sirente_bpu.v``
 GDS                      merged layout, macros as black boxes        ``sirente_bpu.gds``
 LEF                      abstract with pins and obstructions         ``sirente_bpu.lef``
-Liberty                  one view each at SS, TT and FF              ``sirente_bpu_SS.lib`` and so on
+Liberty                  ``func`` at SS, TT and FF                   ``sirente_bpu_SS.lib`` and so on
 SPEF                     extracted parasitics, one file per corner   ``sirente_bpu_SS.spef`` and so on
 SDC                      ``func`` and ``shift`` constraints          ``sirente_bpu_func.sdc``,
                                                                      ``sirente_bpu_shift.sdc``
 =======================  ==========================================  ==========================
 
-Each Liberty view is written in a session with only its own corner loaded, so
-that the fast view does not take the slow clock-to-output. The timing model
-leaves out exceptions that use ``-through`` or ``-to``, so its register-port
-arcs can be tighter than the block's own constraints.
+LEF abstract
+~~~~~~~~~~~~
+
+The signal pins are given as drawn, on M4 at the west edge and on M5 at the
+north and south edges. The M9 straps are the ``VDD`` (``USE POWER``) and
+``VSS`` (``USE GROUND``) pins. M1 to M4, M7, M8, M9 and the implant layers are
+obstructed over the whole block.
+
+On M5 and M6 the obstruction leaves open a channel along every reserved track
+that runs whole from edge to edge, which means that no wire, via, supply shape
+or pin of the block comes within the layer's spacing of a minimum-width wire on
+that track. Each channel is that wire plus the spacing on each side, so it is
+0.072 um wide on M5 and 0.096 um wide on M6. Route over the block only in these
+channels, at minimum width. On this block every reserved track is open. A
+reserved track that the block cut would stay obstructed over its whole length.
+``make check-abstract`` counts the open
+tracks in the abstract and the whole tracks in the routed layout, and fails
+unless they are the same tracks.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view models the ``func`` mode at one corner. It is written in a
+session with only that corner loaded, with the block's extracted parasitics,
+and from the mode's constraints without the driving-cell lines, so that the
+clock port's driver is not counted into every arc.
+
+Apply your usual 5% early and late derate to the block's instance, as to any
+other cell. The clock-to-output arcs hold no derate. The setup and hold arcs of
+the inputs already hold the block's own derates (5%, and 10% on the macros),
+and a cell derate does not change a timing check, so don't add a derate on
+checks for the block.
+
+With that derate, and a BUFx2 driver and 5 fF load at each port, the arcs were
+compared with flat timing of the block on its own netlist and
+parasitics, at SS, TT and FF. The table gives how far the slack that the views
+give can lie above (optimistic) or below (pessimistic) the block's own.
+
+=================================  ==========  ========  =================
+ports                              arcs        kind      range (ps)
+=================================  ==========  ========  =================
+``fetch_*`` outputs                clk to out  exact     -0.9 to +0.3
+``reg_ack``, ``reg_rdata``         clk to out  exact     -0.8 to +0.5
+``scan_out``                       clk to out  exact     -0.7 to +0.3
+``reg_*`` inputs, ``reg_rst_n``    setup/hold  exact     -0.6 to +0.4
+``rst_n``                          setup/hold  exact     -1.1 to 0
+``fetch_ready``, ``fetch_pd_*``    setup/hold  bound     -7.8 to +0.4
+``be_*``                           setup/hold  bound     -16.7 to +0.3
+``scan_in``                        setup       bound     -2.8 to +0.3
+``scan_in``                        hold        estimate  -0.4 to +3.4
+``scan_en``                        none        \-        \-
+=================================  ==========  ========  =================
+
+An exact arc agrees within about 1 ps. A bound never reads more than 0.4 ps
+better than the block. The ``scan_in`` hold arcs can read up to 3.4 ps better
+than the block, because the view gives each input one lumped pin capacitance,
+and the long nets from the ``scan_in`` pins to their first flops load the driver
+differently from that. Keep 5 ps of hold margin at the ``scan_in`` pins.
+
+The model writer leaves out exceptions given with ``-through`` or ``-to``. The
+block's only such exceptions are the bounds and hold exclusions of the
+register-port crossings, which lie between registers inside the block, so no
+port arc depends on them.
+
+The views hold no ``shift`` timing. ``scan_en`` is held at 0 in ``func``, so it
+has no arc, and the shift paths through the scan inputs of the flops are not in
+the model. Time ``shift`` at the top flat, with the block's netlist, SPEF and
+``sirente_bpu_shift.sdc``. Note that in ``shift`` every clock gate has its test
+enable held at 1, and OpenSTA then passes no clock edge through it, so a plain
+OpenSTA or OpenROAD session leaves about 22,000 gated endpoints untimed in that
+mode. Sign-off times them.
+
+Constraints views
+~~~~~~~~~~~~~~~~~
+
+The two SDC views are the block's constraints written flat for its routed
+netlist, with the clock-tree arrival of each port's reference register already
+resolved. They read in OpenSTA or OpenROAD with the netlist and SPEF alone and
+need no other file. ``make check-sdc-views`` times each view at SS and FF in a
+fresh session and fails unless its worst slack lies within 2% of the period
+(23.5 ps) of the sign-off figures.

@@ -476,22 +476,23 @@ under the share of the frozen RTL, and any register that loses its gate fails
 the check. 14,741 of the 15,672 flops (94.1%) sit behind 124 gates. The lockup
 latches and the 13 macro clock pins are reported apart.
 
-============  ==================================================================
-ungated flops reason
-============  ==================================================================
-224           one flop per entry or position, each written on its own cycle
-215           sampled every cycle and used only after its valid bit (predecode
-              correction, redirect fields, return-stack write stage)
-131           folded history and its pointer, which step on every predicted block
-93            queue pointers and their decoded selects
-84            fetch output register
-48            control state of eight bits or fewer
-42            fetch address, on the one-cycle next-address loop
-38            top of the return stack
-31            micro-BTB replacement tree
-21            valid and pulse bits
-4             synchronizer stages
-============  ==================================================================
+=============  ================================================================
+ungated flops  reason
+=============  ================================================================
+224            one flop per entry or position, each written on its own cycle
+215            sampled every cycle and used only after its valid bit (predecode
+               correction, redirect fields, return-stack write stage)
+131            folded history and its pointer, which step on every predicted
+               block
+93             queue pointers and their decoded selects
+84             fetch output register
+48             control state of eight bits or fewer
+42             fetch address, on the one-cycle next-address loop
+38             top of the return stack
+31             micro-BTB replacement tree
+21             valid and pulse bits
+4              synchronizer stages
+=============  ================================================================
 
 The 253 flops of the correction, redirect and return-stack registers and the
 top of the return stack load only on a valid cycle and could be gated by their

@@ -1,5 +1,5 @@
 Run 10: whole reserved tracks and a clean router check
-=====================================================
+======================================================
 
 Every fourth track on M5 and M6 is kept free for the core's routes over the
 block. The rules stage blocked those tracks, but cut each obstruction wherever a

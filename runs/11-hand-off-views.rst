@@ -62,26 +62,26 @@ The view script now reads the written SPEF back before it writes the model. The
 table gives the range of view slack minus block slack (positive is optimistic)
 at SS, before and after, and the range after at FF, on 72129d2's database.
 
-=====================  ===============  ===============  ===============
-ports and check        SS before (ps)   SS after (ps)    FF after (ps)
-=====================  ===============  ===============  ===============
-fetch out, setup       +110.6 to +252.4 -0.8 to -0.3     -0.7 to -0.3
-fetch out, hold        -221.1 to -98.8  -0.3 to +0.2     -0.1 to +0.2
-reg out, setup         +47.7 to +98.0   -0.7 to -0.6     -0.8 to -0.6
-reg out, hold          -79.4 to -44.9   +0.3 to +0.4     +0.3 to +0.4
-scan out, setup        +146.0 to +211.9 -0.5 to -0.3     -0.7 to -0.4
-scan out, hold         -191.3 to -131.2 -0.2 to +0.1     0.0 to +0.2
-fetch in, setup        -109.6 to +73.9  -3.6 to +0.2     -2.0 to +0.4
-fetch in, hold         -26.6 to +119.7  -7.8 to 0.0      -4.1 to -0.2
-be in, setup           -87.4 to +59.9   -10.4 to +0.2    -5.8 to +0.3
-be in, hold            -7.2 to +96.6    -16.7 to +0.1    -10.6 to -0.1
-reg in, setup          -19.2 to +11.7   +0.3 to +0.4     +0.4 to +0.4
-reg in, hold           +5.7 to +22.1    -0.4 to -0.4     -0.5 to -0.5
-rst_n, setup           -37.7            0.0              -1.1
-rst_n, hold            +76.4            -0.1             -0.6
-scan in, setup         -56.9 to +97.3   -2.2 to +0.1     -2.8 to +0.3
-scan in, hold          -28.4 to +70.4   -0.2 to +2.9     -0.4 to +3.2
-=====================  ===============  ===============  ===============
+=====================  ==================  ==================  ==================
+ports and check        SS before (ps)      SS after (ps)       FF after (ps)
+=====================  ==================  ==================  ==================
+fetch out, setup       +110.6 to +252.4    -0.8 to -0.3        -0.7 to -0.3
+fetch out, hold        -221.1 to -98.8     -0.3 to +0.2        -0.1 to +0.2
+reg out, setup         +47.7 to +98.0      -0.7 to -0.6        -0.8 to -0.6
+reg out, hold          -79.4 to -44.9      +0.3 to +0.4        +0.3 to +0.4
+scan out, setup        +146.0 to +211.9    -0.5 to -0.3        -0.7 to -0.4
+scan out, hold         -191.3 to -131.2    -0.2 to +0.1        0.0 to +0.2
+fetch in, setup        -109.6 to +73.9     -3.6 to +0.2        -2.0 to +0.4
+fetch in, hold         -26.6 to +119.7     -7.8 to 0.0         -4.1 to -0.2
+be in, setup           -87.4 to +59.9      -10.4 to +0.2       -5.8 to +0.3
+be in, hold            -7.2 to +96.6       -16.7 to +0.1       -10.6 to -0.1
+reg in, setup          -19.2 to +11.7      +0.3 to +0.4        +0.4 to +0.4
+reg in, hold           +5.7 to +22.1       -0.4 to -0.4        -0.5 to -0.5
+rst_n, setup           -37.7               0.0                 -1.1
+rst_n, hold            +76.4               -0.1                -0.6
+scan in, setup         -56.9 to +97.3      -2.2 to +0.1        -2.8 to +0.3
+scan in, hold          -28.4 to +70.4      -0.2 to +2.9        -0.4 to +3.2
+=====================  ==================  ==================  ==================
 
 TT after the fix lies between the two (``scan_in`` hold up to +3.4 ps). The
 clock-to-output arcs carry no derate, and a top's usual 5% cell derate brings

@@ -1,5 +1,5 @@
 Run 13: scan chains ordered by clock gate and leaf buffer
-========================================================
+=========================================================
 
 After run 06 about a quarter of the placed cells were hold cells, and nearly
 all of them sat on scan hops. The chains were stitched by location after global
