@@ -76,7 +76,7 @@ check-clock-gating-cases:
 	GOOD_DEF=$(CLOCK_GATING_DEF) tests/run_check_cases.sh clock_gating
 
 check-abstract-cases:
-	GOOD_LEF=$(ABSTRACT_LEF) tests/run_check_cases.sh abstract
+	GOOD_LEF=$(ABSTRACT_LEF) GOOD_DEF=$(ABSTRACT_DEF) tests/run_check_cases.sh abstract
 
 check-sdc-views-cases:
 	GOOD_VIEWS=$(SDC_VIEWS_DIR) tests/run_check_cases.sh sdc_views

@@ -1,36 +1,26 @@
-# An M6 obstruction left out where a reserved track is cut
+# A reserved M6 track cut in the layout but left open in the abstract
 
 set expected_failure "tracks open in the abstract are cut in the layout"
-set inputs "ABSTRACT_LEF=bad.lef"
+set inputs "ABSTRACT_DEF=bad.def"
 
 source flow/config.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(GOOD_DEF)
 
-# Drop the first M6 obstruction wider than the gap between two whole tracks,
-# which must cover a cut reserved track
-set input [open $::env(GOOD_LEF)]
-set output [open $::env(CASE_DIR)/bad.lef w]
-set section ""
-set layer ""
-set dropped ""
-while {[gets $input line] >= 0} {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    OBS { set section OBS }
-    LAYER { set layer [lindex $words 1] }
-  }
-  if {$dropped eq "" && $section eq "OBS" && $layer eq "M6" && [lindex $words 0] eq "RECT"} {
-    lassign [lrange $words 1 4] x1 y1 x2 y2
-    if {$y2 - $y1 > 0.064 * $reserved_track_step} {
-      set dropped $line
-      continue
-    }
-  }
-  puts $output $line
-}
-close $input
-close $output
-if {$dropped eq ""} {
-  puts "no M6 obstruction covers a cut track in $::env(GOOD_LEF)"
-  exit 1
-}
-puts "dropped$dropped"
+# Put a short VSS wire on the reserved M6 track nearest the die's middle
+set block [ord::get_db_block]
+set layer [[[ord::get_db] getTech] findLayer M6]
+lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+set die [$block getDieArea]
+set index [expr {(([$die yMin] + [$die yMax]) / 2 - $origin) / $step}]
+set index [expr {$index - $index % $reserved_track_step + $reserved_track_index}]
+set y [expr {$origin + $index * $step}]
+set x [expr {([$die xMin] + [$die xMax]) / 2}]
+set half [expr {[$layer getWidth] / 2}]
+set swire [lindex [[$block findNet VSS] getSWires] 0]
+odb::dbSBox_create $swire $layer $x [expr {$y - $half}] [expr {$x + 200}] [expr {$y + $half}] STRIPE
+puts "put an M6 VSS wire on reserved track $index at y [expr {$y / 1000.0}] um"
+write_def $::env(CASE_DIR)/bad.def
