@@ -159,3 +159,25 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 44,037
      - 9,046.0
+
+   * - `14 <14-closure-signoff.rst>`_
+     - cfa2686
+     - sign-off
+     - +115.6
+     - 0.0
+     - +6.40
+     - 0
+     - 0
+     - 44,112
+     - 9,049.3
+
+   * - `15 <15-release-1.0.rst>`_
+     - cfa2686
+     - release
+     - +115.6
+     - 0.0
+     - +6.40
+     - 0
+     - 0
+     - 44,112
+     - 9,049.3

@@ -2,16 +2,16 @@ name,figure,value
 sirente_bpu,bench_override_bubbles,0
 sirente_bpu,bench_redirect_cycles,4
 sirente_bpu,bench_throughput_pct,100
-sirente_bpu,cell_area_um2,9942.85
+sirente_bpu,cell_area_um2,9049.3
 sirente_bpu,core_area_um2,28814.7
 sirente_bpu,die_area_um2,29568.2
 sirente_bpu,excepted_endpoints,296
 sirente_bpu,exceptions,12
-sirente_bpu,hold_slack_ns,0.004322
+sirente_bpu,hold_slack_ns,0.006398
 sirente_bpu,max_delays_ns,1.176
 sirente_bpu,period_ns,1.176
-sirente_bpu,power_mw,58.3667
-sirente_bpu,setup_slack_ns,0.130714
+sirente_bpu,power_mw,58.2417
+sirente_bpu,setup_slack_ns,0.115632
 sirente_bpu,synth_cells,38204
 sirente_bpu,timed_endpoints,64920
-sirente_bpu,wire_length_um,487117
+sirente_bpu,wire_length_um,532090
