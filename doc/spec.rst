@@ -744,8 +744,8 @@ clock gates                   124
 ============================  ==============================================
 
 At the signed-off layout (runs/14) synthesis gives 38,204 cells, and the
-routed block holds 43,958 with 9,037.6 um2 of cell area. The clock tree, the
-buffers of placement and the 1,239 hold cells make most of the difference. Most
+routed block holds 44,112 with 9,049.3 um2 of cell area. The clock tree, the
+buffers of placement and the 1,279 hold cells make most of the difference. Most
 hold cells serve the SRAM inputs, which need about 50 ps of hold, and
 flop-to-flop connections with no logic between them. Until the scan chains were
 ordered by clock gate, about 15,000 hold cells sat on scan connections between
