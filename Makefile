@@ -1,7 +1,28 @@
 # Sirente-BPU build
 
 THREADS ?= 8
-FLOW_BUILD ?= build/flow
+
+# Speed grade: empty for release 1.0 at 850 MHz, or a grade such as 1ghz that has
+# its period in constraints/grade_NAME.sdc, its design description design_NAME.json
+# and its sign-off configuration signoff/sirente_bpu_NAME.toml. Each grade builds
+# in a folder of its own.
+GRADE ?=
+ifeq ($(strip $(GRADE)),)
+GRADE_DIR := build
+CLOCK_GRADE := 850mhz
+SIGNOFF_NAME := sirente_bpu
+else
+GRADE_DIR := build/$(GRADE)
+CLOCK_GRADE := $(GRADE)
+SIGNOFF_NAME := sirente_bpu_$(GRADE)
+endif
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+ifeq ($(wildcard constraints/grade_$(CLOCK_GRADE).sdc),)
+$(error no period file constraints/grade_$(CLOCK_GRADE).sdc for GRADE=$(GRADE))
+endif
+export CLOCK_GRADE
+
+FLOW_BUILD ?= $(GRADE_DIR)/flow
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 STA ?= sta
@@ -39,7 +60,8 @@ define run_stage
 endef
 
 # Stage inputs
-$(SYNTH_DIR)/stamp: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc FORCE
+$(SYNTH_DIR)/stamp: tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc constraints/grade.sdc \
+  constraints/grade_$(CLOCK_GRADE).sdc FORCE
 	$(hash_inputs)
 $(STAMPS)/1_floorplan: $(SYNTH_NETLIST) $(CONSTRAINTS) flow/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
@@ -141,7 +163,7 @@ signoff:
 	rm -rf $(FLOW_BUILD) $(SYNTH_DIR)
 	$(MAKE) --no-print-directory layout
 	status=0; \
-	signoff run signoff/sirente_bpu.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
@@ -164,7 +186,7 @@ ci-flow: check-floorplan check-floorplan-cases
 
 # Sign-off of the sources: lock, design, bench, mutants and coverage
 ci-signoff:
-	signoff run signoff/sirente_bpu.toml --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # The stitched netlist, proved equal to the RTL
 ci-equiv: $(FLOW_BUILD)/6_stitch.odb
@@ -172,7 +194,7 @@ ci-equiv: $(FLOW_BUILD)/6_stitch.odb
 
 # Constraints and taps of the stitched placement, in both modes
 ci-early: $(FLOW_BUILD)/6_stitch.odb
-	signoff run signoff/sirente_bpu.toml --early $(FLOW_BUILD)/6_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_stitch.def
 
 # Everything that CI runs, in order
 ci: ci-signoff ci-flow ci-equiv ci-early
@@ -184,3 +206,9 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
 # Small layout picture for the README, scaled from the routed picture
 doc/layout.png: $(FLOW_BUILD)/final.png
 	convert $< -resize 640x -colors 64 -strip $@
+
+# Worst setup path of each class of path at SS on a stage, STAGE=7_place by default
+.PHONY: report-paths
+REPORT_STAGE ?= 7_place
+report-paths:
+	STAGE=$(REPORT_STAGE) $(PNR) scripts/report_path_classes.tcl 2>&1 | grep -v -E '^\[(INFO|WARNING)'

@@ -71,23 +71,23 @@ set read_capture [get_cells u_reg_port.reg_rdata*]
 
 # Bound the request level to one clk period, so it reaches its synchronizer
 # within a cycle
-set_max_delay -ignore_clock_latency 1176 -from $request_level -to $request_sync
+set_max_delay -ignore_clock_latency $clk_period -from $request_level -to $request_sync
 # Skip hold on the request level, since reg_clk and clk are unrelated
 set_false_path -hold -from $request_level -to $request_sync
 
 # Bound the request fields to one clk period. They are held from the request
 # and captured two clk cycles after the synchronized request rises.
-set_max_delay -ignore_clock_latency 1176 -from $request_fields -to $held_fields
+set_max_delay -ignore_clock_latency $clk_period -from $request_fields -to $held_fields
 # Skip hold on the request fields, since they stay stable until the acknowledge
 set_false_path -hold -from $request_fields -to $held_fields
 
 # Bound the acknowledge level to one clk period, well inside a reg_clk cycle
-set_max_delay -ignore_clock_latency 1176 -from $acknowledge_level -to $acknowledge_sync
+set_max_delay -ignore_clock_latency $clk_period -from $acknowledge_level -to $acknowledge_sync
 # Skip hold on the acknowledge level, since clk and reg_clk are unrelated
 set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 
 # Bound the read data to one clk period. It is held from the acknowledge and
 # captured a reg_clk cycle after the synchronized acknowledge rises.
-set_max_delay -ignore_clock_latency 1176 -from $read_data -to $read_capture
+set_max_delay -ignore_clock_latency $clk_period -from $read_data -to $read_capture
 # Skip hold on the read data, since it stays stable until the request falls
 set_false_path -hold -from $read_data -to $read_capture

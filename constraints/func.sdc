@@ -1,7 +1,10 @@
 # Functional mode
 
-# Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# Speed grade: sets clk_period
+source [file join [file dirname [info script]] grade.sdc]
+
+# Core clock at the grade's period
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -22,7 +25,7 @@ source [file join [file dirname [info script]] common.sdc]
 # them as same-period paths. They exist from scan stitching on.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups] > 0} {
-    set_max_delay -ignore_clock_latency 1176 -from $lockups
+    set_max_delay -ignore_clock_latency $clk_period -from $lockups
     # Skip hold on the lockup hops, since reg_clk and clk are unrelated here
     set_false_path -hold -from $lockups
 }

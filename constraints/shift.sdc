@@ -1,5 +1,8 @@
 # Scan shift mode
 
+# Speed grade: sets clk_period, the functional period that bounds the crossings
+source [file join [file dirname [info script]] grade.sdc]
+
 # Core clock, slowed to the tester's shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]

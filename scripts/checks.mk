@@ -1,6 +1,7 @@
 # Own checks of the targets that sign-off does not measure
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD = $(GRADE_DIR)/checks
+export CASES_DIR := $(CHECKS_BUILD)/cases
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 # Inputs, the routed database once it exists
@@ -14,7 +15,7 @@ CLOCK_GATING_DEF ?= $(FINAL_DEF)
 ABSTRACT_LEF ?= $(FLOW_BUILD)/views/sirente_bpu.lef
 ABSTRACT_DEF ?= $(FINAL_DEF)
 SDC_VIEWS_DIR ?= $(FLOW_BUILD)/views
-SIGNOFF_REPORT ?= build/signoff/sirente_bpu/report.json
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/6_stitch.v)
 # The clock tree stage orders the chains again, so the routed layout has its own list
 SCAN_CHAINS ?= $(if $(wildcard $(FINAL_DEF)),$(FLOW_BUILD)/8_cts.chains,$(FLOW_BUILD)/6_stitch.chains)

@@ -8,6 +8,9 @@ mkdir -p "$CASE_DIR/views"
 for file in sirente_bpu.v sirente_bpu_SS.spef sirente_bpu_FF.spef sirente_bpu_shift.sdc; do
   ln -sf "$(realpath "$GOOD_VIEWS/$file")" "$CASE_DIR/views/$file"
 done
-sed -E 's/^(create_clock -name clk -period )1176(\.0+)?/\11076/' "$GOOD_VIEWS/sirente_bpu_func.sdc" > "$CASE_DIR/views/sirente_bpu_func.sdc"
-grep -q "^create_clock -name clk -period 1076 " "$CASE_DIR/views/sirente_bpu_func.sdc"
-echo "cut the clk period to 1076 ps"
+period=$(sed -nE 's/^create_clock -name clk -period ([0-9]+)(\.0+)? .*/\1/p' "$GOOD_VIEWS/sirente_bpu_func.sdc")
+test -n "$period"
+short=$((period - 100))
+sed -E "s/^(create_clock -name clk -period )$period(\.0+)?/\1$short/" "$GOOD_VIEWS/sirente_bpu_func.sdc" > "$CASE_DIR/views/sirente_bpu_func.sdc"
+grep -q "^create_clock -name clk -period $short " "$CASE_DIR/views/sirente_bpu_func.sdc"
+echo "cut the clk period from $period to $short ps"
