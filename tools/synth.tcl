@@ -1,7 +1,7 @@
 # Sirente-BPU synthesis
 
 set top sirente_bpu
-set out build/synth
+set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth"}]
 set sources $argv
 if {[llength $sources] == 0} {
     error "no RTL files given"
@@ -48,19 +48,37 @@ synthesize -stages $out/stages
 
 # Write the netlist and the constraints it was built for, in one file
 write_netlist $out/$top.v
-set mode [open constraints/func.sdc]
-set text [read $mode]
-close $mode
-set shared [open constraints/common.sdc]
-set common [read $shared]
-close $shared
-set start [string first "source \[file join" $text]
-if {$start < 0} {
-    error "constraints/func.sdc no longer sources constraints/common.sdc"
+# Each "source [file join [file dirname [info script]] NAME]" line gives way to
+# the file it names, the speed grade's period file for grade.sdc
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
 }
-set end [string first "\n" $text $start]
+proc inline_sources {path grade} {
+    set pattern {^source \[file join \[file dirname \[info script\]\] (\S+)\]$}
+    set lines {}
+    foreach line [split [string trimright [read_text $path] "\n"] "\n"] {
+        if {[regexp $pattern $line -> name]} {
+            if {$name eq "grade.sdc"} {
+                lappend lines [string trimright [read_text constraints/grade_$grade.sdc] "\n"]
+            } else {
+                lappend lines [inline_sources [file join [file dirname $path] $name] $grade]
+            }
+        } else {
+            lappend lines $line
+        }
+    }
+    return [join $lines "\n"]
+}
+set grade [expr {[info exists ::env(CLOCK_GRADE)] ? $::env(CLOCK_GRADE) : "850mhz"}]
+set sdc_text [inline_sources constraints/func.sdc $grade]
+if {[string first "source \[file join" $sdc_text] >= 0 || [string first "set clk_period" $sdc_text] < 0} {
+    error "constraints/func.sdc no longer sources grade.sdc and common.sdc as expected"
+}
 set sdc [open $out/$top.sdc w]
-puts -nonewline $sdc "[string range $text 0 [expr {$start - 1}]]$common[string range $text [expr {$end + 1}] end]"
+puts $sdc $sdc_text
 close $sdc
 
 # Write the reports

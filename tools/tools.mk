@@ -6,7 +6,7 @@ EQUIV = tools/equiv.sh
 FLOW_HOOKS = tools/hooks
 export FLOW_HOOKS
 
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(GRADE_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/sirente_bpu.v
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_SDC = $(SYNTH_DIR)/sirente_bpu.sdc
@@ -24,7 +24,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/stamp
 	mkdir -p $(SYNTH_DIR)
-	bash -o pipefail -c '$(SYNTH) tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log'
+	bash -o pipefail -c 'SYNTH_OUT=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
 equiv: $(SYNTH_NETLIST)
 	$(EQUIV) synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
