@@ -22,7 +22,7 @@ $(error no period file constraints/grade_$(CLOCK_GRADE).sdc for GRADE=$(GRADE))
 endif
 export CLOCK_GRADE
 
-FLOW_BUILD ?= $(GRADE_DIR)/flow
+FLOW_BUILD := $(GRADE_DIR)/flow
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 STA ?= sta
@@ -42,7 +42,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-signoff ci-flow ci-equiv ci-early check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-signoff ci-flow ci-equiv ci-early ci-grade check-floorplan check-floorplan-cases FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when their content does,
@@ -196,8 +196,12 @@ ci-equiv: $(FLOW_BUILD)/6_stitch.odb
 ci-early: $(FLOW_BUILD)/6_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_stitch.def
 
+# The 1ghz grade through scan stitching, with its floorplan check and early sign-off
+ci-grade:
+	$(MAKE) --no-print-directory ci-flow ci-early GRADE=1ghz
+
 # Everything that CI runs, in order
-ci: ci-signoff ci-flow ci-equiv ci-early
+ci: ci-signoff ci-flow ci-equiv ci-early ci-grade
 
 # Routed layout picture
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl

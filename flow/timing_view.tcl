@@ -14,8 +14,9 @@ read_db $build_dir/final.odb
 set view_dir $build_dir/views
 set sdc_dir $view_dir/model_sdc
 file mkdir $sdc_dir
-foreach name {func.sdc common.sdc} {
-  set source [open constraints/$name]
+foreach path [glob constraints/*.sdc] {
+  set name [file tail $path]
+  set source [open $path]
   set copy [open $sdc_dir/$name w]
   foreach line [split [read $source] "\n"] {
     if {![string match "set_driving_cell *" [string trim $line]]} {
