@@ -279,6 +279,156 @@ proc clock_trunk_nets {} {
   return $trunks
 }
 
+# Clock trunk wiring below the trunk layers
+# A trunk pin is reached by a via stack from the lowest trunk layer down to the
+# pin, and the manufacturability rules allow wiring below the trunk layers
+# within one row height plus one track pitch of each layer below them, around
+# each pin of the net. This is the rule that the own manufacturability check
+# applies to the routed database.
+proc trunk_landing {} {
+  set tech [[ord::get_db] getTech]
+  set trunk_low [lindex [split $::clock_trunk_layers -] 0]
+  set level [[$tech findLayer $trunk_low] getRoutingLevel]
+  set landing [[[lindex [[block] getRows] 0] getSite] getHeight]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $level} {
+      incr landing [$layer getPitch]
+    }
+  }
+  return $landing
+}
+
+# Each shape of a net's wiring, vias as their boxes: {layer x1 y1 x2 y2}
+proc net_wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set outline [$via getBBox]
+      set dx [expr {[$shape xMin] - [$outline xMin]}]
+      set dy [expr {[$shape yMin] - [$outline yMin]}]
+      foreach box [$via getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] \
+          [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Shapes of trunk nets below the trunk layers that lie outside every pin's
+# landing window: {net layer x1 y1 x2 y2 window}, the window being that of the
+# nearest pin
+proc trunk_strays {nets} {
+  set tech [[ord::get_db] getTech]
+  lassign [split $::clock_trunk_layers -] trunk_low trunk_high
+  set low [[$tech findLayer $trunk_low] getNumber]
+  set high [[$tech findLayer $trunk_high] getNumber]
+  set landing [trunk_landing]
+  set strays {}
+  foreach net $nets {
+    set windows {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend windows [list [expr {[$box xMin] - $landing}] [expr {[$box yMin] - $landing}] \
+        [expr {[$box xMax] + $landing}] [expr {[$box yMax] + $landing}]]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend windows [list [expr {[$box xMin] - $landing}] [expr {[$box yMin] - $landing}] \
+            [expr {[$box xMax] + $landing}] [expr {[$box yMax] + $landing}]]
+        }
+      }
+    }
+    foreach shape [net_wire_shapes $net] {
+      lassign $shape layer x1 y1 x2 y2
+      set number [[$tech findLayer $layer] getNumber]
+      if {$number >= $low && $number <= $high} {
+        continue
+      }
+      set nearest ""
+      set reach ""
+      foreach window $windows {
+        lassign $window u1 v1 u2 v2
+        set beyond [expr {max($u1 - $x1, $v1 - $y1, $x2 - $u2, $y2 - $v2)}]
+        if {$reach eq "" || $beyond < $reach} {
+          set reach $beyond
+          set nearest $window
+        }
+      }
+      if {$reach ne "" && $reach > 0} {
+        lappend strays [list $net $layer $x1 $y1 $x2 $y2 $nearest]
+      }
+    }
+  }
+  return $strays
+}
+
+# Give each port that meets logic directly a buffer of its own
+# Timing repair may take out a port's buffer on a critical path. Each input
+# port must drive buffers only, and each output port be driven by one, so that
+# the block's edge stays the same for the top. Returns the ports buffered.
+proc buffer_bare_ports {cell} {
+  set buffered {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    # Scan inputs enter their chain at a flop's scan input, as stitching leaves them
+    if {[string match "$::scan_in_port\\\[*" [$bterm getName]]} {
+      continue
+    }
+    set bare 0
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        set lib_cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+        if {[llength $lib_cell] == 0 || ![get_property [lindex $lib_cell 0] is_buffer]} {
+          set bare 1
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set lib_cell [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]]
+        if {[llength $lib_cell] == 0 || ![get_property [lindex $lib_cell 0] is_buffer]} {
+          set bare 1
+        }
+      }
+    }
+    if {$bare} {
+      set name [string map {[ _ ] _} [$bterm getName]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name ${name}_port_buffer -net_name ${name}_port
+      } else {
+        insert_buffer -buffer_cell $cell -load_pins [list [$bterm getName]] -buffer_name ${name}_port_buffer -net_name ${name}_port
+      }
+      lappend buffered [$bterm getName]
+    }
+  }
+  if {[llength $buffered] > 0} {
+    puts "buffered [llength $buffered] ports that met logic: $buffered"
+  }
+  return $buffered
+}
+
 # Source a hook of the tools in use
 # A missing hook stops the stage, because the step it stands for would
 # otherwise be left out without a word.

@@ -156,6 +156,9 @@ set hold_margin 3
 set hold_buffer_percent 40
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Buffer for a port whose own buffer a setup repair took out
+set port_buffer_cell BUFx2_ASAP7_75t_SL
+
 # Routing
 set route_seed 1
 set fill_cells {}

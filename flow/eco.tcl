@@ -48,6 +48,7 @@ if {[violations]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
+  buffer_bare_ports $port_buffer_cell
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_delay_cells
@@ -85,6 +86,65 @@ if {[violations]} {
   detailed_route -check_only -output_drc $build_dir/11_eco.check.rpt
 } else {
   puts "nothing to repair"
+}
+
+# Route again each clock trunk net that leaves the trunk layers beyond a landing
+# The router may drop to a pin from a trunk wire that runs past it rows away,
+# on a layer below the trunk layers. Block that layer beyond the nearest pin's
+# landing window, for one more pitch of the lowest trunk layer, and route the
+# net again, so that its trunk wire comes down within the window. The blocks are
+# taken out once the net is routed.
+set trunk_nets [clock_trunk_nets]
+set strays [trunk_strays $trunk_nets]
+if {[llength $strays] > 0} {
+  tool_hook trunk_layers
+  set tech [[ord::get_db] getTech]
+  set margin [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getPitch]
+  set blocks {}
+  set stray_nets [dict create]
+  foreach stray $strays {
+    lassign $stray net layer x1 y1 x2 y2 window
+    lassign $window u1 v1 u2 v2
+    dict set stray_nets $net 1
+    puts [format "trunk net %s: %s shape (%.3f %.3f) (%.3f %.3f) beyond its landing" [$net getName] $layer \
+      [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
+    # A band along each side of the window that the shape passes
+    set bands {}
+    set across_x [list [expr {min($u1, $x1)}] [expr {max($u2, $x2)}]]
+    set across_y [list [expr {min($v1, $y1)}] [expr {max($v2, $y2)}]]
+    if {$y2 > $v2} { lappend bands [list [lindex $across_x 0] $v2 [lindex $across_x 1] [expr {$y2 + $margin}]] }
+    if {$y1 < $v1} { lappend bands [list [lindex $across_x 0] [expr {$y1 - $margin}] [lindex $across_x 1] $v1] }
+    if {$x2 > $u2} { lappend bands [list $u2 [lindex $across_y 0] [expr {$x2 + $margin}] [lindex $across_y 1]] }
+    if {$x1 < $u1} { lappend bands [list [expr {$x1 - $margin}] [lindex $across_y 0] $u1 [lindex $across_y 1]] }
+    foreach band $bands {
+      lappend blocks [odb::dbObstruction_create [block] [$tech findLayer $layer] {*}$band]
+    }
+  }
+  puts "[dict size $stray_nets] trunk nets leave the trunk layers: routing them again under [llength $blocks] blocks"
+  global_route -start_incremental
+  foreach net [dict keys $stray_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $build_dir/11_eco.drc.rpt \
+    -or_seed $route_seed \
+    -verbose 1
+  foreach block $blocks {
+    odb::dbObstruction_destroy $block
+  }
+  set left [trunk_strays $trunk_nets]
+  if {[llength $left] > 0} {
+    fail "[llength $left] trunk shapes still leave the trunk layers beyond a landing, first on [[lindex $left 0 0] getName]"
+  }
+  puts "trunk nets: every landing within its window"
+  detailed_route -check_only -output_drc $build_dir/11_eco.check.rpt
 }
 
 # Save before extraction, which drops the router's patches

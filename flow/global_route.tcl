@@ -21,6 +21,7 @@ global_route -congestion_report_file $congestion_file -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports $port_buffer_cell
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
