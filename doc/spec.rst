@@ -697,6 +697,39 @@ so the restore waits for *r* + 1.
 
 Keep the SLVT share under 35% of cells. LVT is unrestricted.
 
+Speed grade 1ghz
+----------------
+
+The block has a second speed grade, ``1ghz``, with a 1,000 ps core clock and
+the same RTL, outline, pins, macros, power grid, rules and scan chains. Every
+other target keeps its value in its own units: the port budgets stay 470 ps,
+640 ps and 4.5 ns outside the block, the clock uncertainty 35 ps for setup and
+8 ps for hold, the insertion delay cap 350 ps and the skew cap 80 ps. Each
+grade's period stands in a file of its own, ``constraints/grade_NAME.sdc``,
+which both mode files read, and the register-port crossings are bounded to one
+period of the grade. The grade builds with ``GRADE=1ghz`` into
+``build/1ghz/`` and signs off with ``signoff/sirente_bpu_1ghz.toml`` and
+``design_1ghz.json``, which differ from release 1.0's only in the period and
+their build folders.
+
+At 1,000 ps the same deductions as above leave less inside the block:
+
+=============  ============  ==================================  ======================
+path           outside (ps)  inside, before deductions (ps)      logic and wire (ps)
+=============  ============  ==================================  ======================
+register       \-            1,000 - 35 = 965                    about 724
+fetch          470           1,000 - 470 - 35 = 495              about 390
+back end       640           1,000 - 640 - 35 = 325              about 225
+``rst_n``      640           325                                 about 225
+register port  4,500         10,000 - 4,500 - 300 = 5,200        about 4,900
+=============  ============  ==================================  ======================
+
+The register row makes the deductions of the first table: 760 ps before the
+data derate, 724 ps after it. The back end's 225 ps still holds the redirect's
+2:1 mux into ``pc`` (about 175 ps), and ``rst_n`` reaches every ``clk`` flop
+through its buffer tree alone, so these two port groups bind first at this
+grade.
+
 Manufacturability rules
 -----------------------
 

@@ -15,3 +15,19 @@ sirente_bpu,setup_slack_ns,0.115632
 sirente_bpu,synth_cells,38204
 sirente_bpu,timed_endpoints,64920
 sirente_bpu,wire_length_um,532090
+sirente_bpu_1ghz,bench_override_bubbles,0
+sirente_bpu_1ghz,bench_redirect_cycles,4
+sirente_bpu_1ghz,bench_throughput_pct,100
+sirente_bpu_1ghz,cell_area_um2,9064.21
+sirente_bpu_1ghz,core_area_um2,28814.7
+sirente_bpu_1ghz,die_area_um2,29568.2
+sirente_bpu_1ghz,excepted_endpoints,296
+sirente_bpu_1ghz,exceptions,12
+sirente_bpu_1ghz,hold_slack_ns,0.00669
+sirente_bpu_1ghz,max_delays_ns,1
+sirente_bpu_1ghz,period_ns,1
+sirente_bpu_1ghz,power_mw,65.1674
+sirente_bpu_1ghz,setup_slack_ns,0.044751
+sirente_bpu_1ghz,synth_cells,38177
+sirente_bpu_1ghz,timed_endpoints,64920
+sirente_bpu_1ghz,wire_length_um,538579
