@@ -208,7 +208,11 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # Small layout picture for the README, scaled from the routed picture
-doc/layout.png: $(FLOW_BUILD)/final.png
+# (doc/layout.png for release 1.0, doc/layout_GRADE.png for a grade)
+LAYOUT_PICTURE := doc/layout$(if $(strip $(GRADE)),_$(GRADE)).png
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/final.png
 	convert $< -resize 640x -colors 64 -strip $@
 
 # Worst setup path of each class of path at SS on a stage, STAGE=7_place by default

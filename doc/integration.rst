@@ -184,9 +184,10 @@ runs/14, and the same run gave every figure below.
      - what is measured
      - margin
    * - next-fetch-address loop
-     - worst setup slack into ``pc`` at SS, a one-cycle loop
-       (``make report-margins``)
-     - +113.3 ps of the 1,176 ps period
+     - worst setup slack from a register back into ``pc`` at SS, a one-cycle
+       loop (``make report-margins``)
+     - +189.8 ps of the 1,176 ps period; the worst path into ``pc`` comes
+       from ``rst_n``, at +113.3 ps
    * - override latency
      - worst override bubbles on the bench
      - 2 bubbles, limit 3, because the override is taken in F3
@@ -310,3 +311,106 @@ resolved. They read in OpenSTA or OpenROAD with the netlist and SPEF alone and
 need no other file. ``make check-sdc-views`` times each view at SS and FF in a
 fresh session and fails unless its worst slack lies within 2% of the period
 (23.5 ps) of the sign-off figures.
+
+Speed grade 1ghz
+----------------
+
+The grade ``1ghz`` is the same block at a 1,000 ps core clock (doc/spec.rst,
+"Speed grade 1ghz"). Everything above holds for it except what this section
+gives. Its figures come from the clean-checkout sign-off of runs/17 and the own
+checks on the same database. Its views are committed under ``views/1ghz/`` and
+``make layout GRADE=1ghz`` builds all of them into ``build/1ghz/flow/views/``.
+
+What differs at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``clk`` runs at 1 GHz (1.000 ns). The register-port crossings inside the
+  block are bounded to one ``clk`` period, so to 1,000 ps. ``reg_clk``, the
+  scan shift clocks and every port budget are as above.
+- The LEF abstract is the same as release 1.0's, line for line: the same
+  pins, the same obstructions and every reserved M5 and M6 track open.
+- The Liberty views differ in every arc, since the layout is another. Input pin
+  capacitance at SS is below 1 fF on most ports, as in release 1.0, but the
+  timing repair moved the port buffers of the redirect inputs away from their
+  pins: 15 of the 39 ``be_redirect_target`` pins load up to 9.5 fF (under
+  1.4 fF in release 1.0), ``be_redirect_valid`` 3.4 fF, ``rst_n`` 2.8 fF and
+  ``scan_en`` 2.4 fF. The block's constraints time these ports with the BUFx2
+  driver that they assume, so this load is inside the block's sign-off. A
+  weaker driver than BUFx2 costs more at this grade.
+- 8.68% of the cells are SLVT (3,871 of 44,572), against 0.33% in release 1.0,
+  so leakage is higher (1.81 mW against 1.76 mW at TT in the workload run).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Late arrivals of the rising edge with the 5% late derate, counted from the
+``clk`` pin, on the routed layout of runs/17 (``make check-clock-tree
+GRADE=1ghz``). The skew, SRAM clock pins included, is 66.4 ps at SS, 50.2 ps
+at TT and 43.5 ps at FF.
+
+==========  ===========  ======  ==========  =========  =============
+corner      sinks        pins    least (ps)  mean (ps)  greatest (ps)
+==========  ===========  ======  ==========  =========  =============
+SS          registers    15,596  258.1       281.9      302.9
+SS          SRAMs        14      236.5       253.6      265.4
+TT          registers    15,596  189.6       209.3      225.6
+TT          SRAMs        14      175.4       185.6      194.9
+FF          registers    15,596  149.4       168.4      184.2
+FF          SRAMs        14      140.8       147.1      154.9
+==========  ===========  ======  ==========  =========  =============
+
+Known risks at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - risk
+     - what is measured
+     - margin at 1,000 ps
+     - release 1.0, 1,176 ps
+   * - next-fetch-address loop
+     - worst setup slack from a register back into ``pc`` at SS
+       (``make report-margins GRADE=1ghz``)
+     - +140.9 ps; the worst path into ``pc`` comes from ``rst_n``, at +36.9 ps
+     - +189.8 ps, and +113.3 ps from ``rst_n``
+   * - override latency
+     - worst override bubbles on the bench
+     - 2 bubbles, limit 3
+     - 2 bubbles
+   * - redirect latency
+     - worst cycles from a redirect to the fetch output on the bench, and
+       setup slack from ``be_redirect_*`` at SS
+     - 4 cycles, limit 4, and +39.5 ps
+     - 4 cycles and +115.5 ps
+   * - clock insertion
+     - latest ``clk`` arrival at SS, SRAM clock pins included
+     - 47.1 ps (302.9 ps against 350 ps)
+     - 42.4 ps
+
+The worst setup path of the grade runs from ``rst_n`` into the global
+history's folds, at +44.8 ps in sign-off (+30.0 ps in ``make report-margins``,
+which times the views in a plain session). The ports ``rst_n`` and
+``be_redirect_*`` have 225 ps inside the block at this grade and bind first, so
+don't take more than their 640 ps outside.
+
+Power and static drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run gives 65.17 mW for the sustained workload at TT, 57.01 mW of
+it in the SRAMs, and a static drop of 1.46% (10.2 mV) on VDD and 1.37%
+(9.62 mV) on VSS. Sign-off takes each SRAM's power as its Liberty model's
+clocked energy at the run's 1 GHz plus the specification's fixed figure (1.5 mW
+for each 256x64, 1.0 mW for each 256x32, 0.6 mW for the register file), and
+that figure is for 850 MHz.
+
+**Estimate, not signed off.** With the specification's figures scaled by
+1,000/850, the ten 256x64, two 256x32 and one register file add 17.6 mW x
+(1,000/850 - 1) = 3.1 mW, so the workload would draw about 68.3 mW. The static
+drop is linear in the cells' currents, and with the supplies held at their pins
+every current adds a non-negative drop at every node, so raising some currents
+by at most a factor *k* raises the drop by at most *k*. The scaled figure raises
+an SRAM's current in the drop analysis by at most 6.1% (a 256x64's 4.34 mW by
+0.26 mW), so the drop stays at most 1.55% (10.8 mV) on VDD and 1.46% (10.2 mV)
+on VSS, under the 2% limit. The bound was worked out by hand from the sign-off
+figures of runs/17, and no drop analysis was run with the scaled figures.

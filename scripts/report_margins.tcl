@@ -28,6 +28,7 @@ read_sdc $view_dir/${design}_func.sdc
 # reaches every clk flop without a register stage.
 set groups [list \
   "next-fetch-address loop, into pc" [list -to [get_pins u_predict_pipe.pc*/D]] \
+  "the loop from a register into pc" [list -from [all_registers -edge_triggered] -to [get_pins u_predict_pipe.pc*/D]] \
   "redirect, from be_redirect_*" [list -from [get_ports be_redirect_*]] \
   "reset, from rst_n" [list -from [get_ports rst_n]]]
 foreach {name arguments} $groups {
@@ -36,6 +37,7 @@ foreach {name arguments} $groups {
     fail_run "no path for $name"
   }
   set path [lindex $paths 0]
-  puts [format "%-40s slack %7.1f ps, endpoint %s" $name [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  puts [format "%-40s slack %7.1f ps, %s -> %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 puts [format "%-40s slack %7.1f ps" "whole block" [worst_slack -max]]
