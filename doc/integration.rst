@@ -14,7 +14,8 @@ Clocks and resets
 =============  ====================  ==========================================
 port           clock                 requirement
 =============  ====================  ==========================================
-``clk``        850 MHz (1.176 ns)    core clock, 10 ns in scan shift
+``clk``        850 MHz (1.176 ns)    core clock, 10 ns in scan shift; 1 GHz in
+                                     the 1ghz grade (see "Speed grade 1ghz")
 ``reg_clk``    100 MHz (10 ns)       asynchronous to ``clk``, 10 ns in shift
 ``rst_n``      synchronous to        active low, budget of 640 ps outside
                ``clk``

@@ -59,7 +59,7 @@ Clocks, resets and scan
 ============  ===  ==========================================================
 port          dir  description
 ============  ===  ==========================================================
-clk           in   core clock, 850 MHz in ``func``
+clk           in   core clock, 850 MHz in ``func`` (1 GHz in the 1ghz grade)
 rst_n         in   active-low reset of the ``clk`` domain, synchronous
 reg_clk       in   register-port clock, 100 MHz, asynchronous to ``clk``
 reg_rst_n     in   active-low reset of the ``reg_clk`` domain, synchronous

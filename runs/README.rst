@@ -181,3 +181,36 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 44,112
      - 9,049.3
+
+   * - `16 <16-1ghz-closure.rst>`_
+     - 9b77a10, 5106153
+     - 1ghz: placement, route, ECO
+     - +37.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 44,497
+     - 9,060.9
+
+   * - `17 <17-1ghz-signoff.rst>`_
+     - 4df53f2
+     - 1ghz: sign-off
+     - +44.8
+     - 0.0
+     - +6.69
+     - 0
+     - 0
+     - 44,572
+     - 9,064.2
+
+   * - `18 <18-release-1.1.rst>`_
+     - 45c957a
+     - release, both grades
+     - +44.8, +115.6
+     - 0.0
+     - +6.69, +6.40
+     - 0
+     - 0
+     - 44,572, 44,112
+     - 9,064.2, 9,049.3
