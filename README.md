@@ -142,7 +142,7 @@ Closed since release 1.0:
   the reset path into `pc`. The integration notes had given the reset path's
   +113.3 ps as release 1.0's loop margin; the loop itself has +189.8 ps.
 - CI also runs the 1ghz grade through scan stitching, with its floorplan check
-  and early sign-off.
+  and early sign-off, beside release 1.0's early sign-off (799 s in all).
 
 Open, and known:
 
@@ -182,10 +182,10 @@ It runs the sign-off command on the lock, the design description, the
 testbench, the mutants and coverage, the flow through global placement and
 scan stitching with the floorplan check, the equivalence proof of the stitched
 netlist against the RTL, and the early sign-off of the stitched placement in
-both modes. It then runs the 1ghz grade's flow through scan stitching, with
-its floorplan check and its early sign-off. On a clean checkout of 45c957a, `.ci/run` passed in 1,284 s while two
-sign-off runs shared the machine, over the 20 minutes that CI should take; a
-run on an otherwise idle machine is below.
+both modes. The 1ghz grade's flow through scan stitching, with its floorplan
+check and bad cases and its early sign-off, runs beside that early sign-off. On a clean checkout of 5af6539 and an otherwise idle machine,
+`.ci/run` passed in 799 s, within the 20 minutes that CI should take. Run one
+after the other, as at 3a6e8c4, the same steps took 1,199 s.
 
 | command | what it does |
 |---|---|
