@@ -31,8 +31,9 @@ for macro in fakeram_256x64 fakeram7_256x32 fakeregfile_32x46; do
 done
 
 # Work in the real folder with the inputs one level below it
-mkdir -p build/equiv/$name
-work=$(realpath build/equiv/$name)
+folder=${EQUIV_DIR:-build/equiv}/$name
+mkdir -p "$folder"
+work=$(realpath "$folder")
 rm -rf "$work/in" "$work/report.json" "$work/equiv.log"
 mkdir -p "$work/in"
 cd "$work"

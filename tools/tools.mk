@@ -17,6 +17,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.loa
 else
 RTL_FILES := $(wildcard rtl/*.v)
 endif
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: synth equiv equiv-placed
 
@@ -26,6 +27,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/stamp
 	mkdir -p $(SYNTH_DIR)
 	bash -o pipefail -c 'SYNTH_OUT=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log'
 
+# Each grade and ECO proves in a folder of its own
+export EQUIV_DIR = $(if $(strip $(ECO)),$(ECO_DIR),$(GRADE_DIR))/equiv
+
 equiv: $(SYNTH_NETLIST)
 	$(EQUIV) synth $(SYNTH_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
 
@@ -33,3 +37,17 @@ equiv: $(SYNTH_NETLIST)
 equiv-placed:
 	test -n "$(PLACED_NETLIST)"
 	$(EQUIV) placed $(PLACED_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
+
+# Synthesis of an ECO's patched RTL, the reference that its layout is proved against
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/sirente_bpu.v
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/stamp: tools/synth.tcl $(ECO_RTL) constraints/func.sdc constraints/common.sdc constraints/grade.sdc \
+  constraints/grade_$(CLOCK_GRADE).sdc FORCE
+	$(hash_inputs)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/stamp
+	mkdir -p $(ECO_SYNTH_DIR)
+	bash -o pipefail -c 'SYNTH_OUT=$(ECO_SYNTH_DIR) $(SYNTH) tools/synth.tcl $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
