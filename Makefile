@@ -16,6 +16,18 @@ GRADE_DIR := build/$(GRADE)
 CLOCK_GRADE := $(GRADE)
 SIGNOFF_NAME := sirente_bpu_$(GRADE)
 endif
+
+# Functional ECO: ECO=NAME applies eco/NAME/ to a copy of the sources and to the
+# grade's released database, in a folder of its own under the grade's
+ECO ?=
+ifneq ($(strip $(ECO)),)
+ifeq ($(wildcard eco/$(ECO)/rtl.patch),)
+$(error no ECO eco/$(ECO)/rtl.patch for ECO=$(ECO))
+endif
+ECO_DIR := $(GRADE_DIR)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+SIGNOFF_NAME := $(SIGNOFF_NAME)_$(ECO)
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 ifeq ($(wildcard constraints/grade_$(CLOCK_GRADE).sdc),)
 $(error no period file constraints/grade_$(CLOCK_GRADE).sdc for GRADE=$(GRADE))
@@ -23,6 +35,7 @@ endif
 export CLOCK_GRADE
 
 FLOW_BUILD := $(GRADE_DIR)/flow
+LAYOUT_DIR := $(if $(strip $(ECO)),$(ECO_DIR),$(FLOW_BUILD))
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 STA ?= sta
@@ -42,7 +55,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-signoff ci-flow ci-equiv ci-early ci-grade ci-early-grade check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-early-grade check-floorplan check-floorplan-cases FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when their content does,
@@ -146,7 +159,11 @@ picture: $(FLOW_BUILD)/7_place.png
 cts: $(FLOW_BUILD)/8_cts.odb
 groute: $(FLOW_BUILD)/9_groute.odb
 route: $(FLOW_BUILD)/10_route.odb
+ifeq ($(strip $(ECO)),)
 eco: $(FLOW_BUILD)/11_eco.odb
+else
+eco: $(ECO_DIR)/views/stamp $(ECO_SYNTH_NETLIST)
+endif
 gds: $(FLOW_BUILD)/final.gds
 views: $(VIEWS)/stamp
 
@@ -160,8 +177,9 @@ OWN_CHECKS := check-floorplan checks checks-cases
 # all of them even where one fails
 # Pass SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 signoff:
-	rm -rf $(FLOW_BUILD) $(SYNTH_DIR)
-	$(MAKE) --no-print-directory layout
+	rm -rf $(FLOW_BUILD) $(SYNTH_DIR) $(ECO_DIR)
+	$(MAKE) --no-print-directory layout ECO=
+	$(if $(strip $(ECO)),$(MAKE) --no-print-directory eco)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1;) \
@@ -214,8 +232,15 @@ ci-early-grade:
 	cat $(CI_LOGS)/early.log $(CI_LOGS)/grade.log; \
 	exit $$status
 
+# The stale_redirect ECO's sources on its patched copy: lock, design
+# description, bench and mutants, and the design descriptions in step
+ci-eco:
+	$(MAKE) --no-print-directory check-design-variants
+	$(MAKE) --no-print-directory eco-src ECO=stale_redirect
+	signoff run signoff/sirente_bpu_stale_redirect.toml --only lock,design,bench,mutants
+
 # Everything that CI runs, in order
-ci: ci-signoff ci-flow ci-equiv ci-early-grade
+ci: ci-signoff ci-eco ci-flow ci-equiv ci-early-grade
 
 # Routed layout picture
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
@@ -234,3 +259,64 @@ $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.png
 REPORT_STAGE ?= 7_place
 report-paths:
 	STAGE=$(REPORT_STAGE) $(PNR) scripts/report_path_classes.tcl 2>&1 | grep -v -E '^\[(INFO|WARNING)'
+
+# Design descriptions of the grades and ECOs, written from design.json
+.PHONY: design-variants check-design-variants
+design-variants:
+	python3 scripts/design_variants.py
+
+check-design-variants:
+	python3 scripts/design_variants.py --check
+
+# Patched copy of the RTL, testbench and model for an ECO
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/cells/*.v model/*.sv))
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/ready
+
+$(ECO_SRC)/stamp: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	$(hash_inputs)
+
+$(ECO_SRC)/ready: $(ECO_SRC)/stamp
+	test -n "$(ECO)"
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The ECO on the grade's released database: netlist edit, placement of the new
+# cells and incremental routing, then the GDS and the hand-off views
+ECO_STAMPS = $(ECO_DIR)/stamps
+ECO_LOGS = $(ECO_DIR)/logs
+
+$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/ready
+	@test -f $@
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb
+	@test -f $@
+
+$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb eco/$(ECO)/netlist.tcl flow/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(ECO_STAMPS)/gds: $(ECO_STAMPS)/12_eco flow/gds.py flow/config.tcl FORCE
+	$(hash_inputs)
+$(ECO_STAMPS)/views: $(ECO_STAMPS)/12_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(ECO_DIR)/final.odb: $(ECO_STAMPS)/12_eco
+	@mkdir -p $(ECO_LOGS)
+	bash -o pipefail -c 'ECO_NAME=$(ECO) ECO_START=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(ECO_DIR) $(PNR) flow/functional_eco.tcl 2>&1 | tee $(ECO_LOGS)/12_eco.log'
+
+$(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds | $(ECO_DIR)/final.odb
+	bash -o pipefail -c '$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -rd config=flow/config.tcl 2>&1 | tee $(ECO_LOGS)/gds.log'
+
+$(ECO_DIR)/views/stamp: $(ECO_STAMPS)/views $(ECO_DIR)/final.gds
+	mkdir -p $(ECO_DIR)/views
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/sirente_bpu.gds
+	bash -o pipefail -c 'FLOW_BUILD=$(ECO_DIR) $(PNR) flow/abstract.tcl 2>&1 | tee $(ECO_LOGS)/views_abstract.log'
+	for mode in $(VIEW_MODES); do bash -o pipefail -c "FLOW_BUILD=$(ECO_DIR) VIEW_MODE=$$mode $(PNR) flow/constraints_view.tcl 2>&1 | tee $(ECO_LOGS)/views_$$mode.log" || exit 1; done
+	for corner in $(VIEW_CORNERS); do bash -o pipefail -c "FLOW_BUILD=$(ECO_DIR) VIEW_CORNER=$$corner $(PNR) flow/timing_view.tcl 2>&1 | tee $(ECO_LOGS)/views_$$corner.log" || exit 1; done
+	touch $@

@@ -1,26 +1,26 @@
 # Own checks of the targets that sign-off does not measure
 
-CHECKS_BUILD = $(GRADE_DIR)/checks
+CHECKS_BUILD = $(LAYOUT_DIR)/checks
 export CASES_DIR := $(CHECKS_BUILD)/cases
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 
 # Inputs, the routed database once it exists
-FINAL_DEF ?= $(FLOW_BUILD)/final.def
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
 MANUFACTURABILITY_DEF ?= $(FINAL_DEF)
-MANUFACTURABILITY_REPORT ?= $(FLOW_BUILD)/reports/manufacturability.rpt
+MANUFACTURABILITY_REPORT ?= $(LAYOUT_DIR)/reports/manufacturability.rpt
 CLOCK_TREE_DEF ?= $(FINAL_DEF)
 CLOCK_TREE_SPEF ?=
 VT_DEF ?= $(FINAL_DEF)
 CLOCK_GATING_DEF ?= $(FINAL_DEF)
-ABSTRACT_LEF ?= $(FLOW_BUILD)/views/sirente_bpu.lef
+ABSTRACT_LEF ?= $(LAYOUT_DIR)/views/sirente_bpu.lef
 ABSTRACT_DEF ?= $(FINAL_DEF)
-SDC_VIEWS_DIR ?= $(FLOW_BUILD)/views
+SDC_VIEWS_DIR ?= $(LAYOUT_DIR)/views
 SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_DEF)) $(FLOW_BUILD)/6_stitch.v)
 # The clock tree stage orders the chains again, so the routed layout has its own list
 SCAN_CHAINS ?= $(if $(wildcard $(FINAL_DEF)),$(FLOW_BUILD)/8_cts.chains,$(FLOW_BUILD)/6_stitch.chains)
-XPROP_RTL ?= $(RTL_FILES)
-XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_RTL ?= $(if $(ECO),$(ECO_RTL),$(RTL_FILES))
+XPROP_NETLIST ?= $(if $(ECO),$(ECO_SYNTH_NETLIST),$(SYNTH_NETLIST))
 
 .PHONY: checks checks-cases check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop
 .PHONY: check-abstract check-sdc-views

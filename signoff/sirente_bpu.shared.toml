@@ -1,6 +1,6 @@
-# Sirente-BPU sign-off entries shared by every speed grade: macros, scan,
-# port drivers, crossings, allowances and design faults. Each grade's
-# configuration includes it after the locked limits.
+# Sirente-BPU sign-off entries shared by every speed grade and ECO: macros,
+# scan, port drivers, crossings and allowances. Each configuration includes it
+# after the locked limits.
 
 # Macros: the kit's views, with own simulation models
 [[macro]]
@@ -71,20 +71,3 @@ reason = "instructions start on 2-byte boundaries, so bit 0 of every address is 
 what = "unread_input"
 names = ["be_redirect_target[0]", "be_commit_target[0]", "fetch_pd_target[0]"]
 reason = "instructions start on 2-byte boundaries, so bit 0 of every target is 0 and is not stored"
-
-# Design faults that the bench must catch in every whole run
-[[fault]]
-patch = "tests/faults/redirect_keep_ignored.patch"
-fails = "bench:run/test=ftq_full_redirect,redirect_keep"
-
-[[fault]]
-patch = "tests/faults/return_after_first_halfword.patch"
-fails = "bench:run/test=correction_race,slot_crossing"
-
-[[fault]]
-patch = "tests/faults/reset_registered.patch"
-fails = "bench:run/test=init_traffic,corrector_way3"
-
-[[fault]]
-patch = "tests/faults/btb_write_lost.patch"
-fails = "bench:run/test=commit_flood,update_whole"

@@ -35,3 +35,20 @@ built = "build/1ghz/flow/views/sirente_bpu.lef"
 [[rebuilt]]
 committed = "views/1ghz/sirente_bpu_*.lib"
 built = "build/1ghz/flow/views/sirente_bpu_*.lib"
+
+# Design faults that the bench must catch in every whole run
+[[fault]]
+patch = "tests/faults/redirect_keep_ignored.patch"
+fails = "bench:run/test=ftq_full_redirect,redirect_keep"
+
+[[fault]]
+patch = "tests/faults/return_after_first_halfword.patch"
+fails = "bench:run/test=correction_race,slot_crossing"
+
+[[fault]]
+patch = "tests/faults/reset_registered.patch"
+fails = "bench:run/test=init_traffic,corrector_way3"
+
+[[fault]]
+patch = "tests/faults/btb_write_lost.patch"
+fails = "bench:run/test=commit_flood,update_whole"

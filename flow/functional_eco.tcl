@@ -1,0 +1,307 @@
+# Functional ECO on a routed database
+
+source [file join [file dirname [info script]] common.tcl]
+
+set eco_name $::env(ECO_NAME)
+set eco_start $::env(ECO_START)
+set eco_prefix eco_${eco_name}_
+
+# Registers by their RTL name, without the suffix that synthesis gives them
+proc eco_registers {} {
+  set registers [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set cut [string first "\$" $name]
+    if {$cut > 0} {
+      dict set registers [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]] $inst
+    }
+  }
+  return $registers
+}
+
+# Net on a register's output pin, found by the register's RTL name
+proc eco_register_output {name} {
+  if {![dict exists $::eco_register_names $name]} {
+    fail "ECO: no register $name"
+  }
+  set inst [dict get $::eco_register_names $name]
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  fail "ECO: register $name drives no net"
+}
+
+# New cell, with each pin on a given net or on a new one of the given name
+# New cells and nets carry the ECO's name, the nets with net_ after it, since a
+# netlist can't give a cell and a net one name.
+proc eco_gate {name master pins} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    fail "ECO: no cell $master"
+  }
+  set inst [odb::dbInst_create [block] $cell $::eco_prefix$name]
+  if {$inst eq "NULL"} {
+    fail "ECO: cell $::eco_prefix$name exists already"
+  }
+  foreach {pin net} $pins {
+    if {![string match *_p_odb__dbNet $net]} {
+      set found [[block] findNet ${::eco_prefix}net_$net]
+      if {$found eq "NULL"} {
+        set found [odb::dbNet_create [block] ${::eco_prefix}net_$net]
+        $found setSigType SIGNAL
+      }
+      set net $found
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fail "ECO: $master has no pin $pin"
+    }
+    $iterm connect $net
+  }
+  lappend ::eco_cells $inst
+  return $inst
+}
+
+# Move every load of a net to another, except scan inputs and the ECO's own cells
+# A register output also feeds the next flop of its scan chain, which must
+# keep shifting the register's own value.
+proc eco_move_loads {from to} {
+  set target [[block] findNet ${::eco_prefix}net_$to]
+  if {$target eq "NULL"} {
+    fail "ECO: no net ${::eco_prefix}net_$to"
+  }
+  set moved 0
+  foreach iterm [$from getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] || $pin eq "SI" || [string match $::eco_prefix* [$inst getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+  }
+  if {$moved == 0} {
+    fail "ECO: [$from getName] has no load to move"
+  }
+  puts "ECO: moved $moved loads of [$from getName] to [$target getName]"
+}
+
+# Pins of every signal net, to find the nets that an edit touches
+# A cell swapped to another threshold voltage keeps its layout, so its nets
+# keep their wires.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set footprint [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
+      lappend names [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Place cells near their logic, with every other cell held where it is
+proc eco_place {cells} {
+  set new [dict create]
+  foreach inst $cells {
+    dict set new [$inst getName] 1
+  }
+
+  # Start each new cell at the middle of the cells it connects to
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $new [$neighbour getName]] && ![$neighbour isPlaced]} {
+            continue
+          }
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] > 0} {
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      fail "ECO: [$inst getName] connects to nothing placed"
+    }
+  }
+
+  # Legalize the new cells alone
+  set held {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  apply_padding
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route the nets whose pins changed, then fill again
+proc eco_route {before stage} {
+  set after [net_pins]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[[block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "ECO: $touched nets to route"
+  global_route -end_incremental
+
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $::build_dir/$stage.drc.rpt \
+    -or_seed $::route_seed \
+    -verbose 1
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  detailed_route -check_only -output_drc $::build_dir/$stage.check.rpt
+}
+
+set ::clock_tree_built 1
+set_thread_count $threads
+read_libraries $repair_corners
+read_db $eco_start
+read_constraints
+apply_layer_rules
+set eco_register_names [eco_registers]
+set eco_cells {}
+
+# Edit the netlist, then place and route the new cells
+set before [net_pins]
+remove_fillers
+global_route -start_incremental
+source eco/$eco_name/netlist.tcl
+puts "ECO: [llength $eco_cells] cells added"
+eco_place $eco_cells
+eco_route $before 12_eco
+
+# Report the slowest paths through the new cells
+proc eco_paths {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[string match $::eco_prefix* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  foreach corner $::repair_corners {
+    report_checks -corner $corner -path_delay max -through $pins -format full_clock_expanded -digits 1
+    report_checks -corner $corner -path_delay min -through $pins -format full_clock_expanded -digits 1
+  }
+}
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+eco_paths
+
+# Repair only what the edit broke, without moving or adding a cell where sizes do
+# Setup is repaired by sizing the new cells, then by threshold swaps in place,
+# which keep every cell's layout and wires. Hold repair adds delay cells. The
+# new cells are sized for 20 ps of setup slack, since their paths are the ones
+# that the edit shortened and the router's extraction reads a little apart
+# from sign-off's.
+set eco_setup_target 20
+proc eco_misses {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts [format "setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+  return [list [expr {$setup < $::eco_setup_target}] [expr {$hold < $::eco_hold_margin}] [expr {$limits > 0}]]
+}
+lassign [eco_misses] setup_miss hold_miss limit_miss
+if {$setup_miss || $hold_miss || $limit_miss} {
+  set before [net_pins]
+  set existing [dict create]
+  foreach inst [[block] getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_miss || $limit_miss} {
+    set_dont_touch [get_cells *]
+    unset_dont_touch [get_cells $eco_prefix*]
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_target -sequence size -skip_size_down
+    unset_dont_touch [get_cells *]
+  }
+  if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+  }
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    set_dont_use $hold_delay_cells
+  }
+  set added {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  puts "ECO: repair added [llength $added] cells"
+  eco_place [concat $eco_cells $added]
+  eco_route $before 12_eco_repair
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  eco_misses
+} else {
+  puts "ECO: nothing to repair"
+}
+
+# Route again each clock trunk net that the router took off the trunk layers
+set trunk_nets [clock_trunk_nets]
+set strays [trunk_strays $trunk_nets]
+if {[llength $strays] > 0} {
+  fail "ECO: [llength $strays] clock trunk shapes leave the trunk layers beyond a landing, first on [[lindex $strays 0 0] getName]"
+}
+puts "trunk nets: every landing within its window"
+
+eco_paths
+
+# Save the database and its DEF
+save_stage 12_eco 1
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+report_stage 12_eco

@@ -1,0 +1,87 @@
+# Sirente-BPU sign-off configuration of the stale_redirect ECO on release 1.0
+include = ["signoff/sirente_bpu.limits.toml", "signoff/sirente_bpu.shared.toml"]
+design = "design_stale_redirect.json"
+
+# The layout under judgement; -D layout=NAME judges an earlier stage's DEF
+[vars]
+layout = "final"
+
+# The patched RTL's synthesis is the reference of the ECO'd layout
+[files]
+synth = "build/eco/stale_redirect/synth/sirente_bpu.v"
+def = "build/eco/stale_redirect/$layout.def"
+gds = "build/eco/stale_redirect/$layout.gds"
+
+# Modes, at release 1.0's speed grade (850 MHz, constraints/grade_850mhz.sdc)
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_GRADE = "850mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLOCK_GRADE = "850mhz" }
+
+# The released layout that the ECO starts from, read from its DEF since the
+# sign-off reader does not take the router's database format
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "The ECO adds gates and moves loads onto them, so netlist and logic must change. Its cells go into free sites where filler cells stood, so base_layers changes too."
+
+# Size of the ECO, at twice its gate-level estimate of 63 cells (61 gates and
+# 2 buffers on the stale flag), no cell removed or moved, and 113 nets
+# (61 new gate outputs, 2 buffer outputs, 38 register outputs whose loads
+# move to the guard, and 12 pointer bits that gain a load)
+[[goal]]
+figure = "cells_added"
+max = 126
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 226
+
+# Hand-off views of the ECO'd layout, committed for integration
+[[rebuilt]]
+committed = "views/stale_redirect/sirente_bpu.lef"
+built = "build/eco/stale_redirect/views/sirente_bpu.lef"
+
+[[rebuilt]]
+committed = "views/stale_redirect/sirente_bpu_*.lib"
+built = "build/eco/stale_redirect/views/sirente_bpu_*.lib"
+
+# Design faults that the bench must catch in every whole run, planted in the
+# frozen RTL or in the ECO's patch and carried into the patched copy
+[[fault]]
+patch = "tests/faults/redirect_keep_ignored.patch"
+build = "make eco-src ECO=stale_redirect"
+fails = "bench:run/test=ftq_full_redirect,redirect_keep,stale_redirect"
+
+[[fault]]
+patch = "tests/faults/return_after_first_halfword.patch"
+build = "make eco-src ECO=stale_redirect"
+fails = "bench:run/test=correction_race,slot_crossing"
+
+[[fault]]
+patch = "tests/faults/reset_registered.patch"
+build = "make eco-src ECO=stale_redirect"
+fails = "bench:run/test=init_traffic,corrector_way3"
+
+[[fault]]
+patch = "tests/faults/btb_write_lost.patch"
+build = "make eco-src ECO=stale_redirect"
+fails = "bench:run/test=commit_flood,update_whole"
+
+[[fault]]
+patch = "tests/faults/stale_redirect_guard_removed.patch"
+build = "make eco-src ECO=stale_redirect"
+fails = "bench:run/test=ftq_full_redirect,redirect_keep,stale_redirect"
