@@ -180,3 +180,84 @@ argument, and each prints ``FIGURE override_bubbles`` and
      - None. The sign-off command's figures leave out the macro clock pins, so
        the project's own script measures both with those pins included.
      - The project's clock script on the routed database
+
+Review of the stale_redirect ECO
+--------------------------------
+
+Release 1.2's ECO (``stale_redirect``) was reviewed by an engineer with no part
+in it, from the interface's sections "Back-end redirect", "Commit and update"
+and "Where requests meet" and the ECO's plan alone. The review worked concrete
+cases through them for about ten minutes and stopped at five faults. The ECO
+test is ``+test=stale_redirect``, which runs with ``ftq_full_redirect`` and
+``redirect_keep`` in the ECO's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Head at 30 (wrap 0), tail at 2 (wrap 1), a redirect on 5 with keep at 1
+       and a commit in the same cycle *r*. The plan checked the window in
+       *r* + 1 without saying which commits it sees, so the new block could
+       get index 30 by the text and 31 by the plan, and a redirect on 30 could
+       lose its resolved transfer.
+     - Text: the window is the one of cycle *r*, with the commits of *r* - 1
+       and earlier, and a commit of *r* leaves the named entry held. The RTL
+       already checks so, since a commit of *r* moves the commit pointer only
+       at the end of *r* + 1. The text now also says that a commit of *r* next
+       to a stale redirect is not learned or counted.
+     - ``+test=stale_redirect`` (committed index with a commit in the same
+       cycle), ``+test=redirect_keep`` (the named entry committed in the same
+       cycle, either keep)
+   * - E2
+     - high
+     - Full FTQ, commit of entry 7 in cycle *c*, the waiting block written to
+       index 7 in *c* + 1, and a trap redirect on the old block 7 in *c* + 1.
+       Index 7 is held again, so the redirect removes only the new block, and
+       31 wrong-path entries stay.
+     - Not fixed in the ECO: telling the two apart needs the wrap bit on
+       ``be_redirect_ftq_index`` (a port change) or an index kept unused for a
+       cycle after its commit (a change to the full queue's throughput). The
+       interface states the limit for a back end that redirects after the
+       commit of the same block.
+     - ``+test=stale_redirect`` (full FTQ, redirect on the reused index acts
+       on the new block)
+   * - E3
+     - high
+     - Head 30, tail 2. A redirect on 31 with keep at 1 in *r* removes 0 and 1,
+       and a second redirect in *r* + 1 names 1. Entry 1 is no longer held, so
+       the FTQ is emptied, 30 and 31 too, which the back end still means to
+       commit.
+     - Not fixed in the ECO: a 5-bit index can't tell an entry older than the
+       held ones from one younger than them. The interface forbids such a
+       redirect while the back end still means to commit older entries, and
+       states the outcome if one comes.
+     - ``+test=stale_redirect`` (redirect on an entry that the previous
+       redirect removed)
+   * - E4
+     - medium
+     - The text said that the redirect acts as keep at 0 on the oldest entry,
+       which gives the history from before block 30, but also that the history
+       comes from index 5's storage.
+     - Text: the FTQ is emptied as keep at 0 on the oldest entry would, and the
+       history and the return stack come from the named index's storage with
+       keep at 0. Restoring from the head's storage or an empty history needs
+       the 32 entry-select lines gated, which puts the check on the restore's
+       read paths (runs/19).
+     - Not checked: the bench does not predict which blocks follow a
+       redirect on an entry the FTQ does not hold
+   * - E5
+     - medium
+     - After ``rst_n``, blocks fill 0 to 3 and a redirect names 20. The history
+       is X in a four-state simulation and reaches the tables through the
+       updates of the blocks predicted from it, beyond the next redirect.
+     - Text: states where X goes and that only ``rst_n`` ends it. The design
+       is unchanged for the reason given in E4.
+     - Not checked: the bench runs in two-state Verilator, and the four-state
+       check sends no such redirect

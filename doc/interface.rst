@@ -205,6 +205,64 @@ The boot redirect's ``be_redirect_ftq_index``, ``be_redirect_keep`` and
 resolved-transfer fields are ignored, the history and the return stack are
 empty, and the first block gets entry 0.
 
+Entries the FTQ does not hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The FTQ holds an entry from the cycle in which its block is written until a
+commit retires it or a redirect or correction removes it. In cycle *r* it holds
+every entry written in cycle *r* or earlier, less those retired by commits of
+cycle *r* - 1 or earlier and those removed by earlier redirects and
+corrections. A commit of cycle *r* does not change what the FTQ holds in *r*,
+so a redirect in *r* that names the entry committed in *r* keeps the outcome
+given in the table below.
+
+A redirect in cycle *r* may name an index that the FTQ does not hold in *r*:
+an entry committed in an earlier cycle, an entry that an earlier redirect or
+correction removed, or an index that no block has had since ``rst_n`` rose.
+Such a redirect, with either value of ``be_redirect_keep``, empties the FTQ as a
+redirect with ``be_redirect_keep`` at 0 on the oldest entry that the FTQ holds
+would:
+
+- Every entry is removed, and a commit in cycle *r* finds no entry and is
+  ignored. Its block is not learned and does not count in ``CNT_COMMIT``.
+- The block starting at ``be_redirect_target`` is offered in cycle *r* + 4 with
+  the next epoch, no block of the old path is offered from *r* + 1 on, and the
+  redirect counts in ``CNT_REDIRECT`` as any other.
+- The new block gets the index of the oldest entry that the FTQ held, or, with
+  the FTQ empty, the index that the next block would have had.
+- The history and the return stack are restored from the named index's
+  storage, which holds them from before the last block written there, and the
+  resolved-transfer fields are ignored. Which blocks are predicted next
+  therefore depends on that block.
+
+From then on every commit, redirect and correction acts as usual, and the FTQ
+again takes ``FTQ_DEPTH`` blocks before a block waits. An accepted correction
+that names an entry the FTQ does not hold in its cycle *c* + 1 acts in the same
+way, with its block offered in cycle *c* + 5.
+
+The index alone does not tell an entry older than the held ones from one
+younger than them, and an index is written again once the FTQ reuses it. Note
+these three limits:
+
+- A redirect on an entry that an earlier redirect or correction removed
+  empties the FTQ too, older held entries included. A back end must not send
+  one while it still means to commit those entries, or its later commits
+  retire the new path's blocks.
+- With a full FTQ every index is held. A commit frees the oldest entry, the
+  waiting block takes that index in the next cycle, and a redirect that names
+  the index from then on acts on the new block. A redirect that follows the
+  commit of its own block is therefore guarded only while the FTQ held fewer
+  than ``FTQ_DEPTH`` entries at that commit, and for as long as no new block
+  has taken the index.
+- For an index not written since ``rst_n`` rose the restored history and
+  return stack are unknown. A four-state simulation then carries X in them, in
+  the blocks predicted from them and in the table rows that their updates
+  write, until ``rst_n``. A chip predicts from whatever the storage holds.
+
+This behaviour is part of release 1.2 (the ``stale_redirect`` ECO). Releases 1.0
+and 1.1 leave the FTQ's pointers corrupt after such a redirect, so a back end
+for them must never send one.
+
 Predecode correction
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -372,6 +430,28 @@ Where requests meet
      - both act, and the entry is retired
    * - commit of the entry that a redirect names, with ``be_redirect_keep`` at 0
      - the redirect acts, and the commit finds no entry and is ignored
+   * - redirect, either ``be_redirect_keep``, on an entry committed in an earlier
+       cycle
+     - the FTQ is emptied, and the new block takes the oldest held entry's
+       index
+   * - redirect, either ``be_redirect_keep``, on an index never written since
+       ``rst_n`` rose
+     - as on a committed entry
+   * - redirect on an entry that a redirect or correction in an earlier cycle
+       removed
+     - as on a committed entry
+   * - redirect on an entry the FTQ does not hold, with the FTQ empty
+     - the new block takes the index that the next block would have had
+   * - redirect on an entry the FTQ does not hold, and a commit in the same cycle
+     - the redirect acts, and the commit finds no entry and is ignored
+   * - redirect on an entry the FTQ does not hold, while the held entries run
+       past index ``FTQ_DEPTH`` - 1 to index 0
+     - as on a committed entry
+   * - full FTQ, commit, then a redirect on the freed index after the waiting
+       block took it
+     - the redirect acts on the new block
+   * - correction on an entry the FTQ does not hold
+     - as a redirect on such an entry, one cycle later
    * - redirect with ``be_redirect_keep`` at 0 on the oldest entry
      - the FTQ is empty, and the new block takes that entry
    * - commit while the FTQ is full and F3 waits

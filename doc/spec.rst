@@ -89,7 +89,15 @@ return stack are restored in *r* + 1 from the FTQ entry it names. Each entry
 holds the state from before its block. A kept entry (``be_redirect_keep`` at 1)
 then gets its resolved transfer applied, and a given-up entry does not, so the
 new block starts from the state before the given-up one. The FTQ's write pointer
-moves to one past a kept entry and to a given-up entry itself. The restored
+moves to one past a kept entry and to a given-up entry itself. From release 1.2
+(the ``stale_redirect`` ECO) the restore first checks that the named index lies
+between the commit pointer and the write pointer, the two wrap bits telling
+whether that window runs past the last index. Where it does not, the cut is
+made at the commit pointer with the keep bit forced to 0, so the FTQ is emptied,
+and the history and return-stack restore sees keep at 0 too ("Sirente-BPU
+interface", section "Entries the FTQ does not hold", gives the outcome). The
+check adds about seven gate levels to the restore's index paths, which the
+1ghz grade's slack does not cover. The restored
 history reaches the F1 hash through a bypass. The redirect's block is in F3 in
 *r* + 3 and is offered in *r* + 4. The first F1 after a redirect, a correction
 or an override always gets the table ports.
