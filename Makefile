@@ -320,3 +320,13 @@ $(ECO_DIR)/views/stamp: $(ECO_STAMPS)/views $(ECO_DIR)/final.gds
 	for mode in $(VIEW_MODES); do bash -o pipefail -c "FLOW_BUILD=$(ECO_DIR) VIEW_MODE=$$mode $(PNR) flow/constraints_view.tcl 2>&1 | tee $(ECO_LOGS)/views_$$mode.log" || exit 1; done
 	for corner in $(VIEW_CORNERS); do bash -o pipefail -c "FLOW_BUILD=$(ECO_DIR) VIEW_CORNER=$$corner $(PNR) flow/timing_view.tcl 2>&1 | tee $(ECO_LOGS)/views_$$corner.log" || exit 1; done
 	touch $@
+
+# Differences of an ECO's views from its grade's released ones
+RELEASED_VIEWS = views$(if $(strip $(GRADE)),/$(GRADE))
+.PHONY: compare-views
+compare-views: $(ECO_DIR)/views/stamp
+	cmp $(RELEASED_VIEWS)/sirente_bpu.lef $(ECO_DIR)/views/sirente_bpu.lef && echo "compare: the LEF abstract is unchanged"
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/compare_liberty.py $(RELEASED_VIEWS)/sirente_bpu_$$corner.lib $(ECO_DIR)/views/sirente_bpu_$$corner.lib || exit 1; \
+	done
+

@@ -157,8 +157,10 @@ The back end:
   committed, except the boot redirect, whose index is ignored. With
   ``be_redirect_keep`` at 1 you will commit the named entry later. Set it to 0
   when you will not, such as on a trap in the block's first instruction, so
-  that the entry is removed and its index reused. Never name with
-  ``be_redirect_keep`` at 0 an entry that you have already committed.
+  that the entry is removed and its index reused. With releases 1.0 and 1.1,
+  never name with either ``be_redirect_keep`` an entry that you have already
+  committed. Release 1.2 empties the FTQ on such a redirect (see "Release 1.2:
+  redirects on entries the FTQ does not hold").
 - Report every slot as the slot of the transfer's last halfword. A 4-byte
   transfer that starts at the end of a window belongs to the next window's
   block, at slot 0.
@@ -415,3 +417,44 @@ an SRAM's current in the drop analysis by at most 6.1% (a 256x64's 4.34 mW by
 0.26 mW), so the drop stays at most 1.55% (10.8 mV) on VDD and 1.46% (10.2 mV)
 on VSS, under the 2% limit. The bound was worked out by hand from the sign-off
 figures of runs/17, and no drop analysis was run with the scaled figures.
+
+Release 1.2: redirects on entries the FTQ does not hold
+-------------------------------------------------------
+
+Release 1.2 is release 1.0's 850 MHz layout with the ``stale_redirect`` ECO
+applied. A redirect or correction that names an index the FTQ does not hold
+now empties the FTQ and restarts the path, where releases 1.0 and 1.1 left its
+pointers corrupt ("Sirente-BPU interface", section "Entries the FTQ does not
+hold"). No port, pin, pin order, outline, clock-tree cell or placed cell of
+release 1.0 changed. The ECO added 43 gates in free sites and rerouted 63 nets.
+Its views are committed under ``views/stale_redirect/``, and
+``make eco ECO=stale_redirect`` builds all of them into
+``build/eco/stale_redirect/views/``.
+
+=====================  ====================================================
+grade                  release with the ECO
+=====================  ====================================================
+850 MHz                release 1.2 (``views/stale_redirect/``)
+1ghz                   none: release 1.1 (``views/1ghz/``), without the ECO
+=====================  ====================================================
+
+The 1ghz grade keeps release 1.1 and its rule for the back end, because the
+guard's paths miss its 1,000 ps period (README, "Open"). At the boundary of the
+850 MHz grade:
+
+- The LEF abstract is release 1.0's, byte for byte.
+- In the Liberty views only the arcs change that the new gates or the nets
+  around them reach. ``make compare-views ECO=stale_redirect`` prints the
+  difference, table by table. The ``clk`` minimum period grows by 95.5 ps at
+  SS and 32.1 ps at TT, since the worst internal path now runs through the
+  guard. The setup and hold arcs of the ``be_redirect_*`` ports,
+  ``be_commit_valid``, ``fetch_pd_kind`` and ``fetch_pd_ftq_index`` move by at
+  most 0.69 ps (``be_redirect_ftq_index`` at SS), and the output arcs of
+  ``fetch_ftq_index`` by at most 0.13 ps, through the new loads and the
+  rerouted wires next to them. A few arcs of ``fetch_ready``,
+  ``fetch_pd_target``, ``scan_in``, ``scan_out``, ``clk`` and ``rst_n`` differ
+  by 0.02 ps or less, which is the rounding of the views. The area grows by
+  4.5 um2. Every other arc is unchanged.
+- The block's worst setup slack at SS falls from +115.6 ps to +36.9 ps, on a
+  path from ``u_ftq.enqueue_pointer`` through the guard into the history.
+

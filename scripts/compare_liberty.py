@@ -59,6 +59,8 @@ def main():
         sys.exit("usage: compare_liberty.py BEFORE.lib AFTER.lib")
     before = arcs(sys.argv[1])
     after = arcs(sys.argv[2])
+    if not before or not after:
+        sys.exit("compare: no timing table read from " + (sys.argv[1] if not before else sys.argv[2]))
     print(f"compare: {sys.argv[1]} against {sys.argv[2]}")
     changes = []
     for name in sorted(set(before) | set(after)):
