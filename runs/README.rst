@@ -214,3 +214,25 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 44,572, 44,112
      - 9,064.2, 9,049.3
+
+   * - `19 <19-stale-redirect-eco.rst>`_
+     - a0e74cf
+     - ECO on both released databases
+     - +36.9, -45.7
+     - 0.0, -1,565
+     - +6.40, +6.31
+     - 0
+     - 0
+     - 44,155, 44,615
+     - 9,053.8, 9,068.6
+
+   * - `20 <20-release-1.2.rst>`_
+     - c91159e
+     - release 1.2, 850 MHz with the ECO
+     - +36.9
+     - 0.0
+     - +6.40
+     - 0
+     - 0
+     - 44,155
+     - 9,053.8

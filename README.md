@@ -1,18 +1,20 @@
 # Sirente-BPU
 
-**Release 1.1**, commit 45c957a (tag `v1.1`), holds two speed grades of the
-block, each signed off:
+**Release 1.2**, the commit that records run 20, is the product now: release 1.0's
+850 MHz database with the functional ECO `stale_redirect`, signed off. A
+redirect or correction that names an FTQ entry the queue no longer holds now
+empties the queue and restarts the path, where releases 1.0 and 1.1 left the
+queue's pointers corrupt (doc/interface.rst, "Entries the FTQ does not hold").
+`make eco ECO=stale_redirect` builds it into `build/eco/stale_redirect/`, and
+its views are committed in `views/stale_redirect/`.
 
-- **850 MHz** (release 1.0's grade, the default build): its database rebuilt
-  from the clean checkout byte for byte as released, and its sign-off passed
-  again against the committed views and recorded figures (runs/18).
-- **1ghz** (1,000 ps core clock, `GRADE=1ghz`): signed off from a clean
-  checkout (runs/17), after the closure work of runs/16.
+- **1ghz**: the same ECO on release 1.1's 1ghz database misses setup by
+  45.7 ps after three attempts (runs/19), so it is not released. The 1ghz
+  grade stays release 1.1 (commit 45c957a, `views/1ghz/`), without the guard.
+- Releases 1.0 (commit cfa2686) and 1.1 (commit 45c957a) are unchanged, and
+  `make layout` still rebuilds their databases byte for byte (runs/20).
 
-Both grades passed `signoff run ... --release` on that checkout (runs/18).
-Their hand-off views are in `views/` (850 MHz) and `views/1ghz/`, and
-`make layout` (with `GRADE=1ghz` for the grade) builds all of them (see below).
-Release 1.0 (commit cfa2686, runs/14 and runs/15) is unchanged.
+Releases are named by their commits. The repository has no release tags.
 
 Sirente-BPU is the decoupled branch-prediction unit of a server CPU core. Each
 cycle of its core clock it predicts one 32-byte fetch block and writes it to
@@ -31,78 +33,69 @@ pair, the FTQ metadata register file at the south of the center, and the M8 and
 M9 power straps. The 1ghz grade has the same floorplan
 ([picture](doc/layout_1ghz.png)).
 
-## Release 1.1
+## Release 1.2
 
-**Status: both grades signed off and released.** Release 1.1 is
-commit 45c957a. From a clean checkout of 4df53f2, whose build inputs 45c957a
-leaves unchanged (it adds the grade's recorded figures and the specification's
-section on the grade), `make signoff GRADE=1ghz SIGNOFF_ARGS=--record` built
-the 1ghz grade and gave SIGNOFF PASS with every own check passing (runs/17).
-On the same checkout, moved to 45c957a, `make signoff` rebuilt the 850 MHz
-grade, whose database came out byte for byte as released, and its sign-off
-passed again with `rebuilt` and `record` against the committed views and
-runs/signoff.csv. `signoff run signoff/sirente_bpu_1ghz.toml --release` and
-`signoff run signoff/sirente_bpu.toml --release` then passed there with
-signoff/pending empty (runs/18). The RTL is release 1.0's: frozen at 39485ae
-and changed once since, at 7f26227 (doc/spec.rst, "RTL freeze").
+**Status: the 850 MHz grade with the ECO is signed off and released; the 1ghz
+grade with the ECO is open.** From a clean checkout of c91159e, whose build
+inputs the release commit leaves unchanged, `make signoff ECO=stale_redirect
+SIGNOFF_ARGS=--record` rebuilt release 1.0's database byte for byte, applied
+the ECO and gave SIGNOFF PASS with every own check passing, and
+`signoff run signoff/sirente_bpu_stale_redirect.toml --release` passed there
+(runs/20). The same with `GRADE=1ghz` rebuilt release 1.1's database byte for
+byte and gave SIGNOFF OPEN, with only `slack` and `rebuilt` open, as
+signoff/pending lists (runs/19, runs/20).
 
-The hand-off of each grade is the RTL, the constraints, the flow scripts, the
-routed database that `make layout` rebuilds, the manufacturability report and
-the views. `make layout` writes every view to `build/flow/views/`, and
-`make layout GRADE=1ghz` to `build/1ghz/flow/views/`: the routed netlist, the
-GDS, the LEF abstract, a Liberty view and a SPEF file at each of SS, TT and FF,
-and an SDC for each of `func` and `shift`. The LEF abstract and the three
-Liberty views are also committed in `views/` and `views/1ghz/`, and each whole
-sign-off proves them equal to the ones it has just built. doc/integration.rst
-tells you how to place, connect and time the block, and its section "Speed
-grade 1ghz" what differs at 1 GHz.
+The RTL, testbench and model are release 1.0's and stay locked. The ECO's
+changes are patches in `eco/stale_redirect/` that `make eco-src` applies to a
+copy in `build/eco/stale_redirect/src/`: the guard in the RTL, and the bench's
+test `stale_redirect`. `eco/stale_redirect/netlist.tcl` edits the routed
+database by register name, and `flow/functional_eco.tcl` places the 43 new
+gates in free sites with every other cell locked, routes only the touched nets
+and repairs only what misses. Sign-off's `[frozen]` check holds the ports,
+pins, pin order, outline, clock tree and placement to release 1.0's, and
+`equiv` and `rtl` prove the result against the patched RTL and its synthesis.
+The LEF abstract is release 1.0's byte for byte. doc/integration.rst, "Release
+1.2", gives what changed at the ports and in the Liberty views.
 
-What the release does not check, for both grades:
+What the release does not check:
 
+- The history and return stack after a redirect on an entry that the FTQ does
+  not hold come from the named index's storage. The bench does not check them,
+  and for an index never written since `rst_n` they are X in a four-state
+  simulation (doc/design_review.rst, E4 and E5).
+- The guard can't tell a reused index from the block that had it, nor an entry
+  older than the held ones from one younger than them (E2 and E3). The
+  interface states both limits.
 - Timing at the SRAMs uses their typical-only views, with 10% of cell derate on
   them at every corner, so every path that touches a macro is an estimate.
-- SRAM power is the specification's figure (1.5 mW for each 256x64, 1.0 mW for
-  each 256x32, 0.6 mW for the register file) on top of the SRAM model's clocked
+- SRAM power is the specification's figure on top of the SRAM model's clocked
   energy, so power and static IR drop are estimates at the macros.
 - Sign-off's DRC judged 66 of the die's 330 windows, which it draws, and set
-  aside 37,641 (1ghz) and 38,698 (850 MHz) markers in 16 rules that stock ASAP7
-  blocks also break.
+  aside the markers in 16 rules that stock ASAP7 blocks also break.
 - The SRAMs are black boxes in the GDS and in LVS, and ASAP7 has no LVS deck,
   so LVS traces metal and vias to the cells' pins and extracts no device.
-- The Liberty views model `func` only. `shift` must be timed flat with the
-  netlist, SPEF and `shift` SDC, and a plain timing session leaves the 22,154
-  endpoints behind clock gates untimed in `shift` (runs/11).
-- The LEF abstract was not read into a top-level router.
+- The Liberty views model `func` only, and the LEF abstract was not read into
+  a top-level router.
 - Mutant 93 rests on an equivalence argument and a side-by-side simulation, not
   on a formal proof (runs/12).
 
-And for the 1ghz grade:
-
-- The specification's SRAM power figures are for 850 MHz, and sign-off adds
-  them unscaled. Scaled by 1,000/850 they would add 3.1 mW (about 68.3 mW in
-  all), and by hand the static drop would stay at most 1.55% on VDD. This is an
-  estimate; no drop analysis was run with the scaled figures
-  (doc/integration.rst, "Power and static drop at 1 GHz").
-- The trunk-landing repair of the ECO stage was proven on the first routed
-  layout of the grade (runs/16), and has nothing to do on the released one.
-
-| target | limit | 850 MHz (release 1.0's database) | 1ghz | source |
+| target | limit | 850 MHz with the ECO (release 1.2) | 1ghz with the ECO (open) | source |
 |---|---|---|---|---|
 | core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | sign-off |
-| setup at SS, 5% OCV, both modes | slack >= 0 | +115.6 ps (`func`), +1,049.5 ps (`shift`) | +44.8 ps (`func`), +878.8 ps (`shift`) | sign-off, runs/14 and runs/17 |
-| hold at SS, TT and FF | slack >= 0 | +6.40 ps at FF, +16.4 ps at TT, +23.1 ps at SS | +6.69 ps at FF, +12.2 ps at TT, +12.4 ps at SS | sign-off, runs/14 and runs/17 |
-| clock insertion delay, SRAM clock pins included | <= 350 ps | 307.6 ps SS, 230.9 ps TT, 187.5 ps FF | 302.9 ps SS, 225.6 ps TT, 184.2 ps FF | own check, runs/14 and runs/17 |
-| clock skew, SRAM clock pins included | <= 80 ps | 55.8 ps SS, 45.0 ps TT, 39.8 ps FF | 66.4 ps SS, 50.2 ps TT, 43.5 ps FF | own check, runs/14 and runs/17 |
+| setup at SS, 5% OCV, both modes | slack >= 0 | +36.9 ps (`func`), +1,049.5 ps (`shift`) | **-45.7 ps** (`func`, 88 endpoints), +878.8 ps (`shift`) | sign-off, runs/20 |
+| hold at SS, TT and FF | slack >= 0 | +6.40 ps at FF, +16.4 ps at TT, +22.8 ps at SS | +6.31 ps at FF, +11.7 ps at TT, +13.5 ps at SS | sign-off, runs/20 |
+| ECO size | goals: 126 cells added, none removed or moved, 226 nets | 43 added, 0 removed, 0 moved, 0 resized, 63 nets | 43 added, 0 removed, 0 moved, 13 resized, 97 nets | sign-off `frozen` |
+| frozen keys | ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | sign-off `frozen` |
+| clock insertion delay, SRAM clock pins included | <= 350 ps | 307.6 ps SS, 230.9 ps TT, 187.5 ps FF | 302.9 ps SS, 225.7 ps TT, 184.2 ps FF | own check |
+| clock skew, SRAM clock pins included | <= 80 ps | 55.8 ps SS, 45.0 ps TT, 39.8 ps FF | 66.4 ps SS, 50.3 ps TT, 43.5 ps FF | own check |
 | port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | sign-off |
-| SLVT share | <= 35% of cells | 0.33% (146 of 44,112 cells) | 8.68% (3,871 of 44,572 cells) | own check |
-| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV); estimate with scaled SRAM power at most 1.55% | sign-off; estimate in doc/integration.rst |
+| SLVT share | <= 35% of cells | 0.43% (189 of 44,155 cells) | 8.79% (3,922 of 44,615 cells) | own check |
+| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% | sign-off |
 | manufacturability rules on the routed database | zero violations | 0 trunk-layer, 0 padding, 0 reserved-track, 0 supply shapes on reserved tracks | the same | own check |
 | reserved tracks for the core's routes | every fourth on M5 and M6 | 1,097 of 1,097 M5 and 548 of 548 M6 tracks whole, all open in the LEF | the same | own checks |
-| clock gating | throughout | 94.1% of flops behind 124 gates, every ungated flop with a listed reason | the same | own check |
+| clock gating | throughout | 94.1% of flops behind 124 gates | the same | own check |
 | outline | 29,270 to 29,870 um2 | 29,568 um2 (210.6 x 140.4 um) | the same | sign-off goal |
-| starting utilization, aspect | 52%, 1.5 | 52.2%, 1.500 | the same | own floorplan check |
-| cells | about 50,000 (ceiling 100,000) | 38,204 synthesized, 44,112 placed, `FTQ_DEPTH` 32 | 38,177 synthesized, 44,572 placed | sign-off |
-| hold cells | | 1,279 (181 on scan connections, 461 at SRAM inputs, 636 on functional connections, 1 shared) | 1,309 (166, 410, 732, 1) | own report, runs/13 and runs/16 |
+| cells | about 50,000 (ceiling 100,000) | 38,547 synthesized, 44,155 placed | 38,423 synthesized, 44,615 placed | sign-off |
 | scan | 12 chains | 12 chains of 1,306 flops, all shift | the same | own check |
 | DRC, LVS, routing, antennas | clean | clean, no router marker; ASAP7 has no antenna rules | the same | sign-off |
 | throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | sign-off bench |
@@ -110,14 +103,17 @@ And for the 1ghz grade:
 | worst redirect latency | <= 4 cycles | 4 | 4 | sign-off bench |
 | mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | the same | sign-off |
 | coverage, lines / branches | >= 90% | 100% / 99.7% | the same | sign-off |
-| design faults caught | every one | 4 of 4 | 4 of 4 | sign-off |
-| power, sustained workload at TT | | 58.2 mW, 51.4 mW of it the SRAMs | 65.2 mW, 57.0 mW of it the SRAMs | sign-off |
+| design faults caught | every one | 5 of 5, the guard's removal included | 5 of 5 | sign-off |
+| power, sustained workload at TT | | 58.3 mW | 65.2 mW | sign-off |
 
-Figures of the 850 MHz column come from runs/14 on cfa2686, whose database
-runs/18 rebuilt byte for byte; those of the 1ghz column from runs/17 on 4df53f2,
-and the hold cells from runs/16 on the same layout. The margins of the four
-known risks are in doc/integration.rst, "Known risks" and "Speed grade 1ghz".
-The worst setup path of both grades runs from `rst_n`.
+Figures of both columns come from the clean-checkout runs of runs/20 on
+c91159e. The worst setup path of both now runs through the guard, from
+`u_ftq.enqueue_pointer` into the history (850 MHz) and into the return stack
+(1ghz).
+
+Release 1.1 (commit 45c957a) holds both speed grades without the guard. Its
+figures are those of runs/17 and runs/18, and its views stay in `views/` and
+`views/1ghz/`.
 
 ## What is closed and open
 
@@ -125,31 +121,51 @@ Closed: the specification, interface and review table (doc/), the RTL of every
 unit at full size with all 13 macros, the self-checking testbench with its
 reference model, the constraints of both modes, the flow from synthesis
 through clock tree, routing, ECO and GDS to the hand-off views, the project's
-own checks, and a whole sign-off run that passes for each speed grade.
-signoff/pending is empty.
+own checks, a whole sign-off run that passes for each speed grade, and the
+functional ECO of the 850 MHz grade.
 
-Closed since release 1.0:
+Closed since release 1.1:
 
-- The 1ghz speed grade: its period in a file of its own that both mode files
-  read, its build folder, design description and sign-off configuration, and a
-  signed-off layout at 1,000 ps with no RTL change (runs/16, runs/17).
-- After each setup repair, the flow gives a port whose buffer the repair took
-  out a buffer again (runs/16).
-- The ECO stage routes again any clock trunk net that leaves the trunk layers
-  beyond a landing, by the rule of the own manufacturability check (runs/16).
-- `make report-paths` gives the worst path of each class at any stage, and
-  `make report-margins` now separates the loop from a register into `pc` from
-  the reset path into `pc`. The integration notes had given the reset path's
-  +113.3 ps as release 1.0's loop margin; the loop itself has +189.8 ps.
-- CI also runs the 1ghz grade through scan stitching, with its floorplan check
-  and early sign-off, beside release 1.0's early sign-off (799 s in all).
+- The `stale_redirect` ECO on release 1.0's database: the guard, its bench
+  test and design fault, the netlist edit on the routed database, and its
+  sign-off configuration with `[frozen]` and size goals (runs/19, runs/20).
+- The outcome of a redirect on an entry the FTQ does not hold is in the
+  interface, with a row for each case where requests meet, and a review of it
+  with five findings in doc/design_review.rst.
+- One design description, `design.json`, holds the others:
+  `make design-variants` writes `design_1ghz.json` and the ECOs' descriptions,
+  and `make check-design-variants`, in CI, fails when they drift.
+- Each grade and ECO proves equivalence in a folder of its own.
+- Releases are named by commit only.
 
 Open, and known:
 
+- The 1ghz grade with the ECO misses setup by 45.7 ps at SS on the paths
+  through the guard (runs/19). signoff/pending lists it and its views, which
+  are not committed.
+- The guard can't tell a reused index from the block that had it, so a trap
+  redirect one cycle after the commit of its block is guarded only while the
+  FTQ was not full (doc/design_review.rst, E2).
+- A redirect on an entry that an earlier redirect removed empties the FTQ,
+  older held entries included (E3).
+- After such a redirect the history and return stack come from the named
+  index's storage, unchecked by the bench, and X in a four-state simulation
+  for an index never written since `rst_n` (E4, E5).
+- The bench's stale redirects in random traffic always follow another redirect,
+  and only two stale corrections are tested (runs/19).
+- Verilator 5.046 miscompiles some tests of a class handle against null. Four
+  places of the locked bench are affected (`quiet`, the loop of `fill_queue`,
+  `watched_block` and the wait of `commit_offered`), so those checks are weaker
+  in Verilator than in the simulator. The ECO's new test avoids the pattern.
+- A failure of `+test=redirect_keep` at `+seed=6` ("no block taken and no
+  commit for 3000 cycles") was seen once while the ECO's test was written, and
+  not reproduced: that run passes at seed 6 in both simulators, with the frozen
+  and with the patched bench. Sign-off runs seed 1.
 - The 1ghz grade's SRAM power and static drop at 1 GHz are an estimate by hand
   (doc/integration.rst, "Power and static drop at 1 GHz").
 - At 1 GHz the `be_redirect_target` inputs load up to 9.5 fF, since the repair
-  moved their buffers away from the pins (doc/integration.rst).
+  moved their buffers away from the pins (doc/integration.rst). It is left for
+  a later release.
 
 - Mutant 93 survives, probably equivalent, with the argument in runs/12.
 - The corrector's accuracy guarantee holds only when each run of a branch is
@@ -159,9 +175,9 @@ Open, and known:
 - An update below three buffered entries waits for idle table ports, so while
   the pipe runs with no idle cycle it can wait until later commits fill the
   buffer to three (doc/spec.rst, "Updates").
-- A redirect with `be_redirect_keep` at 0 that names an already committed entry
-  corrupts the queue pointers. The integration notes forbid it, and the RTL
-  does not guard against it.
+- Releases 1.0 and 1.1, and so the 1ghz grade, have no guard: there a redirect
+  that names an already committed entry corrupts the queue pointers, and the
+  integration notes forbid it.
 - 253 flops that load only on a valid cycle are not gated. They were left so at
   RTL freeze (doc/spec.rst, "Scan and clock gating").
 - The scan chains' wiring is longer, since the flops of one gate lie among
@@ -179,13 +195,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, the mutants and coverage, the flow through global placement and
-scan stitching with the floorplan check, the equivalence proof of the stitched
-netlist against the RTL, and the early sign-off of the stitched placement in
-both modes. The 1ghz grade's flow through scan stitching, with its floorplan
-check and bad cases and its early sign-off, runs beside that early sign-off. On a clean checkout of 5af6539 and an otherwise idle machine,
-`.ci/run` passed in 799 s, within the 20 minutes that CI should take. Run one
-after the other, as at 3a6e8c4, the same steps took 1,199 s.
+testbench, the mutants and coverage, and the same on the `stale_redirect` ECO's
+patched copy without coverage (lock, design, bench and mutants, after a check
+that the design descriptions are in step with `design.json`). It then runs the
+flow through global placement and scan stitching with the floorplan check, the
+equivalence proof of the stitched netlist against the RTL, and the early
+sign-off of the stitched placement in both modes. The 1ghz grade's flow
+through scan stitching, with its floorplan check and bad cases and its early
+sign-off, runs beside that early sign-off.
+
+CI leaves out the ECO's layout and its sign-off, as it does every routed
+layout, because a whole sign-off takes about 40 minutes. It leaves out the
+ECO's coverage, which the base copy's run covers on the same RTL but for the
+guard's lines. Both ECO configurations run their coverage, and every other
+check, in `make signoff ECO=stale_redirect`.
 
 | command | what it does |
 |---|---|
@@ -196,11 +219,18 @@ after the other, as at 3a6e8c4, the same steps took 1,199 s.
 | `make checks checks-cases` | the own checks and their bad-input cases |
 | `make report-margins` | the slack of the known timing risks, on the views |
 | `make report-paths` | the worst path of each class at SS on a stage (`REPORT_STAGE`, default `7_place`) |
+| `make eco ECO=stale_redirect` | the ECO on the grade's released database, with its GDS and views, in `build/eco/stale_redirect/` |
+| `make compare-views ECO=stale_redirect` | the ECO's LEF and Liberty views against the grade's released ones |
+| `make design-variants` | the design descriptions of the grades and ECOs, written from `design.json` |
 
 Each of these takes `GRADE=1ghz` for the 1ghz speed grade, which builds in
 `build/1ghz/` and signs off with `signoff/sirente_bpu_1ghz.toml` and
 `design_1ghz.json`. Without it they build release 1.0's 850 MHz grade, whose
-database stays byte for byte the released one.
+database stays byte for byte the released one. `ECO=stale_redirect` on
+`make signoff` rebuilds the grade, applies the ECO and signs off with
+`signoff/sirente_bpu_stale_redirect.toml` (or
+`signoff/sirente_bpu_1ghz_stale_redirect.toml`), running the own checks on the
+ECO'd database.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before the first build. Each stage is redone only when the
@@ -227,9 +257,10 @@ runs; everything that names them lies in tools/.
 | tb/, model/ | the testbench and its reference model |
 | constraints/ | constraints for `func` and `shift`, and each speed grade's period |
 | flow/ | the layout scripts, one per stage, and their settings |
-| views/ | the released LEF abstract and Liberty views, the 1ghz grade's in views/1ghz/ |
+| eco/ | each ECO's patches of the RTL and bench, and its netlist edit |
+| views/ | the released LEF abstract and Liberty views, the 1ghz grade's in views/1ghz/, release 1.2's in views/stale_redirect/ |
 | tools/ | the tool-specific make includes, scripts and hooks |
 | scripts/, tests/ | own checks, their testbenches, bad-input cases and design faults |
-| signoff/ | sign-off configurations of both grades, their shared entries, locked limits and pending items |
+| signoff/ | sign-off configurations of both grades and their ECOs, their shared entries, locked limits and pending items |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, a record of each, and the recorded sign-off figures |
