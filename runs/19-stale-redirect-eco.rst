@@ -147,6 +147,11 @@ open, listed in signoff/pending, and release 1.2 goes on with the 850 MHz
 grade. Its clean-checkout sign-off gave SIGNOFF OPEN, with 29 checks passed and
 only ``slack`` and ``rebuilt`` open (runs/20).
 
+The design descriptions of the grade and the ECOs are written from
+``design.json`` by ``make design-variants``. ``make check-design-variants``
+failed on the hand-written ``design_1ghz.json`` before the first generation
+("3 of 3 out of step") and passes since.
+
 Not checked
 -----------
 

@@ -104,3 +104,29 @@ Its own checks passed on the ECO'd database, with insertion delay 302.9 ps and
 skew 66.4 ps at SS, and 3,922 of 44,615 cells (8.79%) SLVT. Its views were not
 committed, so ``rebuilt`` has nothing to compare, which the pending list gives
 as open too.
+
+Release run
+-----------
+
+The checkout was then moved to 11ad003, which adds these records, the
+recorded figures in runs/signoff.csv, the README and the pending list for the
+1ghz grade. No stage input changed, so the build stood. On it:
+
+.. code-block:: text
+
+   signoff run signoff/sirente_bpu_stale_redirect.toml --release --out build/signoff_release_eco
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  frozen       6 of 6 items passed, 548 s
+   PASS  slack        36 of 36 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 1444 s
+   PASS  mutants      2 of 2 items passed, 1491 s
+   PASS  ir           2 of 2 items passed, 1669 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 367 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_stale_redirect: 32 passed; not applicable: antenna, levels
+
+The pending rows name only the 1ghz grade's ECO, so they left this run
+untouched. No release run was made of the 1ghz configuration, whose
+``slack`` is open. Release 1.2 is commit 11ad003.

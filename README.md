@@ -1,6 +1,6 @@
 # Sirente-BPU
 
-**Release 1.2**, the commit that records run 20, is the product now: release 1.0's
+**Release 1.2**, commit 11ad003, is the product now: release 1.0's
 850 MHz database with the functional ECO `stale_redirect`, signed off. A
 redirect or correction that names an FTQ entry the queue no longer holds now
 empties the queue and restarts the path, where releases 1.0 and 1.1 left the
@@ -39,8 +39,11 @@ M9 power straps. The 1ghz grade has the same floorplan
 grade with the ECO is open.** From a clean checkout of c91159e, whose build
 inputs the release commit leaves unchanged, `make signoff ECO=stale_redirect
 SIGNOFF_ARGS=--record` rebuilt release 1.0's database byte for byte, applied
-the ECO and gave SIGNOFF PASS with every own check passing, and
-`signoff run signoff/sirente_bpu_stale_redirect.toml --release` passed there
+the ECO and gave SIGNOFF PASS with every own check passing (the sign-off
+command ran a second time on the same build, alone, after running out of
+memory beside the 1ghz run), and
+`signoff run signoff/sirente_bpu_stale_redirect.toml --release` passed on that
+checkout moved to 11ad003, which adds only records, figures and documents
 (runs/20). The same with `GRADE=1ghz` rebuilt release 1.1's database byte for
 byte and gave SIGNOFF OPEN, with only `slack` and `rebuilt` open, as
 signoff/pending lists (runs/19, runs/20).
