@@ -55,7 +55,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_COMMON := flow/config.tcl flow/common.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-early-grade check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-sources ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-early-grade check-floorplan check-floorplan-cases FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when their content does,
@@ -239,8 +239,20 @@ ci-eco:
 	$(MAKE) --no-print-directory eco-src ECO=stale_redirect
 	signoff run signoff/sirente_bpu_stale_redirect.toml --only lock,design,bench,mutants
 
+# Release 1.0's source checks and the ECO's side by side, each with a log of
+# its own that is shown when both have ended
+ci-sources:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory ci-signoff > $(CI_LOGS)/signoff.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory ci-eco > $(CI_LOGS)/eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$base || { status=1; echo "ci-signoff failed"; }; \
+	wait $$eco || { status=1; echo "ci-eco failed"; }; \
+	cat $(CI_LOGS)/signoff.log $(CI_LOGS)/eco.log; \
+	exit $$status
+
 # Everything that CI runs, in order
-ci: ci-signoff ci-eco ci-flow ci-equiv ci-early-grade
+ci: ci-sources ci-flow ci-equiv ci-early-grade
 
 # Routed layout picture
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
