@@ -198,14 +198,18 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, the mutants and coverage, and the same on the `stale_redirect` ECO's
-patched copy without coverage (lock, design, bench and mutants, after a check
-that the design descriptions are in step with `design.json`). It then runs the
+testbench, the mutants and coverage, and beside it the same on the
+`stale_redirect` ECO's patched copy without coverage (lock, design, bench and
+mutants, after a check that the design descriptions are in step with
+`design.json`). It then runs the
 flow through global placement and scan stitching with the floorplan check, the
 equivalence proof of the stitched netlist against the RTL, and the early
 sign-off of the stitched placement in both modes. The 1ghz grade's flow
 through scan stitching, with its floorplan check and bad cases and its early
-sign-off, runs beside that early sign-off.
+sign-off, runs beside that early sign-off. On a clean checkout of 48bb464 and
+an otherwise idle machine, `.ci/run` passed in 853 s, within the 20 minutes
+that CI should take. With the ECO's source checks after release 1.0's instead
+of beside them (11ad003), it had taken 1,138 s.
 
 CI leaves out the ECO's layout and its sign-off, as it does every routed
 layout, because a whole sign-off takes about 40 minutes. It leaves out the
