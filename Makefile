@@ -342,3 +342,16 @@ compare-views: $(ECO_DIR)/views/stamp
 	  python3 scripts/compare_liberty.py $(RELEASED_VIEWS)/sirente_bpu_$$corner.lib $(ECO_DIR)/views/sirente_bpu_$$corner.lib || exit 1; \
 	done
 
+
+# Failing setup paths of an ECO'd layout at SS on the sign-off run's parasitics,
+# grouped by start and end register, and the same with every LVT cell on them
+# swapped to SLVT
+ECO_PATHS = $(ECO_DIR)/reports/eco_paths
+ECO_PATHS_SPEF ?= build/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+.PHONY: report-eco-paths
+report-eco-paths:
+	mkdir -p $(ECO_PATHS)
+	PATHS_DEF=$(ECO_DIR)/final.def PATHS_SPEF=$(ECO_PATHS_SPEF) PATHS_CORNER=SS PATHS_OUT=$(ECO_PATHS)/paths.tsv \
+	  bash -o pipefail -c '$(OPENROAD) -no_init -no_splash -exit scripts/report_eco_paths.tcl 2>&1 | tee $(ECO_PATHS)/paths.log'
+	python3 scripts/report_eco_paths.py $(ECO_PATHS)/paths.tsv $(FLOW_BUILD)/final.def --prefix eco_$(ECO)_ | tee $(ECO_PATHS)/layout.rpt
+	python3 scripts/report_eco_paths.py $(ECO_PATHS)/paths.tsv $(FLOW_BUILD)/final.def --prefix eco_$(ECO)_ --label swapped | tee $(ECO_PATHS)/swapped.rpt

@@ -1,0 +1,100 @@
+Run 21: the stale_redirect ECO on the 1ghz grade
+================================================
+
+Run 19 left the ECO on release 1.1's 1ghz database at -45.7 ps of setup at SS
+on 88 endpoints, with attempt C: the guard's 43 gates, the new cells sized, and
+13 cells swapped to SLVT in place. This record reads C's failing paths before
+any new layout, then gives the attempts that followed.
+
+Failing paths of attempt C
+--------------------------
+
+``make report-eco-paths ECO=stale_redirect GRADE=1ghz`` times C's routed
+``final.def`` at SS with the sign-off run's SPEF of it, in ``func``, and writes
+the worst path to each failing endpoint (``scripts/report_eco_paths.tcl``). It
+gave the same -45.7 ps on the same 88 endpoints as sign-off did. Every one of
+them is launched by ``u_ftq.enqueue_pointer`` and runs through the guard's
+comparison, its stale flag and ``cut_keep`` into the restore of the return
+stack, the history and the table addresses. Grouped by start and end register
+(``scripts/report_eco_paths.py``), the worst path of each group:
+
+======================================  =========  =======  ======  ==========  ===  ====  ===
+end register                            endpoints  worst    stages  cell share  LVT  SLVT  ECO
+                                                   (ps)                                    
+======================================  =========  =======  ======  ==========  ===  ====  ===
+``u_ras.top_address``                   36         -45.7    30      96%         1    30    7
+``u_ras.stack_pointer``                 4          -35.5    29      97%         2    28    7
+``u_btb.u_way1`` macro ``addr_in``      2          -30.0    24      91%         1    24    7
+``u_btb.u_way0`` macro ``addr_in``      2          -29.7    24      91%         1    24    7
+``u_update.g_entry[3]`` clock gate      1          -28.6    22      97%         5    18    7
+``u_tage.u_table2`` macro ``ce_in``     1          -25.3    24      92%         1    24    7
+``u_tage.u_table1`` macro ``ce_in``     1          -24.0    24      93%         1    24    7
+``u_history.history``                   33         -22.5    26      97%         5    22    7
+``u_btb.u_way2`` macro ``addr_in``      1          -17.8    24      93%         1    24    7
+``u_tage.u_base`` macro ``addr_in``     1          -15.3    25      97%         2    24    7
+``u_btb.u_way0`` macro ``we_in``        1          -14.2    24      94%         3    22    7
+``u_btb.u_way3`` macro ``addr_in``      1          -8.1     24      94%         1    24    7
+``u_update.g_entry[2]`` clock gate      1          -2.8     20      97%         5    16    7
+``u_update.g_entry[0]`` clock gate      1          -1.4     20      97%         5    16    7
+``u_update.g_entry[1]`` clock gate      1          -1.3     22      97%         6    17    7
+``u_tage.u_table1`` macro ``addr_in``   1          -1.1     23      95%         2    22    7
+======================================  =========  =======  ======  ==========  ===  ====  ===
+
+The cell counts include the launching register. Across all 88 paths lie 336
+cells: the guard's 8, 185 released cells already at SLVT (9 of them swapped by
+C), and 143 released cells at LVT, one of them a register. The worst path
+shows the shape of all of them:
+
+.. code-block:: text
+
+   cell                                    master                 origin    cell ps  wire ps
+   u_ftq.enqueue_pointer[1]$_SDFFE_PP0P_   SDFHx1_ASAP7_75t_L     released  99.3     0.0  (clock to QN)
+   eco_stale_redirect_before_tail_level_1  NAND2x1_ASAP7_75t_SL   ECO       21.8     0.9
+   eco_stale_redirect_before_tail_low      AO21x1_ASAP7_75t_SL    ECO       21.1     0.1
+   eco_stale_redirect_before_tail_lower    AO31x2_ASAP7_75t_SL    ECO       19.0     0.1
+   eco_stale_redirect_before_tail          AO21x2_ASAP7_75t_SL    ECO       24.1     0.1
+   eco_stale_redirect_past_tail            INVx2_ASAP7_75t_SL     ECO       7.7      0.2
+   eco_stale_redirect_restore_stale        MAJx2_ASAP7_75t_SL     ECO       35.8     0.2
+   eco_stale_redirect_cut_keep             OR2x2_ASAP7_75t_SL     ECO       35.1     0.3
+   _38964_ ... _46003_ (23 cells)          all SLVT               released  644.8    31.4
+
+The guard takes 164.6 ps. Of the 23 released stages behind it, 22 were
+already SLVT in release 1.1, and C swapped the last. Wire is 4% of the path. The only LVT cell
+on it is the launching register, whose clock-to-output rose to 99.3 ps with
+the comparison's loads.
+
+What held C's repair
+--------------------
+
+C's repair sized the new cells (2 of them grew) and then called the router's
+threshold-swap repair, which made 16 swaps in two passes and stopped with
+"further steps gained less than they cost". Sign-off counted 13 of them as
+resized. Two causes held it there:
+
+- The repair weighs each step's gain against area, and at this slack it stopped
+  taking steps, though a swap adds no area and keeps the cell's footprint.
+- It works from the worst path, and there nothing is left to swap but the
+  launching register: the guard's gates are SLVT and so are the 23 released
+  stages.
+
+The same report swaps every LVT cell on the failing paths to SLVT at the
+sign-off parasitics and times again, round by round, until no LVT cell is left
+on any failing path:
+
+==========================================  ========  =========  ==========  =========
+state, at sign-off's SS parasitics          swaps     setup      failing     hold at SS
+                                                      (ps)       endpoints   (ps)
+==========================================  ========  =========  ==========  =========
+attempt C                                   13        -45.7      88          +19.7
+every LVT logic cell on them swapped [#]_   +145      -45.9      46          +19.7
+every LVT cell on them swapped              +199      -36.0      43          +19.7
+==========================================  ========  =========  ==========  =========
+
+.. [#] An earlier form of the report, which left registers out of the swaps.
+
+With the launching ``enqueue_pointer`` bit and the capturing registers swapped
+too, the swaps gain 9.7 ps at SS. That is the most that threshold swaps can give, since
+no LVT cell is then left on a failing path: 36.0 ps stay open, on paths that
+are 96% cell delay in SLVT cells. Attempt D is therefore expected to miss, by
+about 36 ps at sign-off, and the next attempt needs buffering or the sizes of
+the guard's gates.
