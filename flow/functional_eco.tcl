@@ -244,6 +244,40 @@ eco_paths
 # that the edit shortened and the router's extraction reads a little apart
 # from sign-off's.
 set eco_setup_target 20
+
+# Swap every LVT cell on the failing paths to its SLVT twin, until none is left
+# on them. The repair's own swaps stop where its area trade-off says so, though
+# a swap keeps the cell's footprint, place and wires.
+proc eco_swap_paths {margin} {
+  set swapped 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set count 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $end points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set name [file tail [get_full_name [$inst liberty_cell]]]
+        if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+          continue
+        }
+        set cell [lindex [get_lib_cells -quiet */$twin] 0]
+        if {$cell eq ""} {
+          continue
+        }
+        replace_cell $inst $cell
+        incr count
+      }
+    }
+    incr swapped $count
+    puts [format "ECO: swap round %d, %d cells to SLVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
+    if {$count == 0} {
+      break
+    }
+  }
+  puts "ECO: $swapped cells swapped to SLVT"
+}
 proc eco_misses {} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
@@ -268,7 +302,7 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     unset_dont_touch [get_cells *]
   }
   if {[sta::worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+    eco_swap_paths $eco_setup_margin
   }
   if {[sta::worst_slack -min] < $eco_hold_margin} {
     unset_dont_use $hold_delay_cells

@@ -98,3 +98,14 @@ no LVT cell is then left on a failing path: 36.0 ps stay open, on paths that
 are 96% cell delay in SLVT cells. Attempt D is therefore expected to miss, by
 about 36 ps at sign-off, and the next attempt needs buffering or the sizes of
 the guard's gates.
+
+Attempt D: swaps in place
+-------------------------
+
+The estimate for D is 212 swaps (C's 13 and the 199 above), so the 1ghz ECO
+configuration got the goal ``cells_resized`` of at most 424 before the run.
+Every other key and goal of the configuration is unchanged. In
+``flow/functional_eco.tcl`` the router's swap repair gives way to a loop of
+its own that swaps every LVT cell, registers included, on the paths below the
+ECO's setup margin to its SLVT twin, until none is left on them. The 850 MHz
+ECO meets its margin after sizing and never reaches this step.

@@ -55,6 +55,14 @@ max = 0
 figure = "nets_rerouted"
 max = 226
 
+# Threshold swaps in place, at twice the estimate of 212 released cells: the 13
+# that the first layout swapped, and the 199 LVT cells, registers included, left
+# on its failing paths at sign-off's parasitics (runs/21). A swap keeps the
+# cell's footprint and place.
+[[goal]]
+figure = "cells_resized"
+max = 424
+
 # Hand-off views of the ECO'd layout, committed for integration
 [[rebuilt]]
 committed = "views/1ghz/stale_redirect/sirente_bpu.lef"
