@@ -315,12 +315,119 @@ need no other file. ``make check-sdc-views`` times each view at SS and FF in a
 fresh session and fails unless its worst slack lies within 2% of the period
 (23.5 ps) of the sign-off figures.
 
+Known limitations
+-----------------
+
+The block is released with the limits below. Each one is given with its cause,
+and with what you must do where it reaches your side of the boundary.
+
+Estimates and checks left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every timing path that touches a macro is an estimate. The SRAMs have
+  typical-only views, so they are timed with those views at every corner, with
+  10% of cell derate on them.
+- Power and static IR drop are estimates at the macros, because sign-off takes
+  each SRAM's power as the specification's figure on top of the SRAM model's
+  clocked energy.
+- In the 1ghz grade the SRAM power and static drop are an estimate by hand.
+  The specification's SRAM figures are for 850 MHz and sign-off adds them
+  unscaled, so "Power and static drop at 1 GHz" bounds the effect of scaling
+  them. No drop analysis was run with the scaled figures.
+- Sign-off's DRC judges 66 of the die's 330 windows, which it draws, and sets
+  aside the markers in 16 rules, because stock ASAP7 blocks break those rules
+  too.
+- LVS extracts no device. The SRAMs are black boxes in the GDS and in LVS, and
+  ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins.
+- The Liberty views model ``func`` only, so you must time ``shift`` flat (see
+  "Liberty views").
+- The LEF abstract was not read into a top-level router. Its channels over the
+  block are checked only against the routed layout, by
+  ``make check-abstract``.
+- The ``scan_in`` hold arcs of the Liberty views can read up to 3.4 ps better
+  than the block, because the view gives each input one lumped pin
+  capacitance. Keep 5 ps of hold margin at the ``scan_in`` pins.
+- In the 1ghz grade the ``be_redirect_target`` inputs load up to 9.5 fF,
+  because the timing repair moved their port buffers away from the pins (see
+  "What differs at the boundary"). This is left for a later release.
+
+Redirects on entries the FTQ does not hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The findings named here (E2 to E5) are those of "Sirente-BPU design review",
+section "Review of the stale_redirect ECO".
+
+- The 1ghz grade with the ``stale_redirect`` ECO misses setup by 45.7 ps at SS
+  on the paths through the guard, with 88 endpoints missing (run 19). At
+  1,000 ps the paths through the restore index had 122 ps of slack in release
+  1.1, and the guard takes about 170 ps. None of three attempts met timing
+  within both the frozen keys and the size goals, so this configuration is not
+  released and its views are not committed. The sign-off's pending list names
+  it.
+- Releases 1.0 and 1.1, and so the 1ghz grade, have no guard. There a redirect
+  that names an already committed entry corrupts the queue pointers, so you
+  must not send one (see "What the neighbours must guarantee").
+- The guard can't tell a reused index from the block that had it, so a trap
+  redirect one cycle after the commit of its block is guarded only while the
+  FTQ was not full (finding E2). Telling the two apart needs the wrap bit on
+  ``be_redirect_ftq_index``, which is a port change, or an index kept unused
+  for a cycle after its commit, which changes the full queue's throughput.
+- A redirect on an entry that an earlier redirect removed empties the FTQ,
+  older held entries included (finding E3). A 5-bit index can't tell an entry
+  older than the held ones from one younger than them. "Sirente-BPU
+  interface", section "Entries the FTQ does not hold", states this limit and
+  that of finding E2.
+- After a redirect on an entry the FTQ does not hold, the history and the
+  return stack come from the named index's storage (findings E4 and E5).
+  Restoring them from the head's storage or an empty history needs the 32
+  entry-select lines gated, which puts the guard on the restore's read paths
+  (run 19). The bench does not check them, and for an index never written
+  since ``rst_n`` they are X in a four-state simulation.
+- The bench's stale redirects in random traffic always follow another
+  redirect, because only then does the bench know every held entry. Only two
+  stale corrections are tested (run 19).
+
+Verification
+~~~~~~~~~~~~
+
+- Verilator 5.046 miscompiles some tests of a class handle against null. Four
+  places of the locked bench are affected (``quiet``, the loop of
+  ``fill_queue``, ``watched_block`` and the wait of ``commit_offered``), so
+  those checks are weaker in Verilator than in the simulator. The ECO's new
+  test avoids the pattern.
+- A failure of ``+test=redirect_keep`` at ``+seed=6`` ("no block taken and no
+  commit for 3000 cycles") was seen once while the ECO's test was written, and
+  was not reproduced. That run passes at seed 6 in both simulators, with the
+  frozen and with the patched bench. Sign-off runs seed 1.
+- Mutant 93 survives and is probably equivalent. This rests on an equivalence
+  argument and a side-by-side simulation (run 12), not on a formal proof.
+- The reference model checks blocks, continuity, register values and
+  counters, and accuracy after training. It is not cycle-exact.
+- The ``FTQ_DEPTH`` 24 bench (``make bench-depth24``) runs only in the
+  simulator.
+
+Design
+~~~~~~
+
+- The corrector's accuracy guarantee holds only when each run of a branch is
+  predicted after the update of the run before. A loop shorter than
+  ``FTQ_DEPTH`` + 3 blocks is predicted ahead of its own updates
+  ("Sirente-BPU specification", section "Prediction accuracy").
+- An update below three buffered entries waits for idle table ports. While the
+  pipe runs with no idle cycle, it can wait until later commits fill the buffer
+  to three ("Sirente-BPU specification", section "Updates").
+- The 253 flops that load only on a valid cycle are not gated. They were left
+  so at RTL freeze ("Sirente-BPU specification", section "Scan and clock
+  gating").
+- The scan chains' wiring is longer, because the flops of one gate lie among
+  those of others (routed wire +10%, run 13).
+
 Speed grade 1ghz
 ----------------
 
-The grade ``1ghz`` is the same block at a 1,000 ps core clock (doc/spec.rst,
-"Speed grade 1ghz"). Everything above holds for it except what this section
-gives. Its figures come from the clean-checkout sign-off of runs/17 and the own
+The grade ``1ghz`` is the same block at a 1,000 ps core clock ("Sirente-BPU
+specification", section "Speed grade 1ghz"). Everything above holds for it
+except what this section gives. Its figures come from the clean-checkout sign-off of runs/17 and the own
 checks on the same database. Its views are committed under ``views/1ghz/`` and
 ``make layout GRADE=1ghz`` builds all of them into ``build/1ghz/flow/views/``.
 
@@ -439,8 +546,8 @@ grade                  release with the ECO
 =====================  ====================================================
 
 The 1ghz grade keeps release 1.1 and its rule for the back end, because the
-guard's paths miss its 1,000 ps period (README, "Open"). At the boundary of the
-850 MHz grade:
+guard's paths miss its 1,000 ps period (see "Known limitations"). At the
+boundary of the 850 MHz grade:
 
 - The LEF abstract is release 1.0's, byte for byte.
 - In the Liberty views only the arcs change that the new gates or the nets
