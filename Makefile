@@ -92,13 +92,13 @@ $(STAMPS)/7_place: $(STAMPS)/6_stitch flow/place_repair.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/8_cts: $(STAMPS)/7_place flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
-$(STAMPS)/9_groute: $(STAMPS)/8_cts flow/global_route.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
+$(STAMPS)/9_groute: $(STAMPS)/8_cts flow/global_route.tcl $(FLOW_COMMON) $(FLOW_HOOKS)/trunk_layers.tcl FORCE
 	$(hash_inputs)
 $(STAMPS)/10_route: $(STAMPS)/9_groute flow/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 $(STAMPS)/10_route_spef: $(STAMPS)/10_route flow/extract.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
-$(STAMPS)/11_eco: $(STAMPS)/10_route_spef flow/eco.tcl $(FLOW_COMMON) $(wildcard $(FLOW_HOOKS)/*.tcl) FORCE
+$(STAMPS)/11_eco: $(STAMPS)/10_route_spef flow/eco.tcl $(FLOW_COMMON) $(FLOW_HOOKS)/trunk_layers.tcl FORCE
 	$(hash_inputs)
 $(STAMPS)/gds: $(STAMPS)/11_eco flow/gds.py flow/config.tcl FORCE
 	$(hash_inputs)
@@ -311,7 +311,8 @@ $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/ready
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb
 	@test -f $@
 
-$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb eco/$(ECO)/netlist.tcl flow/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb eco/$(ECO)/netlist.tcl flow/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+  $(FLOW_HOOKS)/eco_repair.tcl FORCE
 	$(hash_inputs)
 $(ECO_STAMPS)/gds: $(ECO_STAMPS)/12_eco flow/gds.py flow/config.tcl FORCE
 	$(hash_inputs)

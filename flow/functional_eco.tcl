@@ -238,45 +238,72 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 eco_paths
 
 # Repair only what the edit broke, without moving or adding a cell where sizes do
-# Setup is repaired by sizing the new cells, then by threshold swaps in place,
-# which keep every cell's layout and wires. Hold repair adds delay cells. The
+# Setup is repaired by sizing the new cells, then by buffers on the failing
+# paths, then by threshold swaps in place, which keep every cell's layout and
+# wires. Released cells keep their size and place. Hold repair adds delay cells. The
 # new cells are sized for 20 ps of setup slack, since their paths are the ones
 # that the edit shortened and the router's extraction reads a little apart
 # from sign-off's.
 set eco_setup_target 20
 
-# Swap every LVT cell on the failing paths to its SLVT twin, until none is left
-# on them. The repair's own swaps stop where its area trade-off says so, though
-# a swap keeps the cell's footprint, place and wires.
+# Swap the LVT cells of the worst failing path to their SLVT twins, path by
+# path, until no failing path has an LVT cell left. The repair's own swaps stop
+# where its area trade-off says so, though a swap keeps the cell's footprint,
+# place and wires.
+# Buffer the paths that sizing leaves short, with every released cell kept as it is
+# The repair's price of area is a hook of the router. Its last steps, which
+# may change the clock tree, are left out.
+proc eco_buffer_paths {} {
+  tool_hook eco_repair
+  set_dont_touch [get_cells *]
+  unset_dont_touch [get_cells $::eco_prefix*]
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence size,buffer -skip_last_gasp -skip_vt_swap
+  unset_dont_touch [get_cells *]
+}
+
+# Clock gates and hold cells have their twins under dont_use, so they keep their flavor
+proc eco_dont_use {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_swap_paths {margin} {
   set swapped 0
-  for {set round 1} {$round <= 20} {incr round} {
-    set count 0
-    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-      foreach point [get_property $end points] {
+  while {1} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set cells {}
+    foreach end [lsort -real -index 0 [lmap end $ends {list [$end slack] $end}]] {
+      foreach point [get_property [lindex $end 1] points] {
         set inst [[get_property $point pin] instance]
         if {$inst eq "NULL"} {
           continue
         }
         set name [file tail [get_full_name [$inst liberty_cell]]]
-        if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+        if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin] || [eco_dont_use $twin]} {
           continue
         }
         set cell [lindex [get_lib_cells -quiet */$twin] 0]
-        if {$cell eq ""} {
-          continue
+        if {$cell ne ""} {
+          lappend cells $inst $cell
         }
-        replace_cell $inst $cell
-        incr count
+      }
+      if {[llength $cells] > 0} {
+        break
       }
     }
-    incr swapped $count
-    puts [format "ECO: swap round %d, %d cells to SLVT, setup %.1f ps" $round $count [sta::worst_slack -max]]
-    if {$count == 0} {
+    if {[llength $cells] == 0} {
       break
     }
+    foreach {inst cell} $cells {
+      replace_cell $inst $cell
+      incr swapped
+    }
   }
-  puts "ECO: $swapped cells swapped to SLVT"
+  puts [format "ECO: %d cells swapped to SLVT, setup %.1f ps" $swapped [sta::worst_slack -max]]
 }
 proc eco_misses {} {
   set setup [sta::worst_slack -max]
@@ -302,7 +329,7 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     unset_dont_touch [get_cells *]
   }
   if {[sta::worst_slack -max] < $eco_setup_margin} {
-    eco_swap_paths $eco_setup_margin
+    eco_buffer_paths
   }
   if {[sta::worst_slack -min] < $eco_hold_margin} {
     unset_dont_use $hold_delay_cells
@@ -319,7 +346,17 @@ if {$setup_miss || $hold_miss || $limit_miss} {
   eco_place [concat $eco_cells $added]
   eco_route $before 12_eco_repair
   extract_parasitics -ext_model_file $rcx_rules -for_timing
-  eco_misses
+  lassign [eco_misses] setup_miss hold_miss limit_miss
+
+  # Swap threshold voltages on the routed database, outside an incremental
+  # route, since the router takes a swapped cell's nets for changed ones
+  if {[sta::worst_slack -max] < $eco_setup_margin} {
+    eco_swap_paths $eco_setup_margin
+    lassign [eco_misses] setup_miss hold_miss limit_miss
+    if {$hold_miss} {
+      fail "ECO: the threshold swaps broke hold"
+    }
+  }
 } else {
   puts "ECO: nothing to repair"
 }

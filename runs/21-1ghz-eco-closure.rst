@@ -102,10 +102,99 @@ the guard's gates.
 Attempt D: swaps in place
 -------------------------
 
-The estimate for D is 212 swaps (C's 13 and the 199 above), so the 1ghz ECO
+The estimate for D was 212 swaps (C's 13 and the 199 above), so the 1ghz ECO
 configuration got the goal ``cells_resized`` of at most 424 before the run.
-Every other key and goal of the configuration is unchanged. In
-``flow/functional_eco.tcl`` the router's swap repair gives way to a loop of
-its own that swaps every LVT cell, registers included, on the paths below the
-ECO's setup margin to its SLVT twin, until none is left on them. The 850 MHz
-ECO meets its margin after sizing and never reaches this step.
+Every other key and goal of the configuration stayed. In
+``flow/functional_eco.tcl`` the router's swap repair gave way to a loop of its
+own that swapped every LVT cell on the paths below the ECO's setup margin to
+its SLVT twin, round by round, until none was left on them. The 850 MHz ECO
+meets its margin after sizing and never reaches this step.
+
+The first run of D swapped 20 clock gates and 2 hold cells too, whose SLVT
+twins are under ``dont_use``. The loop and the report were corrected to leave
+cells with such twins as they are, which takes the report's count on C to 195
+swaps (-36.0 ps on 44 endpoints), and D was run again:
+
+==================  ========  ============  ============  ========  =======
+figure              C         D, router's   D, sign-off   goal      verdict
+                              extraction
+==================  ========  ============  ============  ========  =======
+setup at SS         -45.7 ps  -60.0 ps      -39.4 ps      >= 0      miss
+failing endpoints   88        \-            45            0         miss
+hold at FF          +6.31 ps  +7.0 ps       +6.88 ps      >= 0      met
+cells resized       13        704           704           <= 424    miss
+nets rerouted       97        \-            832           <= 226    miss
+frozen keys         pass      \-            pass                    met
+==================  ========  ============  ============  ========  =======
+
+C's router figure was -66.5 ps. D gained 6.3 ps at sign-off, close to what the
+report foresaw, and missed for two reasons. The router's extraction reads the
+guard's paths worse than sign-off does, and after sizing it saw 260 failing
+endpoints where sign-off sees 88, so the loop swapped 704 cells, not 212. And
+the swaps ran inside the incremental route, whose session takes a swapped
+cell's nets for changed ones: it removed the wires of 1,504 nets ("This
+incremental session removed the detailed wires of 1504 net(s)"), and sign-off
+counted 832 nets rerouted.
+
+D's failing paths at sign-off (``make report-eco-paths`` with D's SPEF) are
+C's, less the LVT cells. Only the launching register ``enqueue_pointer[1]``
+is still LVT, since the router's worst paths start at other bits. Swapping it
+too gives -35.9 ps. The guard's 164 ps and the released stages behind it stay,
+and 21 stages of 30 ps or more on the failing paths take that delay from two or
+more loads. Two of them are the guard's ``restore_stale`` and ``cut_keep``
+(35.6 and 35.0 ps, six loads each), and 19 are released cells:
+
+.. code-block:: text
+
+   _39109_          AO332x2   102.9 ps  fanout 2
+   rebuffer1699     BUFx3      64.0 ps  fanout 26
+   _39033_          AND3x1     63.0 ps  fanout 2
+   rebuffer7474     BUFx3      62.8 ps  fanout 4
+   _45751_          AO32x2     59.6 ps  fanout 4
+   ... 14 more, down to _41079_ OR2x6 at 33.1 ps with fanout 4
+
+Swaps can't close the grade, so buffering can't be avoided.
+
+The size estimate
+-----------------
+
+The first estimate of 63 cells and 113 nets covered the guard and left out the
+repair that a grade with 122 ps of slack against about 170 ps of added delay
+needs. From D's paths the 1ghz configuration now estimates, as its comments
+derive:
+
+=================  ==========  ===============================================  ==========
+figure             first goal  estimate                                         new goal
+=================  ==========  ===============================================  ==========
+cells added        126         43 guard gates and 19 buffers, one at each       124
+                               loaded released stage
+nets rerouted      226         113 of the guard and 2 for each buffer           302
+cells resized      424         332 swaps, the path-by-path swaps that C's       664
+                               failing paths need in the router's extraction
+                               (118 in sign-off's)
+=================  ==========  ===============================================  ==========
+
+The swap count comes from the same report on C with the router's own SPEF of
+it: path by path, worst first, C's router figure of -58.3 ps on 154 endpoints
+went to -49.2 ps on 54 endpoints after 332 swaps. The report now swaps that
+way, as the ECO script does, and at sign-off's parasitics needs 118 swaps for
+-35.9 ps on 44 endpoints. No cell may be removed or moved, and every
+``[frozen]`` key stays. The 850 MHz configuration keeps its goals.
+
+Attempt E: buffers, then swaps after routing
+--------------------------------------------
+
+E changes the repair of ``flow/functional_eco.tcl`` where the guard's paths
+still miss after the new cells are sized:
+
+- The setup repair buffers the failing paths and sizes the new cells, with
+  every released cell under ``dont_touch``, the router's price of area raised
+  by the hook ``eco_repair`` and the repair's last steps, which may change the
+  clock tree, left out.
+- The new cells are placed with every other cell locked and routed as before.
+- On the routed and extracted database, outside any incremental route, the
+  LVT cells of the worst failing path are swapped to SLVT, path by path, until
+  no failing path has an LVT cell left. A hold miss after the swaps stops the
+  stage.
+
+The 850 MHz ECO never reaches these steps.

@@ -58,8 +58,9 @@ def read_paths(tsv, label):
             elif kind == "launch" and fields[1] == label:
                 launches[fields[2]] = float(fields[3])
             elif kind == "point" and fields[1] == label:
-                _, _, end, pin, instance, master, direction, arrival = fields
-                paths[end]["points"].append((pin, instance, master.rpartition("/")[2], direction, float(arrival)))
+                _, _, end, pin, instance, master, direction, arrival, fanout = fields
+                paths[end]["points"].append((pin, instance, master.rpartition("/")[2], direction, float(arrival),
+                                             int(fanout)))
             elif kind == "summary" and fields[1] == label:
                 summary = [float(field) for field in fields[2:]]
             elif kind not in ("path", "point", "summary", "swap", "launch"):
@@ -77,18 +78,18 @@ def stages(path, masters, prefix):
     points = path["points"]
     first_arrival = points[0][4]
     clock_to_q = first_arrival - path["latency"]
-    cells = [(points[0][1], points[0][2], clock_to_q, 0.0)]
+    cells = [(points[0][1], points[0][2], clock_to_q, 0.0, points[0][5])]
     previous = first_arrival
     wire = 0.0
-    for pin, instance, master, direction, arrival in points[1:]:
+    for pin, instance, master, direction, arrival, fanout in points[1:]:
         if direction == "input":
             wire = arrival - previous
         else:
-            cells.append((instance, master, arrival - previous, wire))
+            cells.append((instance, master, arrival - previous, wire, fanout))
         previous = arrival
     end_wire = points[-1][4] - points[-2][4] if points[-1][3] == "input" else 0.0
     rows = []
-    for instance, master, cell_delay, wire_delay in cells:
+    for instance, master, cell_delay, wire_delay, fanout in cells:
         if instance.startswith(prefix):
             origin = "ECO"
         elif masters.get(instance) == master:
@@ -97,7 +98,7 @@ def stages(path, masters, prefix):
             origin = "released, swapped"
         else:
             origin = "added by repair"
-        rows.append((instance, master, flavor(master), origin, cell_delay, wire_delay))
+        rows.append((instance, master, flavor(master), origin, cell_delay, wire_delay, fanout))
     return rows, end_wire
 
 
@@ -107,6 +108,7 @@ def main():
     parser.add_argument("start_def")
     parser.add_argument("--label", default="layout")
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--loaded-delay", type=float, default=30.0)
     options = parser.parse_args()
 
     masters = start_masters(options.start_def)
@@ -142,12 +144,23 @@ def main():
     for (vt, origin, register_cell), number in sorted(by_kind.items()):
         print(f"{vt} | {origin} | {'register' if register_cell else 'logic'} | {number}")
 
+    # Stages whose delay comes from their load, where a buffer can take the loads
+    # off the path that are not on it
+    loaded = {}
+    for end_name, path in paths.items():
+        for row in stages(path, masters, options.prefix)[0][1:]:
+            if row[4] >= options.loaded_delay and row[6] >= 2:
+                loaded.setdefault(row[0], row)
+    print(f"\nStages of {options.loaded_delay:.0f} ps or more with a fanout of 2 or more, on any failing path: {len(loaded)}")
+    for row in sorted(loaded.values(), key=lambda row: -row[4]):
+        print(f"{row[0]} | {row[1]} | {row[3]} | {row[4]:.1f} | {row[6]}")
+
     worst_end = min(paths, key=lambda e: paths[e]["slack"])
     print(f"\nWorst path, to {worst_end}")
-    print("cell | master | Vt | origin | cell ps | wire ps before it")
+    print("cell | master | Vt | origin | cell ps | wire ps before it | fanout")
     rows, end_wire = stages(paths[worst_end], masters, options.prefix)
     for row in rows:
-        print(f"{row[0]} | {row[1]} | {row[2]} | {row[3]} | {row[4]:.1f} | {row[5]:.1f}")
+        print(f"{row[0]} | {row[1]} | {row[2]} | {row[3]} | {row[4]:.1f} | {row[5]:.1f} | {row[6]}")
     print(f"(endpoint) | | | | | {end_wire:.1f}")
 
 

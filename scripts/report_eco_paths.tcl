@@ -60,7 +60,12 @@ proc write_paths {label slack_max} {
       set inst [$pin instance]
       set master [expr {$inst eq "NULL" ? "port" : [get_full_name [$inst liberty_cell]]}]
       set instance [expr {$inst eq "NULL" ? "" : [get_full_name $inst]}]
-      puts $::out [join [list point $label $endpoint [get_full_name $pin] $instance $master [sta::pin_direction $pin] [get_property $point arrival]] \t]
+      set direction [sta::pin_direction $pin]
+      set fanout 0
+      if {$direction eq "output"} {
+        set fanout [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+      }
+      puts $::out [join [list point $label $endpoint [get_full_name $pin] $instance $master $direction [get_property $point arrival] $fanout] \t]
     }
   }
 
@@ -72,10 +77,16 @@ proc write_paths {label slack_max} {
 }
 
 # SLVT twin of an LVT cell, or nothing
+# Clock gates and hold cells have their twins under dont_use, so they keep their flavor.
 proc faster_cell {inst} {
   set name [file tail [get_full_name [$inst liberty_cell]]]
   if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
     return ""
+  }
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
   }
   return [lindex [get_lib_cells -quiet */$twin] 0]
 }
@@ -85,31 +96,37 @@ set failing [write_paths layout 0]
 puts [format "layout: worst setup %.1f ps, %d failing endpoints" [sta::worst_slack -max] $failing]
 puts $out [join [list summary layout [sta::worst_slack -max] $failing 0 [sta::worst_slack -min]] \t]
 
-# Swap every LVT cell on the failing paths to SLVT until none is left on them
+# Swap the LVT cells of the worst failing path to SLVT, path by path, until no
+# failing path has an LVT cell left
 set swapped [dict create]
-for {set round 1} {$round <= 20} {incr round} {
+while {1} {
   set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set count 0
-  foreach end $ends {
-    foreach point [get_property $end points] {
+  set cells {}
+  foreach end [lsort -real -index 0 [lmap end $ends {list [$end slack] $end}]] {
+    foreach point [get_property [lindex $end 1] points] {
       set inst [[get_property $point pin] instance]
       if {$inst eq "NULL" || [dict exists $swapped [get_full_name $inst]]} {
         continue
       }
       set twin [faster_cell $inst]
       if {$twin ne ""} {
-        dict set swapped [get_full_name $inst] [list [get_full_name [$inst liberty_cell]] [get_full_name $twin]]
-        replace_cell $inst $twin
-        incr count
+        lappend cells $inst $twin
       }
     }
+    if {[llength $cells] > 0} {
+      break
+    }
   }
-  puts [format "swap round %d: %d cells, worst setup %.1f ps, %d failing endpoints" $round $count [sta::worst_slack -max] \
-    [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]]
-  if {$count == 0} {
+  if {[llength $cells] == 0} {
     break
   }
+  foreach {inst twin} $cells {
+    dict set swapped [get_full_name $inst] [list [get_full_name [$inst liberty_cell]] [get_full_name $twin]]
+    replace_cell $inst $twin
+  }
 }
+puts [format "swapped %d cells, worst setup %.1f ps, %d failing endpoints" [dict size $swapped] [sta::worst_slack -max] \
+  [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]]
 dict for {name change} $swapped {
   puts $out [join [list swap $name {*}$change] \t]
 }

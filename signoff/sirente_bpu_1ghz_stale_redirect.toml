@@ -35,13 +35,22 @@ start = "build/1ghz/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "The ECO adds gates and moves loads onto them, so netlist and logic must change. Its cells go into free sites where filler cells stood, so base_layers changes too."
 
-# Size of the ECO, at twice its gate-level estimate of 63 cells (61 gates and
-# 2 buffers on the stale flag), no cell removed or moved, and 113 nets
-# (61 new gate outputs, 2 buffer outputs, 38 register outputs whose loads
-# move to the guard, and 12 pointer bits that gain a load)
+# Size of the ECO, at twice the estimate that runs/21 derives from the failing
+# paths of the swaps-only layout (attempt D) at sign-off, since the first
+# estimate of 63 cells and 113 nets left out the repair that 122 ps of slack
+# against about 170 ps of added delay needs:
+# - cells: the guard's 43 gates, and one buffer at each of the 19 released
+#   stages on those paths whose delay of 30 ps or more comes from two or more
+#   loads, 62 in all; the guard's own loaded stages are sized, not buffered
+# - nets: the guard's 113, and two for each buffer (its input and its output),
+#   151 in all
+# - threshold swaps in place: 332, those that the swaps-only repair needed on
+#   the first layout's failing paths, path by path, in the router's extraction
+#   (118 in sign-off's), which the ECO's repair reads
+# No cell is removed or moved.
 [[goal]]
 figure = "cells_added"
-max = 126
+max = 124
 
 [[goal]]
 figure = "cells_removed"
@@ -53,15 +62,11 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 226
+max = 302
 
-# Threshold swaps in place, at twice the estimate of 212 released cells: the 13
-# that the first layout swapped, and the 199 LVT cells, registers included, left
-# on its failing paths at sign-off's parasitics (runs/21). A swap keeps the
-# cell's footprint and place.
 [[goal]]
 figure = "cells_resized"
-max = 424
+max = 664
 
 # Hand-off views of the ECO'd layout, committed for integration
 [[rebuilt]]
