@@ -311,8 +311,7 @@ $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/ready
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb
 	@test -f $@
 
-$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb eco/$(ECO)/netlist.tcl flow/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
-  $(FLOW_HOOKS)/eco_repair.tcl FORCE
+$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb eco/$(ECO)/netlist.tcl flow/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(ECO_STAMPS)/gds: $(ECO_STAMPS)/12_eco flow/gds.py flow/config.tcl FORCE
 	$(hash_inputs)

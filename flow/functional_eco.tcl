@@ -246,22 +246,60 @@ eco_paths
 # from sign-off's.
 set eco_setup_target 20
 
+# Take the loads that have slack to spare off the loaded stages of the failing
+# paths, behind a buffer of their own, so that each stage's driver sees only the
+# loads on the path. The repair itself places no buffer while the released
+# cells are held in size and place. A stage qualifies with 20 ps of delay or
+# more and two loads or more, and a load moves with 40 ps of slack or more.
+# Every stage is chosen on the extracted timing before the first buffer goes in,
+# and the stages are taken in the order of their names.
+set eco_stage_delay 20
+set eco_side_slack 40
+set eco_side_buffer BUFx2_ASAP7_75t_SL
+proc eco_buffer_paths {margin} {
+  set drivers {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[sta::pin_direction $pin] eq "output" && ($previous eq "" || $arrival - $previous >= $::eco_stage_delay)} {
+        lappend drivers $pin
+      }
+      set previous $arrival
+    }
+  }
+
+  # Query the loads only now, since slacks of pins drop the paths found above
+  set by_name [dict create]
+  foreach driver $drivers {
+    dict set by_name [get_full_name $driver] $driver
+  }
+  set count 0
+  foreach name [lsort [dict keys $by_name]] {
+    set driver [dict get $by_name $name]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    set side {}
+    foreach load $loads {
+      if {[get_property $load slack_max] >= $::eco_side_slack} {
+        lappend side $load
+      }
+    }
+    if {[llength $loads] < 2 || [llength $side] == 0 || [llength $side] == [llength $loads]} {
+      continue
+    }
+    insert_buffer -buffer_cell $::eco_side_buffer -load_pins $side \
+      -buffer_name ${::eco_prefix}side_buffer -net_name ${::eco_prefix}net_side
+    incr count
+  }
+  puts "ECO: $count buffers take loads with slack off the failing paths"
+}
+
 # Swap the LVT cells of the worst failing path to their SLVT twins, path by
 # path, until no failing path has an LVT cell left. The repair's own swaps stop
 # where its area trade-off says so, though a swap keeps the cell's footprint,
-# place and wires.
-# Buffer the paths that sizing leaves short, with every released cell kept as it is
-# The repair's price of area is a hook of the router. Its last steps, which
-# may change the clock tree, are left out.
-proc eco_buffer_paths {} {
-  tool_hook eco_repair
-  set_dont_touch [get_cells *]
-  unset_dont_touch [get_cells $::eco_prefix*]
-  repair_timing -setup -setup_margin $::eco_setup_margin -sequence size,buffer -skip_last_gasp -skip_vt_swap
-  unset_dont_touch [get_cells *]
-}
-
-# Clock gates and hold cells have their twins under dont_use, so they keep their flavor
+# place and wires. Clock gates and hold cells have their twins under dont_use,
+# so they keep their flavor.
 proc eco_dont_use {name} {
   foreach pattern $::dont_use_cells {
     if {[string match $pattern $name]} {
@@ -329,7 +367,7 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     unset_dont_touch [get_cells *]
   }
   if {[sta::worst_slack -max] < $eco_setup_margin} {
-    eco_buffer_paths
+    eco_buffer_paths $eco_setup_margin
   }
   if {[sta::worst_slack -min] < $eco_hold_margin} {
     unset_dont_use $hold_delay_cells
