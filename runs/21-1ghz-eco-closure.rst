@@ -185,16 +185,81 @@ Attempt E: buffers, then swaps after routing
 --------------------------------------------
 
 E changes the repair of ``flow/functional_eco.tcl`` where the guard's paths
-still miss after the new cells are sized:
+still miss after the new cells are sized. Buffers go in first, in the
+incremental route, with every released cell kept in size and place. The new
+cells are then placed with every other cell locked and routed as before. Last,
+on the routed and extracted database and outside any incremental route, the
+LVT cells of the worst failing path are swapped to SLVT, path by path, until
+no failing path has an LVT cell left. A hold miss after the swaps stops the
+stage. The 850 MHz ECO never reaches these steps.
 
-- The setup repair buffers the failing paths and sizes the new cells, with
-  every released cell under ``dont_touch``, the router's price of area raised
-  by the hook ``eco_repair`` and the repair's last steps, which may change the
-  clock tree, left out.
-- The new cells are placed with every other cell locked and routed as before.
-- On the routed and extracted database, outside any incremental route, the
-  LVT cells of the worst failing path are swapped to SLVT, path by path, until
-  no failing path has an LVT cell left. A hold miss after the swaps stops the
-  stage.
+The first three tries left the buffering to the router's setup repair, with
+its price of area raised by a hook, and none of them placed a buffer within
+the frozen keys:
 
-The 850 MHz ECO never reaches these steps.
+- E1, moves of sizes and buffers with the released cells under ``dont_touch``:
+  the repair shrank five new cells and added nothing ("further steps gained
+  less than they cost"). 590 swaps after routing left -55.9 ps in the router's
+  extraction.
+- E2, buffers as the only move: nothing, and -58.3 ps after 660 swaps.
+- E3, every move but sizes within a footprint, with pin swaps, copies, rebuilt
+  logic, removed buffers and cell moves barred by their options: +10.1 ps, but
+  the repair grew 30 released cells to larger footprints and moved 20, which
+  the ``placement`` key forbids. Its choice shows where time is to be had
+  (``enqueue_pointer`` and ``commit_pointer`` from ``SDFHx1`` to ``SDFHx4``,
+  ``_45739_`` from ``INVx3`` to ``INVx13``).
+
+The ECO script therefore chooses the buffers itself, on the extracted timing
+before the first one goes in. On the worst path to each failing endpoint, each
+output with at least a set delay and two or more loads gets a ``BUFx2`` (SLVT)
+in front of its loads that have a set slack to spare, so that the driver sees
+only the loads on the path. Each run was read before the next:
+
+=====  ===========  ===========  =======  ============  =====  ============
+try    stage delay  load slack   buffers  router after  swaps  router after
+       from         from                  routing              swaps
+=====  ===========  ===========  =======  ============  =====  ============
+E4     30 ps        60 ps        37       -70.1 ps      51     -32.7 ps
+E5     20 ps        30 ps        86       -48.7 ps      21     -12.6 ps
+E6     30 ps        30 ps        58       -71.3 ps      53     -31.0 ps
+E7     20 ps        40 ps        73       -30.0 ps      45     +4.1 ps
+=====  ===========  ===========  =======  ============  =====  ============
+
+E4's worst path still held stages of 53 to 65 ps behind the guard
+(``_45740_`` 65.0 ps, ``_45751_`` 62.1 ps, ``_45752_`` 53.2 ps) and stages of
+20 to 30 ps. E5 lowered both bars, and its
+86 buffers with the guard's 43 gates exceeded the 124 cells of the goal. Its
+worst path ended in a side buffer of 130.5 ps into the ``addr_in`` pin of the
+bimodal table's macro, a load with 30 ps of slack that the weak buffer and its
+wire overran. E6, with stages from 30 ps only, stayed at -31.0 ps, so the
+stages of 20 to 30 ps carry much of the gain. E7 kept them, moved only
+loads with 40 ps to spare, and met timing in the router's extraction. Sizing
+the new cells once more after the buffers, even at the raised price of area,
+changed no cell and gave the same DEF, so that step and the hook were taken
+out. The script then takes the stages in the order of their names, not of the
+timer's objects, so that a rebuild repeats it; with that order the same
+settings placed 72 buffers.
+
+Attempt E at sign-off
+---------------------
+
+``signoff run signoff/sirente_bpu_1ghz_stale_redirect.toml --only
+frozen,slack,goals`` on the layout of commit 0d75c65:
+
+=====================  ============  ==========  ==========  =============
+figure                 release 1.1   C           D           E
+=====================  ============  ==========  ==========  =============
+setup at SS, ``func``  +44.8 ps      -45.7 ps    -39.4 ps    +17.2 ps
+failing endpoints      0             88          45          0
+hold at FF             +6.69 ps      +6.31 ps    +6.88 ps    +6.86 ps
+cells added            \-            43          43          115
+cells resized          \-            13          704         27
+nets rerouted          \-            97          832         215
+cells removed, moved   \-            0, 0        0, 0        0, 0
+frozen keys            \-            pass        pass        pass
+=====================  ============  ==========  ==========  =============
+
+E's goals of 124 cells, 302 nets and 664 swaps hold. Of the 45 swaps in the
+flow, sign-off counts 27 as resized, since the others were new cells. Hold at
+TT and SS is +12.7 and +13.7 ps. The router's extraction read setup 16 ps
+worse than sign-off (+1.2 against +17.2 ps).
