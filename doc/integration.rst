@@ -159,8 +159,8 @@ The back end:
   when you will not, such as on a trap in the block's first instruction, so
   that the entry is removed and its index reused. With releases 1.0 and 1.1,
   never name with either ``be_redirect_keep`` an entry that you have already
-  committed. Release 1.2 empties the FTQ on such a redirect (see "Release 1.2:
-  redirects on entries the FTQ does not hold").
+  committed. Releases 1.2 and 1.3 empty the FTQ on such a redirect (see
+  "Release 1.2: redirects on entries the FTQ does not hold").
 - Report every slot as the slot of the transfer's last halfword. A 4-byte
   transfer that starts at the end of a window belongs to the next window's
   block, at slot 0.
@@ -357,14 +357,7 @@ Redirects on entries the FTQ does not hold
 The findings named here (E2 to E5) are those of "Sirente-BPU design review",
 section "Review of the stale_redirect ECO".
 
-- The 1ghz grade with the ``stale_redirect`` ECO misses setup by 45.7 ps at SS
-  on the paths through the guard, with 88 endpoints missing (run 19). At
-  1,000 ps the paths through the restore index had 122 ps of slack in release
-  1.1, and the guard takes about 170 ps. None of three attempts met timing
-  within both the frozen keys and the size goals, so this configuration is not
-  released and its views are not committed. The sign-off's pending list names
-  it.
-- Releases 1.0 and 1.1, and so the 1ghz grade, have no guard. There a redirect
+- Releases 1.0 and 1.1 have no guard. There a redirect
   that names an already committed entry corrupts the queue pointers, so you
   must not send one (see "What the neighbours must guarantee").
 - The guard can't tell a reused index from the block that had it, so a trap
@@ -542,12 +535,10 @@ Its views are committed under ``views/stale_redirect/``, and
 grade                  release with the ECO
 =====================  ====================================================
 850 MHz                release 1.2 (``views/stale_redirect/``)
-1ghz                   none: release 1.1 (``views/1ghz/``), without the ECO
+1ghz                   release 1.3 (``views/1ghz/stale_redirect/``)
 =====================  ====================================================
 
-The 1ghz grade keeps release 1.1 and its rule for the back end, because the
-guard's paths miss its 1,000 ps period (see "Known limitations"). At the
-boundary of the 850 MHz grade:
+At the boundary of the 850 MHz grade:
 
 - The LEF abstract is release 1.0's, byte for byte.
 - In the Liberty views only the arcs change that the new gates or the nets
@@ -564,4 +555,38 @@ boundary of the 850 MHz grade:
   4.5 um2. Every other arc is unchanged.
 - The block's worst setup slack at SS falls from +115.6 ps to +36.9 ps, on a
   path from ``u_ftq.enqueue_pointer`` through the guard into the history.
+
+Release 1.3: the ECO at 1 GHz
+-----------------------------
+
+Release 1.3 is release 1.1's 1ghz layout with the same ``stale_redirect`` ECO,
+so a redirect on an entry the FTQ does not hold behaves at 1 GHz as in
+release 1.2. At 1,000 ps the guard's paths had too little slack for its gates
+alone, so the ECO script also buffers the loads with slack to spare off the
+failing paths and swaps cells on them to SLVT in place (run 21). No port, pin,
+pin order, outline, clock-tree cell or placed cell of release 1.1 changed, and
+no released cell changed its size. The ECO added 115 cells (the guard's 43
+gates and 72 buffers) in free sites, swapped 27 released cells to SLVT and
+rerouted 215 nets. Its views are committed under ``views/1ghz/stale_redirect/``,
+and ``make eco ECO=stale_redirect GRADE=1ghz`` builds all of them into
+``build/1ghz/eco/stale_redirect/views/``.
+
+``make compare-views ECO=stale_redirect GRADE=1ghz`` prints the difference
+from release 1.1's views, table by table:
+
+- The LEF abstract is release 1.1's, byte for byte.
+- The ``clk`` minimum period grows by 43.9 ps at SS and 10.3 ps at TT, since
+  the worst internal path now runs through the guard.
+- The hold arcs of ``be_redirect_ftq_index`` grow by up to 4.46 ps at SS,
+  2.04 ps at TT and 1.59 ps at FF, those of ``be_redirect_valid`` by up to
+  1.21 ps (FF), and the setup and hold arcs of ``be_redirect_kind`` by up to
+  1.80 ps (SS). Keep these margins at the back end's redirect outputs.
+- The output arcs of ``fetch_ftq_index`` move by up to 0.48 ps and those of
+  ``fetch_taken_slot`` by up to 0.36 ps. The arcs of ``fetch_pd_target``,
+  ``be_commit_valid``, ``scan_in``, ``scan_out`` and the other
+  ``be_redirect_*`` ports move by 0.36 ps or less, through the buffers and
+  rerouted wires near their paths.
+- One TT table of ``fetch_taken_slot`` was written with another set of
+  indices, so the comparison counts it as changed as a whole.
+- The area grows by 9.65 um2.
 

@@ -236,3 +236,25 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 44,155
      - 9,053.8
+
+   * - `21 <21-1ghz-eco-closure.rst>`_
+     - b052284 to 0d75c65
+     - 1ghz ECO, swaps (D), then buffers and swaps (E)
+     - -39.4, +17.2
+     - -1,066, 0.0
+     - +6.88, +6.86
+     - \-
+     - \-
+     - 44,615, 44,687
+     - \-
+
+   * - `22 <22-release-1.3.rst>`_
+     - 955726a
+     - release 1.3, 1ghz with the ECO
+     - +17.2
+     - 0.0
+     - +6.86
+     - 0
+     - 0
+     - 44,687
+     - 9,073.9

@@ -31,6 +31,22 @@ sirente_bpu_1ghz,setup_slack_ns,0.044751
 sirente_bpu_1ghz,synth_cells,38177
 sirente_bpu_1ghz,timed_endpoints,64920
 sirente_bpu_1ghz,wire_length_um,538579
+sirente_bpu_1ghz_stale_redirect,bench_override_bubbles,0
+sirente_bpu_1ghz_stale_redirect,bench_redirect_cycles,4
+sirente_bpu_1ghz_stale_redirect,bench_throughput_pct,100
+sirente_bpu_1ghz_stale_redirect,cell_area_um2,9073.86
+sirente_bpu_1ghz_stale_redirect,core_area_um2,28814.7
+sirente_bpu_1ghz_stale_redirect,die_area_um2,29568.2
+sirente_bpu_1ghz_stale_redirect,excepted_endpoints,296
+sirente_bpu_1ghz_stale_redirect,exceptions,12
+sirente_bpu_1ghz_stale_redirect,hold_slack_ns,0.006857
+sirente_bpu_1ghz_stale_redirect,max_delays_ns,1
+sirente_bpu_1ghz_stale_redirect,period_ns,1
+sirente_bpu_1ghz_stale_redirect,power_mw,65.1892
+sirente_bpu_1ghz_stale_redirect,setup_slack_ns,0.017164
+sirente_bpu_1ghz_stale_redirect,synth_cells,38423
+sirente_bpu_1ghz_stale_redirect,timed_endpoints,64920
+sirente_bpu_1ghz_stale_redirect,wire_length_um,539380
 sirente_bpu_stale_redirect,bench_override_bubbles,0
 sirente_bpu_stale_redirect,bench_redirect_cycles,4
 sirente_bpu_stale_redirect,bench_throughput_pct,100
@@ -47,19 +63,3 @@ sirente_bpu_stale_redirect,setup_slack_ns,0.036929
 sirente_bpu_stale_redirect,synth_cells,38547
 sirente_bpu_stale_redirect,timed_endpoints,64920
 sirente_bpu_stale_redirect,wire_length_um,532260
-sirente_bpu_1ghz_stale_redirect,bench_override_bubbles,0
-sirente_bpu_1ghz_stale_redirect,bench_redirect_cycles,4
-sirente_bpu_1ghz_stale_redirect,bench_throughput_pct,100
-sirente_bpu_1ghz_stale_redirect,cell_area_um2,9068.61
-sirente_bpu_1ghz_stale_redirect,core_area_um2,28814.7
-sirente_bpu_1ghz_stale_redirect,die_area_um2,29568.2
-sirente_bpu_1ghz_stale_redirect,excepted_endpoints,296
-sirente_bpu_1ghz_stale_redirect,exceptions,12
-sirente_bpu_1ghz_stale_redirect,hold_slack_ns,0.006312
-sirente_bpu_1ghz_stale_redirect,max_delays_ns,1
-sirente_bpu_1ghz_stale_redirect,period_ns,1
-sirente_bpu_1ghz_stale_redirect,power_mw,65.1786
-sirente_bpu_1ghz_stale_redirect,setup_slack_ns,-0.045721
-sirente_bpu_1ghz_stale_redirect,synth_cells,38423
-sirente_bpu_1ghz_stale_redirect,timed_endpoints,64920
-sirente_bpu_1ghz_stale_redirect,wire_length_um,538725

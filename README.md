@@ -18,45 +18,45 @@ floorplan ([picture](doc/layout_1ghz.png)).
 
 ## Targets and results
 
-Each column is one released configuration, and the last one is the 1ghz grade
-with the `stale_redirect` ECO, which is open. The runs column names the run of
+Each column is one released configuration. The runs column names the run of
 each figure, column by column, and a dash marks a figure that is not recorded
 or does not apply.
 
-| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | 1ghz with the ECO (open) | check | runs |
+| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | check | runs |
 |---|---|---|---|---|---|---|---|
-| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | sign-off | 14, 17, 20, 20 |
-| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | **-45.7 ps** (88 endpoints) / +878.8 ps | sign-off | 14, 17, 20, 20 |
-| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.31, +11.7, +13.5 ps | sign-off | 14, 17, 20, 20 |
-| ECO cells added, removed, moved, resized, and nets rerouted | goals: 126 added, none removed or moved, 226 nets | - | - | 43, 0, 0, 0, and 63 nets | 43, 0, 0, 13, and 97 nets | sign-off | -, -, 20, 20 |
-| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | sign-off | -, -, 20, 20 |
-| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | own check | 14, 17, 20, 20 |
-| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | own check | 14, 17, 20, 20 |
-| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 20 |
-| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.79% (3,922 of 44,615) | own check | 14, 17, 20, 20 |
-| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% | sign-off | 14, 17, 20, 20 |
-| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | own check | 14, 17, 20, 20 |
-| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | own check | 14, 17, 20, 20 |
-| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | own check | 14, 17, 20, 20 |
-| outline | 29,270 to 29,870 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | sign-off goal | 14, 17, 20, 20 |
-| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,615 | sign-off | 14, 17, 20, 20 |
-| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | own check | 14, 17, 20, 20 |
-| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 20 |
-| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 20 |
-| worst override bubbles | <= 3 | - | - | 2 | 2 | sign-off bench | -, -, 20, 20 |
-| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 20 |
-| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 19 |
-| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 19 |
-| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | sign-off | 14, 17, 20, 20 |
-| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.179 mW | sign-off | 14, 17, 20, 20 |
+| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | sign-off | 14, 17, 20, 22 |
+| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | sign-off | 14, 17, 20, 22 |
+| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | sign-off | 14, 17, 20, 22 |
+| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets) | - | - | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | sign-off | -, -, 20, 22 |
+| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | sign-off | -, -, 20, 22 |
+| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | own check | 14, 17, 20, 22 |
+| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | own check | 14, 17, 20, 22 |
+| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 22 |
+| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | own check | 14, 17, 20, 22 |
+| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% (10.2 mV) | sign-off | 14, 17, 20, 22 |
+| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | own check | 14, 17, 20, 22 |
+| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | own check | 14, 17, 20, 22 |
+| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | own check | 14, 17, 20, 22 |
+| outline | 29,270 to 29,870 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | sign-off goal | 14, 17, 20, 22 |
+| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,687 | sign-off | 14, 17, 20, 22 |
+| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | own check | 14, 17, 20, 22 |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 22 |
+| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 22 |
+| worst override bubbles | <= 3 | - | - | 2 | 2 | sign-off bench | -, -, 20, 22 |
+| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 22 |
+| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 22 |
+| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 22 |
+| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | sign-off | 14, 17, 20, 22 |
+| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.189 mW | sign-off | 14, 17, 20, 22 |
 
 Release 1.0's figures come from run 14 on cfa2686, release 1.1's from run 17
-on 4df53f2, and those of the ECO columns from run 20 on c91159e. The release
-commits 45c957a and 11ad003 leave the build inputs of 4df53f2 and c91159e
-unchanged, and run 20 rebuilt both released databases byte for byte. Coverage
-is run 12's, on the RTL and bench that releases 1.0 and 1.1 share. With the
-ECO the worst setup path runs through the guard, from `u_ftq.enqueue_pointer`
-into the history (850 MHz) and into the return stack (1ghz).
+on 4df53f2, release 1.2's from run 20 on c91159e and release 1.3's from run 22
+on 955726a. Each release commit leaves the build inputs of the run's commit
+unchanged, and runs 20 and 22 rebuilt the earlier released databases byte for
+byte. Coverage of releases 1.0 and 1.1 is run 12's, on the RTL and bench that
+they share. With the ECO the worst setup path runs through the guard, from
+`u_ftq.enqueue_pointer` into the history (850 MHz) and from
+`u_ftq.commit_pointer` into the bimodal table's macro (1ghz).
 
 ## Release status
 
@@ -65,26 +65,28 @@ into the history (850 MHz) and into the return stack (1ghz).
 | 1.0 | cfa2686 | 850 MHz | none | 14, 15 |
 | 1.1 | 45c957a | 850 MHz (release 1.0's database) and 1ghz | none | 17, 18 |
 | 1.2 | 11ad003 | 850 MHz | `stale_redirect` | 19, 20 |
+| 1.3 | the commit that records run 22 | 1ghz | `stale_redirect` | 21, 22 |
 
-Release 1.2 is the product now. It empties the FTQ and restarts the path on a
-redirect or correction that names an entry the queue no longer holds, where
-releases 1.0 and 1.1 left the queue's pointers corrupt
-([Sirente-BPU interface](doc/interface.rst), "Entries the FTQ does not hold").
-On a clean checkout of c91159e, `make signoff ECO=stale_redirect
-SIGNOFF_ARGS=--record` rebuilt release 1.0's database byte for byte, applied
-the ECO and gave SIGNOFF PASS with every own check passing (run again alone on
-the same build after running out of memory beside the 1ghz run). The release
-run then passed on 11ad003 (run 20).
-
-**The 1ghz grade with the ECO is not signed off.** Its sign-off gave SIGNOFF
-OPEN with only `slack` and `rebuilt` open, as signoff/pending lists, so the
-1ghz grade stays release 1.1, without the guard (runs 19 and 20).
+Releases 1.2 (850 MHz) and 1.3 (1ghz) are the product now. Both empty the FTQ
+and restart the path on a redirect or correction that names an entry the
+queue no longer holds, where releases 1.0 and 1.1 left the queue's pointers
+corrupt ([Sirente-BPU interface](doc/interface.rst), "Entries the FTQ does not
+hold"). On a clean checkout of 955726a, `make signoff ECO=stale_redirect
+GRADE=1ghz SIGNOFF_ARGS=--record` rebuilt release 1.1's database byte for byte,
+applied the ECO and gave SIGNOFF PASS with every own check passing (run 22).
+At 1 GHz the guard's paths needed more than its gates: the ECO script also
+takes the loads with slack off the failing paths behind 72 buffers and swaps
+27 released cells to SLVT in place, with no released cell moved or resized
+(run 21).
 
 The ECO's changes are patches in `eco/stale_redirect/` on release 1.0's locked
 RTL, testbench and model. `make eco ECO=stale_redirect` builds it into
-`build/eco/stale_redirect/`, and its views are in `views/stale_redirect/`.
-[Sirente-BPU integration notes](doc/integration.rst), "Release 1.2", gives the
-changes at the boundary. Releases are named by their commits, without tags.
+`build/eco/stale_redirect/` (`build/1ghz/eco/stale_redirect/` with
+`GRADE=1ghz`), and its views are in `views/stale_redirect/` and
+`views/1ghz/stale_redirect/`.
+[Sirente-BPU integration notes](doc/integration.rst), "Release 1.2" and
+"Release 1.3", give the changes at the boundary. Releases are named by their
+commits, without tags.
 
 ## What is closed and open
 
@@ -92,13 +94,12 @@ Closed: the specification, interface and review table (doc/), the RTL of every
 unit at full size with all 13 macros, the self-checking testbench with its
 reference model, the constraints of both modes, the flow from synthesis to the
 hand-off views, the own checks, a passing whole sign-off of each speed grade,
-and the `stale_redirect` ECO of the 850 MHz grade with its interface text,
-review, bench test, design fault and sign-off configuration.
+and the `stale_redirect` ECO of both grades with its interface text, review,
+bench test, design fault and sign-off configurations.
 
 Open, each item with its cause in
 [Sirente-BPU integration notes](doc/integration.rst), "Known limitations":
 
-- The 1ghz grade with the ECO misses setup by 45.7 ps at SS (run 19).
 - Releases 1.0 and 1.1 have no guard against a redirect on a committed entry.
 - The guard's limits with a reused index and an entry a redirect removed.
 - The bench leaves the history and return stack after such a redirect unchecked.
@@ -130,6 +131,7 @@ about 40 minutes, run only in `make signoff`.
 | `make signoff` | a clean rebuild, the whole sign-off and the own checks |
 | `make checks checks-cases` | the own checks and their bad-input cases |
 | `make eco ECO=stale_redirect` | the ECO on the grade's released database, in `build/eco/stale_redirect/` |
+| `make report-eco-paths ECO=stale_redirect` | the ECO'd layout's failing setup paths at SS on the sign-off run's parasitics, grouped by register |
 
 Each of these takes `GRADE=1ghz` for the 1ghz grade, which builds in
 `build/1ghz/`, and `make signoff ECO=stale_redirect` signs off the ECO on the
