@@ -28,9 +28,10 @@ that runs 18 and 20 give, and its LEF and Liberty views equal
    76c597460fb1f592...  build/1ghz/eco/stale_redirect/final.odb  (release 1.3)
    2115adb61d016f85...  build/1ghz/eco/stale_redirect/final.def
 
-The 850 MHz grade was rebuilt from a clean checkout of 0d75c65, whose ECO
-script is that of 955726a. ``make layout`` gave release 1.0's ``final.odb``
-(``9b9105e5abb6a900...``) and views, and ``make eco ECO=stale_redirect`` gave
+The 850 MHz grade was rebuilt from a clean checkout of 3df256d, where
+``make layout`` gave release 1.0's ``final.odb`` (``9b9105e5abb6a900...``) and
+views. Moved to 0d75c65, whose ECO script is that of 955726a, the checkout
+redid only the ECO's stages, and ``make eco ECO=stale_redirect`` gave
 release 1.2's ``final.odb`` (``5295915d9cbda7e3...``) and ``final.def``
 (``57363a6c072d1830...``), byte for byte as run 20 built them, with views
 equal to ``views/stale_redirect/``. The 850 MHz ECO meets its setup target
@@ -85,7 +86,54 @@ The own checks then ran on the ECO'd database:
 
 The clock tree's figures are within 0.1 ps of release 1.1's. The ECO kept
 every clock-tree cell and sink, as ``frozen`` shows, though 9 of the 27
-swapped cells are registers, whose clock pins load 0.014 fF more at SS. The new buffers and the swapped cells take the SLVT share
-from 8.79% to 8.98%. The padding check covers the 115 new cells, which are
-placed with the flow's padding and legalized.
+swapped cells are registers, whose clock pins load 0.014 fF more at SS. The
+new buffers and the swapped cells take the SLVT share from 8.79% to 8.98%. The
+padding check covers the 115 new cells, which are placed with the flow's
+padding and legalized.
 
+Every bad-input case failed its check as it must (manufacturability 4, clock
+tree 1, Vt 1, clock gating 2, scan shift 1, four-state 1, abstract 2, SDC views
+2), and ``make signoff`` ended with exit 0.
+
+Release runs
+------------
+
+The checkout was then moved to 4f6a1e8, which adds these records, the recorded
+figures in runs/signoff.csv, the README and the integration notes. No stage
+input changed, so the build stood. On it:
+
+.. code-block:: text
+
+   signoff run signoff/sirente_bpu_1ghz_stale_redirect.toml --release --out build/signoff_release13
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  slack        36 of 36 items passed, 505 s
+   PASS  frozen       6 of 6 items passed, 542 s
+   PASS  drc          3 of 3 items passed, 1403 s
+   PASS  mutants      2 of 2 items passed, 1434 s
+   PASS  ir           2 of 2 items passed, 1808 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 363 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_1ghz_stale_redirect: 32 passed; not applicable: antenna, levels
+
+The 850 MHz ECO configuration was run the same way on the checkout of the
+850 MHz grade, moved to 4f6a1e8:
+
+.. code-block:: text
+
+   signoff run signoff/sirente_bpu_stale_redirect.toml --release --out build/signoff_release12
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  slack        36 of 36 items passed, 527 s
+   PASS  frozen       6 of 6 items passed, 603 s
+   PASS  drc          3 of 3 items passed, 1351 s
+   PASS  mutants      2 of 2 items passed, 1409 s
+   PASS  ir           2 of 2 items passed, 1670 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 287 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_stale_redirect: 32 passed; not applicable: antenna, levels
+
+Release 1.3 is commit 4f6a1e8. Release 1.2 stays 11ad003, whose database and
+views the current ECO script rebuilds byte for byte.

@@ -65,7 +65,7 @@ they share. With the ECO the worst setup path runs through the guard, from
 | 1.0 | cfa2686 | 850 MHz | none | 14, 15 |
 | 1.1 | 45c957a | 850 MHz (release 1.0's database) and 1ghz | none | 17, 18 |
 | 1.2 | 11ad003 | 850 MHz | `stale_redirect` | 19, 20 |
-| 1.3 | the commit that records run 22 | 1ghz | `stale_redirect` | 21, 22 |
+| 1.3 | 4f6a1e8 | 1ghz | `stale_redirect` | 21, 22 |
 
 Releases 1.2 (850 MHz) and 1.3 (1ghz) are the product now. Both empty the FTQ
 and restart the path on a redirect or correction that names an entry the
