@@ -119,8 +119,8 @@ It runs the sign-off command's source checks on the base copy and, beside them,
 on the ECO's patched copy without coverage. It then runs the flow through
 global placement and scan stitching with the floorplan check, the equivalence
 proof of the stitched netlist against the RTL, and the early sign-off in both
-modes, with the 1ghz grade's flow beside it. On a clean checkout of 48bb464
-and an otherwise idle machine, `.ci/run` passed in 853 s, within the 20
+modes, with the 1ghz grade's flow beside it. On a clean checkout of 0cdcf87
+and an otherwise idle machine, `.ci/run` passed in 898 s, within the 20
 minutes that CI should take. Routed layouts and whole sign-offs, which take
 about 40 minutes, run only in `make signoff`.
 
