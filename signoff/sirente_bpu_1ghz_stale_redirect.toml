@@ -48,6 +48,11 @@ reason = "The ECO adds gates and moves loads onto them, so netlist and logic mus
 #   the first layout's failing paths, path by path, in the router's extraction
 #   (118 in sign-off's), which the ECO's repair reads
 # No cell is removed or moved.
+# The estimate of 19 buffers fell short, and the signed-off attempt E placed 72.
+# Its buffer step puts one at every stage of 20 ps or more with two or more
+# loads on a failing path, ahead of the loads with 40 ps to spare, where the
+# estimate counted only stages of 30 ps or more. Its 115 added cells stay
+# within the goal, which is left as it was.
 [[goal]]
 figure = "cells_added"
 max = 124
