@@ -19,6 +19,11 @@ RTL_FILES := $(wildcard rtl/*.v)
 endif
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
+# An outline variant synthesizes a patched copy of the sources
+ifneq ($(strip $(RTL_SOURCE)),)
+RTL_FILES := $(patsubst rtl/%,$(RTL_SOURCE)/rtl/%,$(RTL_FILES))
+endif
+
 .PHONY: synth equiv equiv-placed
 
 synth: $(SYNTH_NETLIST)
