@@ -28,6 +28,24 @@ ECO_DIR := $(GRADE_DIR)/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 SIGNOFF_NAME := $(SIGNOFF_NAME)_$(ECO)
 endif
+# Outline variant: OUTLINE=NAME lays out release 1.2's function (the sources with
+# the stale_redirect patches, as eco-src builds them) on another outline, with
+# the settings of flow/outline_NAME.tcl over the released ones, in a folder of its own
+OUTLINE ?=
+ifneq ($(strip $(OUTLINE)),)
+ifneq ($(strip $(GRADE)$(ECO)),)
+$(error OUTLINE=$(OUTLINE) builds at release 1.0's grade with no ECO)
+endif
+ifeq ($(wildcard flow/outline_$(OUTLINE).tcl),)
+$(error no settings flow/outline_$(OUTLINE).tcl for OUTLINE=$(OUTLINE))
+endif
+OUTLINE_ECO := stale_redirect
+RTL_SOURCE := build/eco/$(OUTLINE_ECO)/src
+GRADE_DIR := build/$(OUTLINE)
+SIGNOFF_NAME := sirente_bpu_$(OUTLINE)
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+endif
+export FLOW_OUTLINE := $(strip $(OUTLINE))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 ifeq ($(wildcard constraints/grade_$(CLOCK_GRADE).sdc),)
 $(error no period file constraints/grade_$(CLOCK_GRADE).sdc for GRADE=$(GRADE))
@@ -52,7 +70,7 @@ export FLOW_SDC := constraints/func.sdc
 
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
-FLOW_COMMON := flow/config.tcl flow/common.tcl
+FLOW_COMMON := flow/config.tcl flow/common.tcl $(OUTLINE_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 .PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-sources ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-early-grade check-floorplan check-floorplan-cases FORCE
@@ -100,11 +118,11 @@ $(STAMPS)/10_route_spef: $(STAMPS)/10_route flow/extract.tcl $(FLOW_COMMON) FORC
 	$(hash_inputs)
 $(STAMPS)/11_eco: $(STAMPS)/10_route_spef flow/eco.tcl $(FLOW_COMMON) $(FLOW_HOOKS)/trunk_layers.tcl FORCE
 	$(hash_inputs)
-$(STAMPS)/gds: $(STAMPS)/11_eco flow/gds.py flow/config.tcl FORCE
+$(STAMPS)/gds: $(STAMPS)/11_eco flow/gds.py flow/config.tcl $(OUTLINE_SETTINGS) FORCE
 	$(hash_inputs)
 $(STAMPS)/views: $(STAMPS)/11_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
-$(STAMPS)/picture: $(STAMPS)/7_place flow/picture.tcl flow/config.tcl FORCE
+$(STAMPS)/picture: $(STAMPS)/7_place flow/picture.tcl flow/config.tcl $(OUTLINE_SETTINGS) FORCE
 	$(hash_inputs)
 
 # Stages, each redone only when its stamp changes
@@ -279,6 +297,16 @@ design-variants:
 
 check-design-variants:
 	python3 scripts/design_variants.py --check
+
+# An outline variant's patched sources, built by eco-src
+ifneq ($(strip $(OUTLINE)),)
+.PHONY: outline-src
+outline-src:
+	$(MAKE) --no-print-directory eco-src ECO=$(OUTLINE_ECO) OUTLINE=
+
+$(RTL_SOURCE)/rtl/%.v: outline-src
+	@test -f $@
+endif
 
 # Patched copy of the RTL, testbench and model for an ECO
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))

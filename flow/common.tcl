@@ -114,6 +114,24 @@ proc plan_m8_pairs {} {
   return $offsets
 }
 
+# Put one M8 strap on a rail of its own net in each band too narrow for a pair
+proc plan_m8_straps {} {
+  set core_ly [microns [[[block] getCoreArea] yMin]]
+  set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+  set straps {}
+  foreach band [free_bands $::m8_clearance] {
+    lassign $band y1 y2
+    set rail [expr {round((($y1 + $y2) / 2.0 - $core_ly) / $row_height)}]
+    set center [expr {$core_ly + $rail * $row_height}]
+    if {$center - $::m8_width / 2.0 < $y1 || $center + $::m8_width / 2.0 > $y2} {
+      continue
+    }
+    set net [expr {$rail % 2 ? $::power_net : $::ground_net}]
+    lappend straps [list [expr {$center - $::m8_width / 2.0 - $core_ly}] $net]
+  }
+  return $straps
+}
+
 # Pad every cell with five or more signal pins, as the kit's LEF gives them
 proc apply_padding {{report 0}} {
   set masters {}

@@ -98,6 +98,7 @@ set strap_layers {M8 M9}
 set m8_width 0.1
 set m8_spacing 0.71
 set m8_clearance 0.54
+set m8_straps pairs
 set m9_width 0.4
 set m9_spacing 1.2
 set m9_pitch 32.4
@@ -179,3 +180,8 @@ foreach tag $vt_tags {
 }
 # The kit's SRAM and register file models have no layout
 set empty_gds_cells {fakeram* fakeregfile*}
+
+# Settings of an outline variant over these
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  source [file join [file dirname [info script]] outline_$::env(FLOW_OUTLINE).tcl]
+}

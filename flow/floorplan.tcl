@@ -163,9 +163,15 @@ foreach item $planned {
 }
 
 # Drop the rows under the M8 straps, whose rails could not reach M9 there
-foreach offset [plan_m8_pairs] {
+if {$m8_straps eq "single"} {
+  set corridors [lmap strap [plan_m8_straps] {list [lindex $strap 0] 0.0}]
+} else {
+  set corridors [lmap offset [plan_m8_pairs] {list $offset [expr {$m8_width + $m8_spacing}]}]
+}
+foreach corridor $corridors {
+  lassign $corridor offset reach
   set y1 [dbu [expr {$core_ly + $offset + $m8_width / 2.0 - $row_height}]]
-  set y2 [dbu [expr {$core_ly + $offset + $m8_width / 2.0 + $m8_width + $m8_spacing + $row_height}]]
+  set y2 [dbu [expr {$core_ly + $offset + $m8_width / 2.0 + $reach + $row_height}]]
   set dropped 0
   foreach row [[block] getRows] {
     set box [$row getBBox]

@@ -83,9 +83,19 @@ set core_lx [microns [$core_box xMin]]
 set core_ly [microns [$core_box yMin]]
 set core_width [microns [$core_box dx]]
 set core_height [microns [$core_box dy]]
-foreach offset [plan_m8_pairs] {
-  puts [format "M8 pair from y %.3f um" [expr {$core_ly + $offset}]]
-  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $core_height -offset $offset
+if {$m8_straps eq "single"} {
+  set m8_offsets [plan_m8_straps]
+  foreach strap $m8_offsets {
+    lassign $strap offset net
+    puts [format "M8 strap of %s from y %.3f um" $net [expr {$core_ly + $offset}]]
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $core_height -offset $offset -nets $net
+  }
+} else {
+  set m8_offsets [plan_m8_pairs]
+  foreach offset $m8_offsets {
+    puts [format "M8 pair from y %.3f um" [expr {$core_ly + $offset}]]
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $core_height -offset $offset
+  }
 }
 
 # Find the reserved tracks and the free track midway between each two of them
@@ -139,6 +149,7 @@ foreach position [plan_straps $m9_pitch $pair_span] {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Macro grids: via stacks from the M4 pins to the M9 straps above

@@ -6,6 +6,9 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build
 
 # Targets of the specification
 set target_utilization 0.52
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "compact"} {
+  set target_utilization 0.60
+}
 set target_aspect 1.5
 set target_chains 12
 set target_signal_top 7
