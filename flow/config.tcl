@@ -171,6 +171,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # Routed repair
 set eco_setup_margin 0
 set eco_hold_margin 5
+set trunk_route_rounds 3
 
 # GDS merge
 set klayout_tech $platform_dir/KLayout/asap7.lyt

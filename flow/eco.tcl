@@ -92,15 +92,21 @@ if {[violations]} {
 # The router may drop to a pin from a trunk wire that runs past it rows away,
 # on a layer below the trunk layers. Block that layer beyond the nearest pin's
 # landing window, for one more pitch of the lowest trunk layer, and route the
-# net again, so that its trunk wire comes down within the window. The blocks are
-# taken out once the net is routed.
+# net again, so that its trunk wire comes down within the window. A net that
+# strays elsewhere is blocked there too in the next round, with the earlier
+# blocks kept. The blocks are taken out once the nets are routed.
 set trunk_nets [clock_trunk_nets]
 set strays [trunk_strays $trunk_nets]
-if {[llength $strays] > 0} {
+set blocks {}
+set round 0
+while {[llength $strays] > 0} {
+  incr round
+  if {$round > $trunk_route_rounds} {
+    fail "[llength $strays] trunk shapes still leave the trunk layers beyond a landing, first on [[lindex $strays 0 0] getName]"
+  }
   tool_hook trunk_layers
   set tech [[ord::get_db] getTech]
   set margin [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getPitch]
-  set blocks {}
   set stray_nets [dict create]
   foreach stray $strays {
     lassign $stray net layer x1 y1 x2 y2 window
@@ -120,7 +126,7 @@ if {[llength $strays] > 0} {
       lappend blocks [odb::dbObstruction_create [block] [$tech findLayer $layer] {*}$band]
     }
   }
-  puts "[dict size $stray_nets] trunk nets leave the trunk layers: routing them again under [llength $blocks] blocks"
+  puts "round $round: [dict size $stray_nets] trunk nets leave the trunk layers: routing them again under [llength $blocks] blocks"
   global_route -start_incremental
   foreach net [dict keys $stray_nets] {
     set wire [$net getWire]
@@ -136,12 +142,11 @@ if {[llength $strays] > 0} {
     -output_drc $build_dir/11_eco.drc.rpt \
     -or_seed $route_seed \
     -verbose 1
+  set strays [trunk_strays $trunk_nets]
+}
+if {$round > 0} {
   foreach block $blocks {
     odb::dbObstruction_destroy $block
-  }
-  set left [trunk_strays $trunk_nets]
-  if {[llength $left] > 0} {
-    fail "[llength $left] trunk shapes still leave the trunk layers beyond a landing, first on [[lindex $left 0 0] getName]"
   }
   puts "trunk nets: every landing within its window"
   detailed_route -check_only -output_drc $build_dir/11_eco.check.rpt
