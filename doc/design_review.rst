@@ -184,7 +184,7 @@ argument, and each prints ``FIGURE override_bubbles`` and
 Review of the stale_redirect ECO
 --------------------------------
 
-Release 1.2's ECO (``stale_redirect``) was reviewed by an engineer with no part
+Release 1.2's ECO (``stale_redirect``) was reviewed by a reviewer with no part
 in it, from the interface's sections "Back-end redirect", "Commit and update"
 and "Where requests meet" and the ECO's plan alone. The review worked concrete
 cases through them for about ten minutes and stopped at five faults. The ECO
@@ -261,3 +261,71 @@ test is ``+test=stale_redirect``, which runs with ``ftq_full_redirect`` and
        is unchanged for the reason given in E4.
      - Not checked: the bench runs in two-state Verilator, and the four-state
        check sends no such redirect
+
+Review of the compact derivative
+--------------------------------
+
+The compact derivative's floorplan section of the specification was reviewed
+before any detailed routing, by a reviewer with no part in it, from the
+requirements, the specification and the derivative's plan alone. The review
+recomputed the section's figures from the kit's LEF views and reported two
+serious faults and three minor ones. The section under review had 22 um
+channels and a 68.24 um center.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - Release 1.2's 6,201 um2 of center cells with padding on 8,322 um2 of
+       rows is 74.5%. The raised placement target of 0.70 only caps bins, so it
+       lets the center pack denser. Cells that leave must cross an 18.9 um
+       column wall, and the tree, hold and repair cells that come later stay
+       beside their sinks, so the center would end near 72%.
+     - Channels narrowed to their 20 um routing minimum, which widens the
+       center to 72.24 um (8,826 um2 of rows, 70.3% at release 1.2's load).
+       The text no longer claims that the target empties the center.
+     - runs/23, attempts A and B: density by region after placement and the
+       clock tree, and global-route overflow
+   * - C2
+     - high
+     - The requirements set the outline from 52% starting utilization. The
+       section sizes from 60% and says that every other target holds, without
+       naming where 60% comes from.
+     - The section states that the next core's slot sets the derivative's
+       outline, that its own limits hold the die to 25,300 to 26,100 um2, and
+       that the floorplan check holds it to 60%. The halo is a layout setting,
+       not a target.
+     - The floorplan check at 60%, and sign-off's ``die_area_um2`` goal
+   * - C3
+     - low
+     - The tap rule gives no tap to a row under 14 um, yet the 7.3 um rows
+       beside the two 256x32 macros carry 196 um2 of cells.
+     - None needed. Every row gets a tap cell at each end, and attempt A's
+       placement has a tap cell in each of its 2,119 rows, the 629 rows under
+       14 um among them. The section says so.
+     - runs/23, attempt A
+   * - C4
+     - low
+     - The rail drop was scaled by the ratio of the dies (1.15). A rail's drop
+       follows the density of its own region, and the center's load rises by
+       74.5 / 60.1 = 1.24.
+     - The section scales by the center's density, 70.3 / 60.1 = 1.17 once the
+       center is widened, which gives about 3.3 mV on the rails.
+     - Sign-off's static IR drop on the routed derivative
+   * - C5
+     - low
+     - The clock distance of 175 um counted only the x distance. Along M6 and
+       M7 the far corner is 241 um away, which is about 61 ps of unbuffered
+       wire, not under 40 ps. The released pin table gave 118 back-end ports
+       where the block has 119, and the density table's columns did not add up.
+     - Text corrected: 241 um and about 300 ps of insertion, 119 back-end ports
+       in both tables, and a row for the west columns. The column gaps stand
+       at 1.39 and 1.34 um, since the macros are moved onto the pin tracks.
+     - The own clock-tree check on the routed derivative

@@ -592,7 +592,7 @@ Pins
 edge          ports               count  spread
 ============  ==================  =====  ======================================
 north         ``fetch_*``         148    over the center, about 0.59 um apart
-south         ``be_*``            118    over the center, about 0.73 um apart
+south         ``be_*``            119    over the center, about 0.73 um apart
 west          ``reg_*``, clocks,  102    over the full height
               resets, ``scan_*``
 ============  ==================  =====  ======================================
@@ -737,6 +737,129 @@ data derate, 724 ps after it. The back end's 225 ps still holds the redirect's
 2:1 mux into ``pc`` (about 175 ps), and ``rst_n`` reaches every ``clk`` flop
 through its buffer tree alone, so these two port groups bind first at this
 grade.
+
+Compact derivative
+------------------
+
+The derivative ``sirente_bpu_compact`` carries release 1.2's function into the
+next core's smaller slot. It is the RTL with the stale-redirect patches,
+synthesized afresh so that the guard is placed with the rest, and laid out at
+850 MHz. Only the outline changes: the next core's floorplan gives the block a
+slot of the same 1.5:1 shape, sized from 60% starting utilization in place of
+52%, and the derivative's limits hold its die between 25,300 and 26,100 um2.
+Every other target of the released block holds unchanged. It builds with
+``OUTLINE=compact`` into ``build/compact/``, takes its layout settings from
+``flow/outline_compact.tcl`` over the released ones, and signs off with
+``signoff/sirente_bpu_compact.toml``. The floorplan check holds it to 60%.
+
+Outline
+^^^^^^^
+
+The patched netlist has 7,234.5 um2 of cells, and with the 7,826.8 um2 of
+macros the core must hold 15,061.3 um2 at 60%, which is 25,102 um2. The same
+floorplan script rounds to 477 rows and 3,597 sites, which gives a core of
+194.238 x 128.790 um (25,016 um2, 60.2%) and a die of 196.398 x 130.950 um
+(25,719 um2, aspect 1.500). The released die is 210.60 x 140.40 um (29,568 um2).
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+The data flow is unchanged, so the arrangement is too: BTB and ITTAGE in the
+west pair, TAGE, base and corrector in the east pair, and the FTQ metadata
+macro at the south of the center, 5.4 um above the core edge. Three 42 um
+macros in a column take 126 um of the 128.79 um, so the top macro is placed
+at the core's top edge, the bottom macro at its bottom edge, and the middle
+one centered. Once each macro is moved onto the pin tracks, the gaps are
+1.39 um and 1.34 um. They lie inside the halos and hold no row, so each column
+is a wall of macros across the whole height. Pins face their channel as before.
+
+Halos, taps and channels
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each column now runs the full height, so every um of halo along one side of a
+column costs 128.8 um2 of rows. At the released 2.16 um the eight column sides
+would take 2,225 um2, 14% of the free rows. The derivative uses a 1.08 um halo
+(20 sites). That still keeps the first via of every pin escape beside the
+macro's M4 pins clear of cells, since the escapes leave on M4 above the cells'
+M1 and M2.
+
+The released tap rule is kept: the west strip must be at least 14 um plus the
+halo, 15.08 um, and it is 15.12 um (280 sites). Every row also gets a tap cell
+at each end, so the 7.3 um rows beside the two 256x32 macros are tapped too.
+
+The channel's routing derivation does not depend on the height. About 250
+wires run along a channel, at 40% of 31 tracks per um, which takes 20 um. The
+released block gave each channel 2 um more. The derivative takes the 20 um
+minimum, which leaves 17.84 um of rows in each, because the center needs those
+rows more. The center then takes 194.24 - 15.12 - 2 x 53.44 = 72.24 um,
+against 81.36 um in the released block.
+
+Density by region
+^^^^^^^^^^^^^^^^^
+
+Release 1.2's routed cells, padding included, set the load of each region. The
+derivative's rows are those that its floorplan leaves. The table gives the
+density that each region would reach if it kept release 1.2's cells.
+
+=================  =================  ================  ===============  =========
+region             release 1.2 cells  release 1.2 rows  compact rows     compact
+                   with padding       and density       (um2)            density
+                   (um2)              (um2)
+=================  =================  ================  ===============  =========
+west strip         860                1,904 (45.2%)     1,786            48.2%
+west channel       1,471              2,396 (61.4%)     2,276            64.6%
+west columns       12                 18                0                \-
+center             6,201              10,313 (60.1%)    8,826            70.3%
+east columns       196                563 (34.8%)       610              32.1%
+east channel       1,298              2,384 (54.5%)     2,264            57.3%
+all                10,037             17,579 (57.1%)    15,763           63.7%
+=================  =================  ================  ===============  =========
+
+The core as a whole must run near 64%, so the global placement target is 0.70
+in place of 0.62, since a target under the average can't be met. The target
+does not empty the center. The wider center does that, and the placer moves
+only the overflow of single bins across the column walls. The center's rows
+and the west channel's are the densest, and the layout runs judge them at
+placement and global route (runs/23).
+
+Pins
+^^^^
+
+The pins keep their sides and their order along each edge. The 148 fetch
+ports are spread over the center on the north edge (72.24 um, 0.49 um apart,
+about ten M5 tracks), the 119 back-end ports over the center on the south
+edge (0.61 um apart) and the 102 west ports over the full height (1.26 um
+apart).
+
+Power grid
+^^^^^^^^^^
+
+The M9 pairs follow the released rule (a pair at most 32.4 um apart in every
+row segment and at least two over every macro), and the power-grid stage
+places them by that rule. An M8 pair is 0.91 um wide and keeps 0.54 um from
+the macros, so that the macros' own via stacks pass, and the 1.34 um gaps
+can't hold one. Each gap holds a single 0.1 um M8 strap instead, on a rail of
+its own net (ground in the lower gap, power in the upper), and the two rows
+under each strap are dropped outside the columns. One strap of each net ties
+every M9 pair of that net together.
+
+The same power flows through a smaller core. The rails carry the current of
+the cells along them, so the drop on a rail scales with the density of its
+region. In the center that is 70.3 / 60.1 = 1.17 times the released load,
+which takes the rails' 2.8 mV to about 3.3 mV. The macros' stacks are
+unchanged. The static drop is expected near the released 1.2%, and sign-off
+measures it.
+
+Clocking
+^^^^^^^^
+
+The clock enters at the middle of the west edge, and the trunk runs on M6 and
+M7 as before. The farthest sinks, at the east channel's far corner, lie about
+176 um east and 64 um north of the pin, 241 um along M6 and M7 (259 um in the
+released block). A minimum-width M6 wire of that length has about 2.9 kOhm and
+42 fF, about 61 ps unbuffered. With six buffer levels of 30 to 40 ps each at SS
+the insertion delay comes to about 300 ps, under the 350 ps limit. Skew is held
+to 80 ps with the macro clock pins, and the own clock-tree check measures both.
 
 Manufacturability rules
 -----------------------

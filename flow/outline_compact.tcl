@@ -4,6 +4,7 @@
 set start_utilization 0.60
 set macro_halo 1.08
 set west_strip 15.12
+set macro_channel 20.0
 
 # Power grid
 # The gaps between macro rows hold a single strap each, ground in the lower and
