@@ -73,7 +73,7 @@ LOGS := $(FLOW_BUILD)/logs
 FLOW_COMMON := flow/config.tcl flow/common.tcl $(OUTLINE_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-sources ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-early-grade check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-sources ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-compact ci-early-grade check-floorplan check-floorplan-cases FORCE
 FORCE:
 
 # Stamps hold a hash of each stage's inputs and change only when their content does,
@@ -236,18 +236,25 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 ci-grade:
 	$(MAKE) --no-print-directory ci-flow ci-early GRADE=1ghz
 
-# Release 1.0's early sign-off and the 1ghz grade side by side, each with a log
-# of its own that is shown when both have ended. The early sign-offs run their
-# timing sessions one thread each, so together they keep CI within 20 minutes.
+# The compact derivative through scan stitching, with its floorplan check and early sign-off
+ci-compact:
+	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact
+
+# Release 1.0's early sign-off, the 1ghz grade and the compact derivative side
+# by side, each with a log of its own that is shown when all have ended. The
+# early sign-offs run their timing sessions one thread each, so together they
+# keep CI within 20 minutes.
 CI_LOGS := build/ci
 ci-early-grade:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory ci-early > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
 	$(MAKE) --no-print-directory ci-grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-compact > $(CI_LOGS)/compact.log 2>&1 & compact=$$!; \
 	status=0; \
 	wait $$early || { status=1; echo "ci-early failed"; }; \
 	wait $$grade || { status=1; echo "ci-grade failed"; }; \
-	cat $(CI_LOGS)/early.log $(CI_LOGS)/grade.log; \
+	wait $$compact || { status=1; echo "ci-compact failed"; }; \
+	cat $(CI_LOGS)/early.log $(CI_LOGS)/grade.log $(CI_LOGS)/compact.log; \
 	exit $$status
 
 # The stale_redirect ECO's sources on its patched copy: lock, design
