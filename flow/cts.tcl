@@ -73,10 +73,18 @@ foreach name $macro_buffers {
   set driver [[[$input getNet] getFirstOutput] getInst]
   if {$arrival > $register_mean - $macro_clock_lead / 2.0 && [string match BUF* [[$driver getMaster] getName]]} {
     set upper [[$driver findITerm A] getNet]
+    set leaf_net [$input getNet]
     unset_dont_touch [get_cells $name]
     $input disconnect
     $input connect $upper
     set_dont_touch [get_cells $name]
+
+    # Take out the leaf buffer if the macro was its only load
+    if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+      puts "took out [$driver getName], which drove $name alone"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf_net
+    }
     estimate_parasitics -placement
     set moved [get_property $output_pin arrival_max_rise]
     puts [format "%s from %.1f to %.1f ps, on %s" [get_full_name $output_pin] $arrival $moved [$upper getName]]
