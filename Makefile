@@ -284,8 +284,9 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # Small layout picture for the README, scaled from the routed picture
-# (doc/layout.png for release 1.0, doc/layout_GRADE.png for a grade)
-LAYOUT_PICTURE := doc/layout$(if $(strip $(GRADE)),_$(GRADE)).png
+# (doc/layout.png for release 1.0, doc/layout_GRADE.png for a grade and
+# doc/layout_OUTLINE.png for an outline variant)
+LAYOUT_PICTURE := doc/layout$(if $(strip $(GRADE)),_$(GRADE))$(if $(strip $(OUTLINE)),_$(OUTLINE)).png
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.png
