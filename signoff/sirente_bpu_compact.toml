@@ -33,28 +33,30 @@ committed = "views/compact/sirente_bpu_*.lib"
 built = "build/compact/flow/views/sirente_bpu_*.lib"
 
 # Design faults that the bench must catch in every whole run, planted in the
-# frozen RTL or in the stale_redirect patch and carried into the patched copy
+# frozen RTL or in the stale_redirect patch and carried into the patched copy.
+# Each build clears OUTLINE, which make signoff OUTLINE=compact passes on, so
+# that the patched copy lands where design_stale_redirect.json reads it.
 [[fault]]
 patch = "tests/faults/redirect_keep_ignored.patch"
-build = "make eco-src ECO=stale_redirect"
+build = "make eco-src ECO=stale_redirect OUTLINE="
 fails = "bench:run/test=ftq_full_redirect,redirect_keep,stale_redirect"
 
 [[fault]]
 patch = "tests/faults/return_after_first_halfword.patch"
-build = "make eco-src ECO=stale_redirect"
+build = "make eco-src ECO=stale_redirect OUTLINE="
 fails = "bench:run/test=correction_race,slot_crossing"
 
 [[fault]]
 patch = "tests/faults/reset_registered.patch"
-build = "make eco-src ECO=stale_redirect"
+build = "make eco-src ECO=stale_redirect OUTLINE="
 fails = "bench:run/test=init_traffic,corrector_way3"
 
 [[fault]]
 patch = "tests/faults/btb_write_lost.patch"
-build = "make eco-src ECO=stale_redirect"
+build = "make eco-src ECO=stale_redirect OUTLINE="
 fails = "bench:run/test=commit_flood,update_whole"
 
 [[fault]]
 patch = "tests/faults/stale_redirect_guard_removed.patch"
-build = "make eco-src ECO=stale_redirect"
+build = "make eco-src ECO=stale_redirect OUTLINE="
 fails = "bench:run/test=ftq_full_redirect,redirect_keep,stale_redirect"
