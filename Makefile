@@ -298,6 +298,16 @@ REPORT_STAGE ?= 7_place
 report-paths:
 	STAGE=$(REPORT_STAGE) $(PNR) scripts/report_path_classes.tcl 2>&1 | grep -v -E '^\[(INFO|WARNING)'
 
+# Route demand and cell density maps, from a stage's route guides
+# (MAP_STAGE=9_groute by default) and the clock tree stage's placement
+.PHONY: maps
+MAP_STAGE ?= 9_groute
+MAPS := $(FLOW_BUILD)/maps
+maps: $(FLOW_BUILD)/$(MAP_STAGE).odb $(FLOW_BUILD)/8_cts.odb
+	mkdir -p $(MAPS)
+	STAGE=$(MAP_STAGE) GUIDES_OUT=$(MAPS)/$(MAP_STAGE).guides $(PNR) scripts/write_guides.tcl
+	python3 scripts/draw_maps.py --guides $(MAPS)/$(MAP_STAGE).guides --def $(FLOW_BUILD)/8_cts.def --prefix $(MAPS)/$(MAP_STAGE)
+
 # Design descriptions of the grades and ECOs, written from design.json
 .PHONY: design-variants check-design-variants
 design-variants:

@@ -136,6 +136,34 @@ Its trunk nets needed all three rounds of rerouting, and both checks passed
 (SS insertion 287.0 ps and skew 49.3 ps, no trunk, padding or reserved-track
 violation).
 
+Maps at global route
+--------------------
+
+``make maps`` draws two maps of a layout: the route demand of the router's
+guides at global route over the track supply of each gcell on M2 to M7
+(``scripts/write_guides.tcl``, ``scripts/draw_maps.py``), and the cell
+density after the clock tree in 2.16 um bins. Blue is empty, green half full,
+yellow 80% and red full or over. The guides also take the gcells beside each
+pin, so their demand runs above the router's own usage, and the maps compare
+layouts rather than give overflow. Release 1.0's layout is on the left and
+B2's on the right.
+
+.. image:: 23-route-demand.png
+
+.. image:: 23-cell-density.png
+
+=======================================  ===========  ===========
+figure                                   release 1.0  compact B2
+=======================================  ===========  ===========
+gcells over 80% of their tracks, M2-M7   2.8%         4.4%
+the same on M3, the busiest layer        31.8%        40.2%
+bins over 80% cell density               3.8%         8.6%
+=======================================  ===========  ===========
+
+The demand gathers in the east channel, where the TAGE, base and corrector
+read data meets the provider select, and in patches of the center. The west
+strip and the center's south, beside the FTQ metadata macro, stay light.
+
 The router's extraction against sign-off
 ----------------------------------------
 
@@ -162,7 +190,8 @@ What was not done
 -----------------
 
 No third floorplan was tried, since B met every figure at global route and at
-sign-off's slack check. The congestion was judged from the router's report of
-its tightest areas and the share of the die above 100%, not from a map,
-because the router draws no picture. The release 1.0 column is release 1.2's base
+sign-off's slack check. A and B were judged from the router's report of its
+tightest areas and the share of the die above 100%. The maps above were drawn
+later, for release 1.0 and B2 only. Power was measured at sign-off alone, not
+at placement or global route. The release 1.0 column is release 1.2's base
 layout, since release 1.2's guard was added to it by ECO after routing.

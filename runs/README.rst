@@ -258,3 +258,14 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 44,687
      - 9,073.9
+
+   * - `23 <23-compact-floorplan.rst>`_
+     - d40915e to 230ca81
+     - compact derivative: A and B to global route, B and B2 routed
+     - +101.0, +103.0, +100.0
+     - 0.0
+     - +10.2, +9.4, +9.1
+     - 0
+     - 0
+     - 43,693, 43,844, 43,817
+     - 8,998.2, 9,003.2, 8,998.1
