@@ -415,6 +415,18 @@ Design
 - The scan chains' wiring is longer, because the flops of one gate lie among
   those of others (routed wire +10%, run 13).
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+- The routed repair of the compact layout needed all three of its rounds to
+  bring its clock trunk nets back within their landing windows (run 23). A
+  later change to the layout may need more, and the stage then stops rather
+  than leave a trunk off M6 and M7.
+- The west channel holds its cells at 69.7% and the center at 66.6%, against
+  61.4% and 60.1% in release 1.2, and the east channel carries the most route
+  demand (run 23). An ECO on the derivative has less free room than one on
+  release 1.x.
+
 Speed grade 1ghz
 ----------------
 
@@ -590,3 +602,94 @@ from release 1.1's views, table by table:
   indices, so the comparison counts it as changed as a whole.
 - The area grows by 9.65 um2.
 
+
+Release 2.0: the compact derivative
+-----------------------------------
+
+Release 2.0 is ``sirente_bpu_compact``, release 1.2's function on the smaller
+slot of the next core ("Sirente-BPU specification", section "Compact
+derivative"). The RTL is release 1.2's, with the ``stale_redirect`` guard
+synthesized and placed with the rest, and the block runs at 850 MHz. Its ports,
+clocks, resets, port budgets, scan ports and register port are release 1.2's,
+and everything above holds for it except what this section gives. Its views are
+committed under ``views/compact/``, and ``make layout OUTLINE=compact`` builds
+all of them into ``build/compact/flow/views/``. Its figures come from the
+clean-checkout sign-off of runs/24 and the own checks on the same database.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 196.398 x 130.950 um (25,719 um2), against 210.600 x 140.400 um.
+Each port stays on its side and in its order along the edge. Only the spread
+changes with the shorter edges:
+
+=======  ===================  =====  ==========================  ==========================
+edge     ports                count  release 2.0 (um)            release 1.x (um)
+=======  ===================  =====  ==========================  ==========================
+north    ``fetch_*``          148    x from 69.640 to 141.878    x from 72.720 to 154.080
+south    ``be_*``             119    x from 69.640 to 141.878    x from 72.720 to 154.080
+west     ``reg_*``, clocks,   102    y from 1.080 to 129.870     y from 1.080 to 139.320
+         resets, ``scan_*``
+=======  ===================  =====  ==========================  ==========================
+
+The LEF abstract obstructs the same layers as before: M1 to M4, M7, M8, M9 and
+the implant layers over the whole block, and M5 and M6 except for a channel
+along each reserved track. All 1,023 reserved M5 tracks and all 511 reserved
+M6 tracks run whole from edge to edge and are open in the abstract, from
+track index 3 of the kit's track grid as before. The supply pins are 18 M9
+pairs, each 0.4 um wide with 1.2 um between the two straps, at other x
+positions than release 1.x's. Inside the block a single M8 strap in each of
+the two gaps between macro rows ties them (ground at y 43.69 um, power at
+y 87.16 um). Continue your grid on the M9 straps along their whole length.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views differ in every arc, because the layout is another. The
+tables are indexed differently too, so ``scripts/compare_port_views.py``
+compares each port group's worst arc at 20 ps of transition and 5 fF of load.
+Against release 1.2's views:
+
+- The ``clk`` minimum period falls from 1,153.5 to 1,071.1 ps at SS and from
+  845.7 to 818.1 ps at TT, and stays at 700 ps at FF.
+- The clock tree's latest arrival falls by 6 to 17 ps at every corner (at SS
+  from 304.7 to 293.0 ps).
+- Hold at the inputs: ``fetch_pd_valid`` needs 46.5 ps more at SS and 24.9 ps
+  more at TT, and ``be_redirect_valid`` 14.1 ps more at FF, the largest rise
+  at the fast corner. ``be_redirect_taken`` needs 36.6 ps less at SS. Keep
+  these margins at the drivers of the fetch predecode and back-end redirect
+  ports.
+- Setup at the inputs: ``fetch_pd_ftq_index`` leaves up to 69.2 ps more to
+  the outside at SS, and ``be_redirect_taken`` up to 31.3 ps less.
+- Clock to output: ``fetch_ftq_index`` comes 102.7 ps earlier at SS, and
+  ``fetch_taken`` and ``fetch_epoch`` up to 30.6 ps later.
+- The cells' area in the view falls from 16,703.9 to 16,656.5 um2.
+
+Every port still meets its budget inside the block, which sign-off checks with
+the budgets above.
+
+Clock insertion and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Late arrivals of the rising edge with the 5% late derate, counted from the
+``clk`` pin, on the routed layout of runs/24 (``make check-clock-tree
+OUTLINE=compact``). The skew, SRAM clock pins included, is 49.3 ps at SS,
+40.1 ps at TT and 37.9 ps at FF.
+
+==========  ===========  ======  ==========  =========  =============
+corner      sinks        pins    least (ps)  mean (ps)  greatest (ps)
+==========  ===========  ======  ==========  =========  =============
+SS          registers    15,596  253.6       272.4      287.0
+SS          SRAMs        14      237.6       250.2      262.9
+TT          registers    15,596  186.2       202.2      215.2
+TT          SRAMs        14      175.1       183.1      193.0
+FF          registers    15,596  148.1       162.8      175.0
+FF          SRAMs        14      137.2       145.2      153.8
+==========  ===========  ======  ==========  =========  =============
+
+The registers' mean arrival at SS is 272.4 ps, against 283.2 ps in release
+1.x, so balance the neighbours to the new figures. The sustained workload
+draws 58.35 mW at TT, against 58.25 mW in release 1.2. The block's static drop
+is 1.23% (8.61 mV) on VDD and 1.19% (8.35 mV) on VSS, worst at the FTQ
+metadata macro, the same as release 1.x's within 0.1 mV. It rests on the
+specification's SRAM power, so it is an estimate at the macros.
