@@ -47,6 +47,22 @@ sirente_bpu_1ghz_stale_redirect,setup_slack_ns,0.017164
 sirente_bpu_1ghz_stale_redirect,synth_cells,38423
 sirente_bpu_1ghz_stale_redirect,timed_endpoints,64920
 sirente_bpu_1ghz_stale_redirect,wire_length_um,539380
+sirente_bpu_compact,bench_override_bubbles,0
+sirente_bpu_compact,bench_redirect_cycles,4
+sirente_bpu_compact,bench_throughput_pct,100
+sirente_bpu_compact,cell_area_um2,9001.39
+sirente_bpu_compact,core_area_um2,25015.9
+sirente_bpu_compact,die_area_um2,25718.3
+sirente_bpu_compact,excepted_endpoints,296
+sirente_bpu_compact,exceptions,12
+sirente_bpu_compact,hold_slack_ns,0.005131
+sirente_bpu_compact,max_delays_ns,1.176
+sirente_bpu_compact,period_ns,1.176
+sirente_bpu_compact,power_mw,58.3515
+sirente_bpu_compact,setup_slack_ns,0.106881
+sirente_bpu_compact,synth_cells,38547
+sirente_bpu_compact,timed_endpoints,64920
+sirente_bpu_compact,wire_length_um,485361
 sirente_bpu_stale_redirect,bench_override_bubbles,0
 sirente_bpu_stale_redirect,bench_redirect_cycles,4
 sirente_bpu_stale_redirect,bench_throughput_pct,100
