@@ -120,7 +120,7 @@ $(STAMPS)/11_eco: $(STAMPS)/10_route_spef flow/eco.tcl $(FLOW_COMMON) $(FLOW_HOO
 	$(hash_inputs)
 $(STAMPS)/gds: $(STAMPS)/11_eco flow/gds.py flow/config.tcl $(OUTLINE_SETTINGS) FORCE
 	$(hash_inputs)
-$(STAMPS)/views: $(STAMPS)/11_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+$(STAMPS)/views: $(STAMPS)/11_eco flow/abstract.tcl flow/constraints_view.tcl flow/timing_view.tcl flow/views.tcl flow/shift_view_reference.py $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(STAMPS)/picture: $(STAMPS)/7_place flow/picture.tcl flow/config.tcl $(OUTLINE_SETTINGS) FORCE
 	$(hash_inputs)
@@ -165,6 +165,7 @@ $(VIEWS)/stamp: $(STAMPS)/views $(FLOW_BUILD)/final.gds
 	bash -o pipefail -c '$(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log'
 	for mode in $(VIEW_MODES); do bash -o pipefail -c "VIEW_MODE=$$mode $(PNR) flow/constraints_view.tcl 2>&1 | tee $(LOGS)/views_$$mode.log" || exit 1; done
 	for corner in $(VIEW_CORNERS); do bash -o pipefail -c "VIEW_CORNER=$$corner $(PNR) flow/timing_view.tcl 2>&1 | tee $(LOGS)/views_$$corner.log" || exit 1; done
+	bash -o pipefail -c "python3 flow/shift_view_reference.py --view $(VIEWS)/sirente_bpu_shift.sdc --arrivals $(VIEWS)/clock_arrivals_CORNER.txt --corners $(VIEW_CORNERS) 2>&1 | tee $(LOGS)/views_shift_reference.log"
 	touch $@
 
 $(FLOW_BUILD)/7_place.png: $(STAMPS)/picture | $(FLOW_BUILD)/7_place.odb

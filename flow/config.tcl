@@ -173,6 +173,12 @@ set eco_setup_margin 0
 set eco_hold_margin 5
 set trunk_route_rounds 3
 
+# Constraints views
+# Replace a shift view's reference registers behind a clock gate by ungated ones
+# (flow/shift_view_reference.py). Off for the released configurations, whose
+# views must not change.
+set shift_view_ungated_reference 0
+
 # GDS merge
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds {}

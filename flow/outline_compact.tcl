@@ -13,3 +13,8 @@ set m8_straps single
 
 # Placement
 set place_density 0.70
+
+# Constraints views
+# Shift port budgets against ungated reference registers, so that a plain
+# OpenSTA session times them
+set shift_view_ungated_reference 1

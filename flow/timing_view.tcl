@@ -39,3 +39,11 @@ read_spef $view_dir/${design}_$corner.spef
 set model $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $model
 stamp_view $model "/* Written by make views */"
+
+# Clock arrivals at the registers, from which the shift constraints view takes
+# its ungated reference registers (flow/shift_view_reference.py)
+set arrivals $view_dir/clock_arrivals_$corner.txt
+file delete $arrivals
+if {$shift_view_ungated_reference} {
+  write_clock_arrivals $arrivals
+}
