@@ -315,6 +315,17 @@ need no other file. ``make check-sdc-views`` times each view at SS and FF in a
 fresh session and fails unless its worst slack lies within 2% of the period
 (23.5 ps) of the sign-off figures.
 
+Each port budget is written against a reference register, the one whose clock
+arrives nearest the registers' mean. In releases 1.0 to 1.3 the shift view's
+``clk`` budgets refer to an FTQ entry register, which sits behind its entry's
+clock gate, and the 1ghz grade's ``reg_clk`` budgets to a read-data register
+behind its gate. With the test enables held at 1, a plain OpenSTA session finds
+no clock at those registers in ``shift`` and drops every budget that refers to
+them, so it times no path from or to those ports in that mode (seen on the
+views of releases 1.2 and 1.3). Sign-off picks its own references and times
+them. Release 2.0's shift view refers them to ungated registers instead (see
+"Release 2.0").
+
 Known limitations
 -----------------
 
@@ -341,6 +352,11 @@ Estimates and checks left out
   ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins.
 - The Liberty views model ``func`` only, so you must time ``shift`` flat (see
   "Liberty views").
+- The ``shift`` SDC views of releases 1.0 to 1.3 refer port budgets to
+  registers behind clock gates, which a plain OpenSTA session drops in that
+  mode (see "Constraints views"). Time ``shift`` there with each such
+  ``-reference_pin`` replaced by an ungated register of the same arrival, as
+  release 2.0's view does. The released views stay as they were released.
 - The LEF abstract was not read into a top-level router. Its channels over the
   block are checked only against the routed layout, by
   ``make check-abstract``.
@@ -667,6 +683,22 @@ Against release 1.2's views:
 
 Every port still meets its budget inside the block, which sign-off checks with
 the budgets above.
+
+Constraints views
+~~~~~~~~~~~~~~~~~
+
+The ``func`` view is written as in release 1.x. In the ``shift`` view each
+reference register behind a clock gate is replaced by the ungated register of
+the same clock whose arrival lies nearest to it at SS, TT and FF
+(``flow/shift_view_reference.py``, with the setting
+``shift_view_ungated_reference``): ``u_ubtb.valid[30]`` for ``clk``, 0.8 ps
+from the FTQ register at SS and FF, and
+``u_reg_port.u_acknowledge_sync.second_stage`` for ``reg_clk``, within 0.4 ps.
+A plain OpenSTA session then keeps the port budgets in ``shift`` and times
+the port paths to and from ungated registers, and reads the worst shift hold
+at 12.95 ps at SS and 4.25 ps at FF, against sign-off's 7.30 and 5.13 ps.
+Paths into gated registers stay untimed in such a session, as above: 11 of
+the 12 ``scan_in`` ports feed a gated first flop.
 
 Clock insertion and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
