@@ -269,3 +269,14 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 43,693, 43,844, 43,817
      - 8,998.2, 9,003.2, 8,998.1
+
+   * - `24 <24-release-2.0.rst>`_
+     - 9de6148, c53ebf0
+     - release 2.0, the compact derivative signed off
+     - +106.9
+     - 0.0
+     - +5.13
+     - 0
+     - 0
+     - 43,892
+     - 9,001.4

@@ -1,20 +1,20 @@
 # Sirente-BPU
 
 Sirente-BPU is the decoupled branch-prediction unit of a server CPU core. Each
-cycle of its core clock it predicts one 32-byte fetch block and writes it to
-a 32-entry fetch target queue (FTQ) that runs ahead of instruction fetch. It
-holds a 32-entry micro-BTB, a four-way main BTB, a TAGE direction predictor
-with a bimodal base and a statistical corrector, a two-table ITTAGE, a
-32-entry return stack and a 128-bit global history. It is one flat ASAP7 block
-of about 44,100 placed cells and 13 SRAM macros, with a register port on its
-own 100 MHz clock and 12 scan chains, and comes in two speed grades.
+core clock cycle it predicts one 32-byte fetch block into a 32-entry fetch
+target queue (FTQ) ahead of instruction fetch, from a micro-BTB, a four-way
+BTB, a TAGE predictor with a bimodal base and a statistical corrector, a
+two-table ITTAGE, a return stack and a 128-bit history. It is one flat ASAP7
+block of about 44,000 placed cells and 13 SRAM macros, with a 100 MHz register
+port and 12 scan chains, in two speed grades and a compact derivative.
 
 ![Routed layout, 850 MHz](doc/layout.png)
 
-The picture shows the routed 850 MHz grade, with the BTB and ITTAGE macros in
-the west columns, the TAGE, bimodal and corrector macros in the east columns
-and the FTQ metadata at the south of the center. The 1ghz grade has the same
-floorplan ([picture](doc/layout_1ghz.png)).
+The routed 850 MHz grade: BTB and ITTAGE macros in the west columns, TAGE,
+bimodal and corrector macros in the east, FTQ metadata south of the center.
+The 1ghz grade has the same floorplan ([picture](doc/layout_1ghz.png)), and the
+compact derivative the same arrangement on a 13% smaller die
+([picture](doc/layout_compact.png)).
 
 ## Targets and results
 
@@ -22,41 +22,39 @@ Each column is one released configuration. The runs column names the run of
 each figure, column by column, and a dash marks a figure that is not recorded
 or does not apply.
 
-| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | check | runs |
-|---|---|---|---|---|---|---|---|
-| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | sign-off | 14, 17, 20, 22 |
-| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | sign-off | 14, 17, 20, 22 |
-| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | sign-off | 14, 17, 20, 22 |
-| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets) | - | - | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | sign-off | -, -, 20, 22 |
-| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | sign-off | -, -, 20, 22 |
-| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | own check | 14, 17, 20, 22 |
-| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | own check | 14, 17, 20, 22 |
-| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 22 |
-| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | own check | 14, 17, 20, 22 |
-| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% (10.2 mV) | sign-off | 14, 17, 20, 22 |
-| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | own check | 14, 17, 20, 22 |
-| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | own check | 14, 17, 20, 22 |
-| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | own check | 14, 17, 20, 22 |
-| outline | 29,270 to 29,870 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | sign-off goal | 14, 17, 20, 22 |
-| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,687 | sign-off | 14, 17, 20, 22 |
-| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | own check | 14, 17, 20, 22 |
-| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 22 |
-| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 22 |
-| worst override bubbles | <= 3 | - | - | 2 | 2 | sign-off bench | -, -, 20, 22 |
-| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 22 |
-| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 22 |
-| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 22 |
-| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | sign-off | 14, 17, 20, 22 |
-| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.189 mW | sign-off | 14, 17, 20, 22 |
+| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | release 2.0, compact, 850 MHz | check | runs |
+|---|---|---|---|---|---|---|---|---|
+| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | sign-off | 14, 17, 20, 22, 24 |
+| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | +106.9 / +1,052.1 ps | sign-off | 14, 17, 20, 22, 24 |
+| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | +5.13, +7.27, +7.30 ps | sign-off | 14, 17, 20, 22, 24 |
+| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets) | - | - | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | - | sign-off | -, -, 20, 22, 24 |
+| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | - | sign-off | -, -, 20, 22, 24 |
+| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | 287.0, 215.2, 175.0 ps | own check | 14, 17, 20, 22, 24 |
+| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | 49.3, 40.1, 37.9 ps | own check | 14, 17, 20, 22, 24 |
+| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 22, 24 |
+| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | 0.47% (205 of 43,892) | own check | 14, 17, 20, 22, 24 |
+| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | sign-off | 14, 17, 20, 22, 24 |
+| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | 0 | own check | 14, 17, 20, 22, 24 |
+| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,023 of 1,023 / 511 of 511 | own check | 14, 17, 20, 22, 24 |
+| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | own check | 14, 17, 20, 22, 24 |
+| outline | 29,270 to 29,870 um2; compact 25,300 to 26,100 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | 25,718 um2 (196.4 x 130.95 um) | sign-off goal | 14, 17, 20, 22, 24 |
+| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,687 | 38,547 / 43,892 | sign-off | 14, 17, 20, 22, 24 |
+| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | own check | 14, 17, 20, 22, 24 |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 22, 24 |
+| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 22, 24 |
+| worst override bubbles | <= 3 | - | - | 2 | 2 | 2 | sign-off bench | -, -, 20, 22, 24 |
+| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 22, 24 |
+| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 22, 24 |
+| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 22, 24 |
+| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | 5 of 5 | sign-off | 14, 17, 20, 22, 24 |
+| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.189 mW | 58.35 mW | sign-off | 14, 17, 20, 22, 24 |
 
 Release 1.0's figures come from run 14 on cfa2686, release 1.1's from run 17
-on 4df53f2, release 1.2's from run 20 on c91159e and release 1.3's from run 22
-on 955726a. Each release commit leaves the build inputs of the run's commit
-unchanged, and runs 20 and 22 rebuilt the earlier released databases byte for
-byte. Coverage of releases 1.0 and 1.1 is run 12's, on the RTL and bench that
-they share. With the ECO the worst setup path runs through the guard, from
-`u_ftq.enqueue_pointer` into the history (850 MHz) and from
-`u_ftq.commit_pointer` into the bimodal table's macro (1ghz).
+on 4df53f2, release 1.2's from run 20 on c91159e, release 1.3's from run 22
+on 955726a and release 2.0's from run 24 on c53ebf0. Each release commit leaves
+the build inputs of the run's commit unchanged, and runs 20, 22 and 24 rebuilt
+the earlier released databases byte for byte. Coverage of releases 1.0 and
+1.1 is run 12's, on the RTL and bench that they share.
 
 ## Release status
 
@@ -66,36 +64,28 @@ they share. With the ECO the worst setup path runs through the guard, from
 | 1.1 | 45c957a | 850 MHz (release 1.0's database) and 1ghz | none | 17, 18 |
 | 1.2 | 11ad003 | 850 MHz | `stale_redirect` | 19, 20 |
 | 1.3 | 4f6a1e8 | 1ghz | `stale_redirect` | 21, 22 |
+| 2.0 | the commit that records run 24 | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
 
-Releases 1.2 (850 MHz) and 1.3 (1ghz) are the product now. Both empty the FTQ
-and restart the path on a redirect or correction that names an entry the
-queue no longer holds, where releases 1.0 and 1.1 left the queue's pointers
-corrupt ([Sirente-BPU interface](doc/interface.rst), "Entries the FTQ does not
-hold"). On a clean checkout of 955726a, `make signoff ECO=stale_redirect
-GRADE=1ghz SIGNOFF_ARGS=--record` rebuilt release 1.1's database byte for byte,
-applied the ECO and gave SIGNOFF PASS with every own check passing (run 22).
-At 1 GHz the guard's paths needed more than its gates: the ECO script also
-takes the loads with slack off the failing paths behind 72 buffers and swaps
-27 released cells to SLVT in place, with no released cell moved or resized
-(run 21).
-
-The ECO's changes are patches in `eco/stale_redirect/` on release 1.0's locked
-RTL, testbench and model. `make eco ECO=stale_redirect` builds it into
-`build/eco/stale_redirect/` (`build/1ghz/eco/stale_redirect/` with
-`GRADE=1ghz`), and its views are in `views/stale_redirect/` and
-`views/1ghz/stale_redirect/`.
-[Sirente-BPU integration notes](doc/integration.rst), "Release 1.2" and
-"Release 1.3", give the changes at the boundary. Releases are named by their
-commits, without tags.
+Release 2.0 is the compact derivative: release 1.2's function on a
+196.4 x 130.95 um die sized from 60% starting utilization, with the guard
+synthesized and placed with the rest. Its floorplan was specified, reviewed
+and judged at global route before routing (run 23); its clean sign-off, own
+checks and release run are run 24. Releases 1.2 and 1.3 are the product at the
+released outline: their ECO, patches in `eco/stale_redirect/` applied by
+`make eco ECO=stale_redirect` to the grade's released database, empties the
+FTQ on a redirect that names an entry the queue no longer holds, where 1.0 and
+1.1 left its pointers corrupt ([Sirente-BPU interface](doc/interface.rst),
+"Entries the FTQ does not hold"). The
+[Sirente-BPU integration notes](doc/integration.rst) give each release's
+changes at the boundary. Releases are named by their commits, without tags.
 
 ## What is closed and open
 
-Closed: the specification, interface and review table (doc/), the RTL of every
-unit at full size with all 13 macros, the self-checking testbench with its
-reference model, the constraints of both modes, the flow from synthesis to the
-hand-off views, the own checks, a passing whole sign-off of each speed grade,
-and the `stale_redirect` ECO of both grades with its interface text, review,
-bench test, design fault and sign-off configurations.
+Closed: the specification, interface and review table, the RTL at full size
+with all 13 macros, the testbench with its reference model, the constraints,
+the flow to the hand-off views, the own checks, and a passing whole sign-off of
+each speed grade, of the `stale_redirect` ECO on both and of the compact
+derivative.
 
 Open, each item with its cause in
 [Sirente-BPU integration notes](doc/integration.rst), "Known limitations":
@@ -108,6 +98,8 @@ Open, each item with its cause in
 - The `be_redirect_target` load at 1 GHz, and the `scan_in` hold margin.
 - Gaps in the bench, the reference model and the mutants (mutant 93).
 - The corrector's accuracy limit, update waits, 253 ungated flops, scan wiring.
+- The compact layout's clock trunks needed all three rounds of rerouting.
+- The shift SDC views of releases 1.x refer port budgets to gated registers.
 
 ## Building and testing
 
@@ -115,14 +107,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's source checks on the base copy and, beside them,
-on the ECO's patched copy without coverage. It then runs the flow through
-global placement and scan stitching with the floorplan check, the equivalence
-proof of the stitched netlist against the RTL, and the early sign-off in both
-modes, with the 1ghz grade's flow beside it. On a clean checkout of 0cdcf87
-and an otherwise idle machine, `.ci/run` passed in 898 s, within the 20
-minutes that CI should take. Routed layouts and whole sign-offs, which take
-about 40 minutes, run only in `make signoff`.
+It runs the sign-off command's source checks on the base copy and, without
+coverage, on the ECO's patched copy; then the flow through scan stitching with
+the floorplan check and the early sign-off for the 850 MHz grade, the 1ghz
+grade and the compact derivative, and the equivalence proof of the 850 MHz
+grade's stitched netlist. On a clean checkout of c53ebf0 and an otherwise
+idle machine, `.ci/run` passed in 1,046 s, within CI's 20 minutes. Routed
+layouts and whole sign-offs run only in `make signoff` (78 minutes for the
+compact derivative, run 24).
 
 | command | what it does |
 |---|---|
@@ -134,7 +126,8 @@ about 40 minutes, run only in `make signoff`.
 | `make report-eco-paths ECO=stale_redirect` | the ECO'd layout's failing setup paths at SS on the sign-off run's parasitics, grouped by register |
 
 Each of these takes `GRADE=1ghz` for the 1ghz grade, which builds in
-`build/1ghz/`, and `make signoff ECO=stale_redirect` signs off the ECO on the
+`build/1ghz/`, or `OUTLINE=compact` for the compact derivative, which builds in
+`build/compact/`, and `make signoff ECO=stale_redirect` signs off the ECO on the
 rebuilt grade. Make `build/` a link to a folder outside the checkout (for
 example under `/var/cache`) before the first build. Keep `THREADS` at its
 default of 8, because the router's result depends on it.
@@ -155,11 +148,11 @@ their versions and the step each one runs are given in the tools notes,
 | rtl/, macros/ | the RTL, one module per file, and simulation models of the three macro types |
 | tb/, model/ | the testbench and its reference model |
 | constraints/ | constraints for `func` and `shift`, and each speed grade's period |
-| flow/ | the layout scripts, one per stage, and their settings |
+| flow/ | the layout scripts, one per stage, their settings, and the compact outline's settings over them |
 | eco/ | each ECO's patches of the RTL and bench, and its netlist edit |
-| views/ | the released LEF abstract and Liberty views, the 1ghz grade's in views/1ghz/, release 1.2's in views/stale_redirect/ |
+| views/ | the released LEF abstract and Liberty views, the 1ghz grade's in views/1ghz/, release 1.2's in views/stale_redirect/, the compact derivative's in views/compact/ |
 | tools/ | the tool-specific make includes, scripts and hooks |
 | scripts/, tests/ | own checks, their testbenches, bad-input cases and design faults |
-| signoff/ | sign-off configurations of both grades and their ECOs, their shared entries, locked limits and pending items |
+| signoff/ | sign-off configurations of both grades, their ECOs and the compact derivative, their shared entries, locked limits and pending items |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, a record of each, and the recorded sign-off figures |
