@@ -72,6 +72,53 @@ chain's first flop, at +5.13 ps, in ``func`` with ``scan_en`` held at 0, and
 hold is +7.27 ps at TT and +7.30 ps at SS. The worst override bubbles of any
 bench run are 2, against a limit of 3.
 
+Against release 1.2
+-------------------
+
+Sign-off figures of release 1.2 (run 20, runs/signoff.csv) and of release 2.0
+(this run). Densities are those of ``scripts/report_regions.py`` on each
+routed DEF, cells and padding over the free rows of each region, fill
+excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0, compact
+   * - die
+     - 29,568 um2 (210.6 x 140.4 um)
+     - 25,718 um2 (196.4 x 130.95 um)
+   * - cells placed, synthesized
+     - 44,155, 38,547
+     - 43,892, 38,547
+   * - cell area
+     - 9,053.8 um2
+     - 9,001.4 um2
+   * - density: all rows, west strip, west channel, center, east channel
+     - 57.1%, 45.2%, 61.4%, 60.1%, 54.5%
+     - 63.2%, 54.0%, 69.6%, 66.6%, 58.0%
+   * - setup WNS at SS, TNS
+     - +36.9 ps, 0
+     - +106.9 ps, 0
+   * - hold WNS at FF
+     - +6.40 ps
+     - +5.13 ps
+   * - routing overflow, DRC
+     - 0, clean
+     - 0, clean
+   * - wire length
+     - 532,260 um
+     - 485,361 um
+   * - power, sustained workload at TT
+     - 58.25 mW
+     - 58.35 mW
+
+Release 1.2's worst setup path runs through the guard, which its ECO placed
+into the released layout, from ``u_ftq.enqueue_pointer`` into the history.
+Synthesized and placed with the rest, the guard's paths no longer lead, and
+the wires are 9% shorter on the smaller die.
+
 The SDC views on 9de6148
 ------------------------
 
@@ -243,3 +290,31 @@ with its floorplan check and cases. For the compact derivative:
 
 An early sign-off is partial by design: it judges the constraints and taps of
 the stitched placement only.
+
+Release run
+-----------
+
+The checkout of c53ebf0 was then moved to 7cb63df, which adds these records,
+the README's column and release row, and the integration notes on the shift
+views. No stage input changed, so ``make layout OUTLINE=compact`` redid
+nothing and ``final.odb`` kept its hash. On it, in 36 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/sirente_bpu_compact.toml --release --out build/signoff_release20
+
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 283 s
+   PASS  coverage     3 of 3 items passed, 324 s
+   PASS  equiv        6 of 6 items passed, 527 s
+   PASS  slack        36 of 36 items passed, 553 s
+   PASS  lvs          7 of 7 items passed, 773 s
+   PASS  drc          3 of 3 items passed, 1501 s
+   PASS  mutants      2 of 2 items passed, 1579 s
+   PASS  ir           2 of 2 items passed, 1848 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 294 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_compact: 31 passed; not applicable: frozen, antenna, levels
+
+Release 2.0 is commit 7cb63df.

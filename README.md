@@ -64,7 +64,7 @@ the earlier released databases byte for byte. Coverage of releases 1.0 and
 | 1.1 | 45c957a | 850 MHz (release 1.0's database) and 1ghz | none | 17, 18 |
 | 1.2 | 11ad003 | 850 MHz | `stale_redirect` | 19, 20 |
 | 1.3 | 4f6a1e8 | 1ghz | `stale_redirect` | 21, 22 |
-| 2.0 | the commit that records run 24 | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
+| 2.0 | 7cb63df | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
 
 Release 2.0 is the compact derivative: release 1.2's function on a
 196.4 x 130.95 um die sized from 60% starting utilization, with the guard
