@@ -329,3 +329,115 @@ channels and a 68.24 um center.
        in both tables, and a row for the west columns. The column gaps stand
        at 1.39 and 1.34 um, since the macros are moved onto the pin tracks.
      - The own clock-tree check on the routed derivative
+
+Review of the spare-cell plan
+-----------------------------
+
+The specification's "Spare cells" section was reviewed before any placement
+with spares, by a reviewer with no part in it, from the requirements, the
+specification and the plan alone. The review worked the cases that release
+2.1 must pass through the plan and stopped at five serious faults. The plan
+under review tied each spare gate's enable low and had one MAJx2, two ties and
+no hold cell in a cluster. The first stitched placement then showed that the
+timer leaves a register behind a gate with its enable tied low unclocked, so
+the plan was changed again, and a second reviewer judged the change and the
+answers to the first review (S6 to S8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The routed repair holds hold at 5 ps on the router, which read 4 ps
+       better than sign-off on release 2.0, so a path left at the margin sits
+       near +1 ps at sign-off. A metal-only fix that reroutes a net on such a
+       path can't repair it, since the flow's hold repair adds cells, and the
+       only spare buffers are SLVT.
+     - The compact variants with spares repair hold to 9 ps on the router.
+       Each cluster has an LVT hold cell (HB1xp67). The ECO stage fails
+       unless hold is 5 ps or more on every path, and may repair only with
+       spares.
+     - runs/25: hold on the router and at sign-off on both routed layouts
+   * - S2
+     - high
+     - Unused spares have constant outputs and the 36 spare registers no RTL
+       counterpart, and nothing lists them for the structure check or
+       equivalence.
+     - All spares take the prefix ``spare_``. Sign-off's structure check and
+       equivalence were run on the first stitched placement with spares and
+       passed with no entry: an unloaded constant output is no constant
+       output of the block, and the spare registers are compared with
+       ``scan_en`` at 0.
+     - runs/25, structure and equivalence on the stitched placement, and the
+       whole sign-off
+   * - S3
+     - medium
+     - The guard's timing with spares is not shown. Hops into, between and
+       out of clusters cost about 45 ps at the plan's rates, against the
+       36.9 ps that the placed guard left on release 1.0's layout.
+     - The plan says that the grid does not assure the fix's timing. The ECO
+       stage maps the cone against the budgets of the base's own registers
+       and judges every path of the routed result. Each cluster has two MAJx2.
+     - runs/26, the rehearsal's setup at SS
+   * - S4
+     - medium
+     - 912 SLVT spares could push a base near 33.8% SLVT over the 35% limit.
+     - The plan gives release 2.0's 0.47% and the 950 SLVT spares, about
+       2.6% in all.
+     - The own threshold-voltage check on release 2.1
+   * - S5
+     - medium
+     - A gate that drives one register directly may clock it a leaf level
+       early, and the skew margin is 30.7 ps.
+     - The plan notes that the 931 ungated flops hang on leaf buffers with no
+       gate, so they stay the earliest sinks, and the own clock-tree check
+       measures skew with the spare registers in it.
+     - The own clock-tree check on release 2.1
+   * - S6
+     - high
+     - Found on the first stitched placement, not by the reviewer: with the
+       enable tied low, the timer left the 36 spare registers unclocked in
+       ``func``, and 51 endpoints unconstrained, which sign-off's
+       ``constrained`` check fails.
+     - Each spare gate's enable is tied high by a TIEHIx1 of its own, so the
+       spare registers are clocked and capture their tied D input. The own
+       clock-gating check counts them apart from the design's flops and
+       reports both figures with them counted in. A fix may never tie the
+       enable low.
+     - The flow's constraint check on the stitched placement, and sign-off's
+       ``constrained`` check
+   * - S7
+     - medium
+     - Counting the spare registers apart could be a bound moved to fit a
+       result.
+     - The second reviewer accepted it: the bound guards the RTL's registers,
+       the spares hold no state, and with them counted as ungated no register
+       could be spared at all. Conditions taken up: the check finds a spare by
+       its name and by its gate, which must drive it alone, and a spare
+       register that a fix puts to use is counted with the design's flops.
+     - The own clock-gating check on release 2.1
+   * - S8
+     - medium
+     - The ECO stage takes 20 ps off the cone's budget for the spares' wires,
+       where the plan estimates about 45 ps for the hops.
+     - Kept at 20 ps for the first attempt, since the budget only steers
+       synthesis and the stage judges the routed result. An attempt that
+       misses starts from its own paths.
+     - runs/26
+   * - S9
+     - low
+     - Two ties for 53 inputs gave 26 or 27 loads each. The gap rule was not
+       stated. A grid point lies on the FTQ metadata macro. The spare register
+       has no reset and only its shift path is tested. A metal-only fix can't
+       add antenna diodes.
+     - Four ties of 14 inputs each. One free site on each side of every spare,
+       not shared. Each cluster is anchored at the free row nearest its grid
+       point. The plan states the register's limits. Sign-off's antenna
+       check judges the ECO's routed result.
+     - runs/25 and runs/26
