@@ -17,8 +17,37 @@ CLOCK_GRADE := $(GRADE)
 SIGNOFF_NAME := sirente_bpu_$(GRADE)
 endif
 
+# Outline variant: OUTLINE=NAME lays out release 1.2's function (the sources with
+# the stale_redirect patches, as eco-src builds them) on another outline, with
+# the settings of flow/outline_NAME.tcl over the released ones, in a folder of
+# its own. The rehearsal base, compact_rehearsal, lays out release 1.0's
+# function and takes its ECO metal-only.
+OUTLINE ?=
+OUTLINE_PARENTS_compact_spares := compact
+OUTLINE_PARENTS_compact_rehearsal := compact compact_spares
+METAL_ECO_OUTLINES := compact_rehearsal
+ifneq ($(strip $(OUTLINE)),)
+ifneq ($(strip $(GRADE)),)
+$(error OUTLINE=$(OUTLINE) builds at release 1.0's grade)
+endif
+ifeq ($(wildcard flow/outline_$(OUTLINE).tcl),)
+$(error no settings flow/outline_$(OUTLINE).tcl for OUTLINE=$(OUTLINE))
+endif
+ifeq ($(filter $(OUTLINE),$(METAL_ECO_OUTLINES)),)
+ifneq ($(strip $(ECO)),)
+$(error OUTLINE=$(OUTLINE) carries the stale_redirect patches already and takes no ECO)
+endif
+OUTLINE_ECO := stale_redirect
+RTL_SOURCE := build/eco/$(OUTLINE_ECO)/src
+endif
+GRADE_DIR := build/$(OUTLINE)
+SIGNOFF_NAME := sirente_bpu_$(OUTLINE)
+OUTLINE_SETTINGS := $(foreach name,$(OUTLINE_PARENTS_$(OUTLINE)) $(OUTLINE),flow/outline_$(name).tcl)
+endif
+
 # Functional ECO: ECO=NAME applies eco/NAME/ to a copy of the sources and to the
-# grade's released database, in a folder of its own under the grade's
+# grade's released database, in a folder of its own under the grade's, or
+# metal-only to the rehearsal base's
 ECO ?=
 ifneq ($(strip $(ECO)),)
 ifeq ($(wildcard eco/$(ECO)/rtl.patch),)
@@ -26,24 +55,9 @@ $(error no ECO eco/$(ECO)/rtl.patch for ECO=$(ECO))
 endif
 ECO_DIR := $(GRADE_DIR)/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
+ifeq ($(strip $(OUTLINE)),)
 SIGNOFF_NAME := $(SIGNOFF_NAME)_$(ECO)
 endif
-# Outline variant: OUTLINE=NAME lays out release 1.2's function (the sources with
-# the stale_redirect patches, as eco-src builds them) on another outline, with
-# the settings of flow/outline_NAME.tcl over the released ones, in a folder of its own
-OUTLINE ?=
-ifneq ($(strip $(OUTLINE)),)
-ifneq ($(strip $(GRADE)$(ECO)),)
-$(error OUTLINE=$(OUTLINE) builds at release 1.0's grade with no ECO)
-endif
-ifeq ($(wildcard flow/outline_$(OUTLINE).tcl),)
-$(error no settings flow/outline_$(OUTLINE).tcl for OUTLINE=$(OUTLINE))
-endif
-OUTLINE_ECO := stale_redirect
-RTL_SOURCE := build/eco/$(OUTLINE_ECO)/src
-GRADE_DIR := build/$(OUTLINE)
-SIGNOFF_NAME := sirente_bpu_$(OUTLINE)
-OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
 endif
 export FLOW_OUTLINE := $(strip $(OUTLINE))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -70,7 +84,7 @@ export FLOW_SDC := constraints/func.sdc
 
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
-FLOW_COMMON := flow/config.tcl flow/common.tcl $(OUTLINE_SETTINGS)
+FLOW_COMMON := flow/config.tcl flow/common.tcl flow/spares.tcl $(OUTLINE_SETTINGS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 .PHONY: floorplan pdn place cts groute route eco gds views layout signoff picture ci ci-sources ci-signoff ci-eco ci-flow ci-equiv ci-early ci-grade ci-compact ci-early-grade check-floorplan check-floorplan-cases FORCE
@@ -318,7 +332,7 @@ check-design-variants:
 	python3 scripts/design_variants.py --check
 
 # An outline variant's patched sources, built by eco-src
-ifneq ($(strip $(OUTLINE)),)
+ifneq ($(strip $(OUTLINE_ECO)),)
 .PHONY: outline-src
 outline-src:
 	$(MAKE) --no-print-directory eco-src ECO=$(OUTLINE_ECO) OUTLINE=
@@ -358,7 +372,14 @@ $(ECO_SRC)/rtl/%.v: $(ECO_SRC)/ready
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/11_eco.odb
 	@test -f $@
 
-$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb eco/$(ECO)/netlist.tcl flow/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+ifeq ($(filter $(OUTLINE),$(METAL_ECO_OUTLINES)),)
+ECO_SCRIPT := flow/functional_eco.tcl
+ECO_INPUTS = eco/$(ECO)/netlist.tcl
+else
+ECO_SCRIPT := flow/metal_eco.tcl
+ECO_INPUTS = eco/$(ECO)/cut.tcl $(CONE_NETLIST)
+endif
+$(ECO_STAMPS)/12_eco: $(FLOW_BUILD)/final.odb $(ECO_INPUTS) $(ECO_SCRIPT) $(FLOW_COMMON) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(ECO_STAMPS)/gds: $(ECO_STAMPS)/12_eco flow/gds.py flow/config.tcl FORCE
 	$(hash_inputs)
@@ -367,7 +388,18 @@ $(ECO_STAMPS)/views: $(ECO_STAMPS)/12_eco flow/abstract.tcl flow/constraints_vie
 
 $(ECO_DIR)/final.odb: $(ECO_STAMPS)/12_eco
 	@mkdir -p $(ECO_LOGS)
-	bash -o pipefail -c 'ECO_NAME=$(ECO) ECO_START=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(ECO_DIR) $(PNR) flow/functional_eco.tcl 2>&1 | tee $(ECO_LOGS)/12_eco.log'
+	bash -o pipefail -c 'ECO_NAME=$(ECO) ECO_START=$(FLOW_BUILD)/final.odb FLOW_BUILD=$(ECO_DIR) CONE_NETLIST=$(CONE_NETLIST) $(PNR) $(ECO_SCRIPT) 2>&1 | tee $(ECO_LOGS)/12_eco.log'
+
+# The metal-only ECO's cone: the budgets that the base gives its ports, then
+# the cone mapped onto the spare types
+$(ECO_STAMPS)/cone_budgets: $(FLOW_BUILD)/final.odb eco/$(ECO)/cut.tcl flow/cone_budgets.tcl $(FLOW_COMMON) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(CONE_SDC): $(ECO_STAMPS)/cone_budgets
+	@mkdir -p $(CONE_DIR) $(ECO_LOGS)
+	bash -o pipefail -c 'ECO_NAME=$(ECO) ECO_START=$(FLOW_BUILD)/final.odb CONE_SDC=$@ $(PNR) flow/cone_budgets.tcl 2>&1 | tee $(ECO_LOGS)/cone_budgets.log'
+
+.PHONY: eco-metal
+eco-metal: $(ECO_DIR)/views/stamp
 
 $(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds | $(ECO_DIR)/final.odb
 	bash -o pipefail -c '$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -rd config=flow/config.tcl 2>&1 | tee $(ECO_LOGS)/gds.log'

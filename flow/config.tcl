@@ -126,6 +126,10 @@ set clock_ports {clk reg_clk}
 set place_density 0.62
 set place_seed 1
 
+# Spare cells, none unless an outline variant plans them (flow/spares.tcl)
+set spare_logic {}
+set spare_hold {}
+
 # Scan
 set scan_chain_count 12
 set scan_band 5.4

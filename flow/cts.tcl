@@ -201,5 +201,9 @@ foreach corner $repair_corners {
   report_clock_latency -corner $corner -digits 1
 }
 report_stage 8_cts
+if {[llength $spare_logic] > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+  check_spares
+}
 
 save_stage 8_cts 1

@@ -152,6 +152,12 @@ if {$round > 0} {
   detailed_route -check_only -output_drc $build_dir/11_eco.check.rpt
 }
 
+# Check that every spare kept its cell and place
+if {[llength $spare_logic] > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+  check_spares
+}
+
 # Save before extraction, which drops the router's patches
 save_stage 11_eco 1
 write_db $build_dir/final.odb

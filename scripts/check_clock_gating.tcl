@@ -195,6 +195,7 @@ set group_gates [dict create]
 set registers [dict create]
 set latches {}
 set macros {}
+set spares {}
 foreach inst_name [lsort [dict keys $sink_gate]] {
   set gate [dict get $sink_gate $inst_name]
   set on [expr {$gate in $clock_ports ? $gate : [group_name $gate]}]
@@ -206,6 +207,10 @@ foreach inst_name [lsort [dict keys $sink_gate]] {
       lappend macros [list $inst_name [join [lsort [dict get $sink_pins $inst_name]] ,] $on]
     }
     flop {
+      if {[string match spare_* $inst_name]} {
+        lappend spares [list $inst_name [string map {\\ {}} [regsub {\.u_icg$} $gate {}]]]
+        continue
+      }
       incr total
       if {$gate in $clock_ports} {
         dict lappend registers [list $gate [register_name $inst_name]] $inst_name
@@ -266,6 +271,33 @@ foreach key [lsort [dict keys $registers]] {
 puts "ungated flops by reason"
 dict for {reason count} $by_reason {
   puts [format "  %5d  %s" $count $reason]
+}
+
+# Report the spare registers apart
+# They hold no design state, and each sits behind a gate of its own whose
+# enable a fix that uses it takes over, so the share counts design flops only.
+puts "spare registers"
+foreach line $spares {
+  lassign $line flop gate
+  set own [expr {$gate ni $clock_ports && [string match spare_* $gate]}]
+  if {$own} {
+    foreach other [dict keys $sink_gate] {
+      if {$other ne $flop && [dict get $sink_gate $other] eq [dict get $sink_gate $flop]} {
+        set own 0
+      }
+    }
+  }
+  if {!$own} {
+    puts "ERROR: spare register $flop has no gate of its own"
+    lappend problems "spare register $flop has no gate of its own"
+  }
+  puts [format "  %-38s behind %s" {*}$line]
+}
+if {[llength $spares] > 0} {
+  set all [expr {$total + [llength $spares]}]
+  puts [format "with the %d spare registers: %d of %d flops behind a gate (%.2f%%), %d of %d with the spare gates' enables tied high (%.2f%%)" \
+    [llength $spares] [expr {$gated + [llength $spares]}] $all [expr {100.0 * ($gated + [llength $spares]) / $all}] \
+    $gated $all [expr {100.0 * $gated / $all}]]
 }
 
 # Report the latches and macros apart

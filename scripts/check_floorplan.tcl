@@ -6,7 +6,7 @@ set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build
 
 # Targets of the specification
 set target_utilization 0.52
-if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "compact"} {
+if {[info exists ::env(FLOW_OUTLINE)] && [string match compact* $::env(FLOW_OUTLINE)]} {
   set target_utilization 0.60
 }
 set target_aspect 1.5
