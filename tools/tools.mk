@@ -56,3 +56,14 @@ $(ECO_SYNTH_DIR)/stamp: tools/synth.tcl $(ECO_RTL) constraints/func.sdc constrai
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/stamp
 	mkdir -p $(ECO_SYNTH_DIR)
 	bash -o pipefail -c 'SYNTH_OUT=$(ECO_SYNTH_DIR) $(SYNTH) tools/synth.tcl $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log'
+
+# The metal-only ECO's cone, mapped onto the spare logic types alone at the
+# budgets that the base gives its ports
+CONE_DIR = $(ECO_DIR)/cone
+CONE_SDC = $(CONE_DIR)/budgets.sdc
+CONE_NETLIST = $(CONE_DIR)/cone.v
+$(CONE_DIR)/stamp: tools/synth_cone.tcl eco/$(ECO)/cone.v $(CONE_SDC) $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(CONE_NETLIST): $(CONE_DIR)/stamp
+	bash -o pipefail -c 'CONE_OUT=$(CONE_DIR) $(SYNTH) tools/synth_cone.tcl eco/$(ECO)/cone.v $(CONE_SDC) 2>&1 | tee $(CONE_DIR)/synth.log'
