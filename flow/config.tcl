@@ -154,6 +154,9 @@ set clock_max_skew 40
 set clock_max_slew 70
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 30
+# Clock nets shorter than this, in um of their pins' box, lose the tree's
+# non-default rule, or 0 to keep it on every net
+set clock_ndr_min_span 0
 
 # Timing repair after the tree
 set setup_margin 20

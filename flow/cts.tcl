@@ -49,6 +49,35 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
 
+# Take the tree's non-default rule off short clock nets
+# The rule doubles the spacing on every layer, also on the hop from a gate to
+# its root buffer, which is a cell long. Where the tree piles gates on one spot,
+# those hops take the tracks that the trunk landings need.
+if {$clock_ndr_min_span > 0} {
+  set plain 0
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set x1 ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    if {$x1 ne "" && [$net getBTermCount] == 0 && $x2 - $x1 + $y2 - $y1 < [dbu $clock_ndr_min_span]} {
+      $net setNonDefaultRule NULL
+      incr plain
+    }
+  }
+  puts "took the non-default rule off $plain clock nets shorter than $clock_ndr_min_span um"
+}
+
 # Find the registers' mean clock arrival
 estimate_parasitics -placement
 set total 0.0
