@@ -402,33 +402,39 @@ answers to the first review (S6 to S8).
    * - S6
      - high
      - Found on the first stitched placement, not by the reviewer: with the
-       enable tied low, the timer left the 36 spare registers unclocked in
-       ``func``, and 51 endpoints unconstrained, which sign-off's
-       ``constrained`` check fails.
-     - Each spare gate's enable is tied high by a TIEHIx1 of its own, so the
-       spare registers are clocked and capture their tied D input. The own
-       clock-gating check counts them apart from the design's flops and
-       reports both figures with them counted in. A fix may never tie the
-       enable low.
-     - The flow's constraint check on the stitched placement, and sign-off's
-       ``constrained`` check
+       gate's enable tied low, the timer left the 36 spare registers unclocked
+       in ``func``, and 51 endpoints unconstrained, which sign-off's
+       ``constrained`` check fails. With the enable tied high, the own
+       clock-tree check, which runs in plain OpenSTA, then read the spare
+       registers and a lockup latch behind one as unclocked (skew "inf"),
+       since such a gate passes no edge there.
+     - The spare registers take no gate. Each is clocked straight from the
+       tree with its D input on a tie, and a fix that needs an enable builds
+       it from spare logic. The own clock-gating check counts a spare register
+       apart while its D input is on a tie, reports the share with the spares
+       counted in too, and counts a spare that a fix uses with the design's
+       flops.
+     - The flow's constraint check on the stitched placement, sign-off's
+       ``constrained`` check and the own clock-tree check on release 2.1
    * - S7
      - medium
      - Counting the spare registers apart could be a bound moved to fit a
        result.
-     - The second reviewer accepted it: the bound guards the RTL's registers,
-       the spares hold no state, and with them counted as ungated no register
-       could be spared at all. Conditions taken up: the check finds a spare by
-       its name and by its gate, which must drive it alone, and a spare
-       register that a fix puts to use is counted with the design's flops.
+     - The second reviewer accepted it for gated spares: the bound guards the
+       RTL's registers, the spares hold no state, and counted as ungated no
+       register could be spared at all. Its conditions are kept for the
+       ungated spares: the check finds a spare by its name and by its tied D
+       input, reports both figures, and counts a spare that a fix uses with
+       the design's flops.
      - The own clock-gating check on release 2.1
    * - S8
      - medium
      - The ECO stage takes 20 ps off the cone's budget for the spares' wires,
        where the plan estimates about 45 ps for the hops.
      - Kept at 20 ps for the first attempt, since the budget only steers
-       synthesis and the stage judges the routed result. An attempt that
-       misses starts from its own paths.
+       synthesis and the stage judges the routed result. The first attempt
+       then took 150 ps more routed than synthesis estimated, and the
+       rehearsal's cut takes 80 ps from the second attempt on.
      - runs/26
    * - S9
      - low
@@ -436,8 +442,23 @@ answers to the first review (S6 to S8).
        stated. A grid point lies on the FTQ metadata macro. The spare register
        has no reset and only its shift path is tested. A metal-only fix can't
        add antenna diodes.
-     - Four ties of 14 inputs each. One free site on each side of every spare,
-       not shared. Each cluster is anchored at the free row nearest its grid
+     - Every input has a tie of its cluster: two ties of 15 or 16 inputs in
+       the revised plan's 17-cell clusters, and a tie of its own for each
+       spare register. One free site on each side of every spare, not shared. Each cluster is anchored at the free row nearest its grid
        point. The plan states the register's limits. Sign-off's antenna
        check judges the ECO's routed result.
      - runs/25 and runs/26
+   * - S10
+     - high
+     - Found by the rehearsal, and the case that S3 foresaw: with the first
+       plan's 38 clusters on a 24 um grid, three attempts missed 850 MHz by
+       84.4, 73.6 and 73.2 ps on the router, the fix's worst path crossing
+       between clusters four to six times.
+     - The plan was revised: 100 smaller logic clusters on a 14.4 by 10.7 um
+       grid, 200 spare buffers for load isolation, and a repair step in the
+       ECO stage. The revised plan's rehearsal reads -47.0 ps on the router.
+       The guard placed with new cells at will reads -12.8 ps on the same base
+       before repair, so the cut's budget, not the spares, limits the fix. The
+       miss is listed in signoff/pending.
+     - runs/26
+

@@ -875,6 +875,12 @@ settings, and takes the ``stale_redirect`` fix as a metal-only ECO. The spares
 serve no function in the base. They are the block's only cells that don't, and
 every name that starts with ``spare_`` is one.
 
+This section gives the plan as revised after the rehearsal. The first plan had
+38 clusters of 25 logic gates on a 24 um grid, and its three rehearsal attempts
+missed 850 MHz by 73 ps or more, with the fix's worst path crossing between
+clusters 21 to 24 um apart four to six times (runs/26). The revised plan keeps
+about the same number of logic spares and spreads them in 100 smaller clusters.
+
 Mix and count
 ^^^^^^^^^^^^^
 
@@ -901,141 +907,131 @@ XNOR2x2     1              1             \-
 all         36             50            44
 ==========  =============  ============  ============
 
-Each cluster of spares holds the following cells. The logic gates are SLVT for
-speed, since a spare can't be swapped for another threshold later. The hold
-cell, the register, its clock gate and the ties are LVT.
+Synthesis maps an XOR2 onto an XNOR2 and an inverter when it has no XOR2, and
+richer types (AO21, AO22, OA21, NAND3 and stronger drives) took no more than
+8 ps off its estimate of the cone. Each logic cluster holds the following
+cells. The logic gates are SLVT for speed, since a spare can't be swapped for
+another threshold later. The hold cell and the ties are LVT.
 
 =========  ======  =====  ==========================================
 cell       flavor  count  use
 =========  ======  =====  ==========================================
-INVx2      SLVT    6      inversion, a logic 1 from a tie, repair
-BUFx2      SLVT    2      repair and load isolation
-NAND2x1    SLVT    3      logic
-NOR2x1     SLVT    3      logic
-AOI21x1    SLVT    2      logic
-OAI21x1    SLVT    2      logic
-AOI22x1    SLVT    3      logic and multiplexing
-XOR2x2     SLVT    1      comparison
+INVx2      SLVT    3      inversion, a logic 1 from a tie, repair
+BUFx2      SLVT    2      load isolation and repair
+NAND2x1    SLVT    2      logic
+NOR2x1     SLVT    1      logic
+AOI21x1    SLVT    1      logic
+OAI21x1    SLVT    1      logic
+AOI22x1    SLVT    2      logic and multiplexing
 XNOR2x2    SLVT    1      comparison
-MAJx2      SLVT    2      comparison and carry
+MAJx2      SLVT    1      comparison and carry
 HB1xp67    LVT     1      hold delay
-SDFHx1     LVT     1      a register for a fix of state
-ICGx1      LVT     1      the spare register's clock gate
-TIEHIx1    LVT     1      the gate's enable
-TIELOx1    LVT     4      ties of every other input
+TIELOx1    LVT     2      ties
 =========  ======  =====  ==========================================
 
-A cluster has 25 logic gates. Four clusters cover the guard's largest mapping
-(20 inverters, 8 AOI21 and 9 AOI22), and a box 30 um around the guard's pins
-in the center holds 9 to 12 clusters. Buffers for a change like release 1.3's
-come from the clusters near each failing path, 18 to 24 within such a box.
-There are 38 clusters: 36 full ones and 2 without the register, its gate and
-the high tie (see below), 1,248 cells in all, 950 of them SLVT. Release 2.0
-has 205 SLVT cells of 43,892 (0.47%), so the share stays near 2.6%, far under
-the 35% limit.
+There are 100 logic clusters of 17 cells, and 36 spare registers (SDFHx1,
+LVT), each with a TIELOx1 of its own: 1,772 cells, 1,400 of them SLVT. Eight
+clusters cover the guard's largest mapping (8 AOI21), and a box 30 um around
+the guard's pins holds about 34 clusters. The 200 buffers let a fix take side
+loads off a failing path near the path's own drivers, as releases 1.2 and 1.3
+did with new cells. Release 2.0 has 205 SLVT cells of 43,892 (0.47%), and
+release 2.1 has 3.6%, far under the 35% limit.
 
 Area and density
 ^^^^^^^^^^^^^^^^
 
-A full cluster takes 12.69 um of row (3.43 um2). Every spare is placed with one
-free site on each side of its own, not shared with its neighbour, which brings
-a full cluster to 4.39 um2. The spares add 129 um2 of cells, 1.4% of release
-2.0's cell area, and 165 um2 with their gaps. The table gives each region's
-density with release 2.0's routed cells and padding (run 24) and the spares.
+A logic cluster takes 5.72 um of row (1.55 um2), and a register with its tie
+1.51 um (0.41 um2). Every spare is placed with one free site on each side of
+its own, not shared with its neighbour. The spares add 169 um2 of cells, 1.9%
+of release 2.0's cell area. The table gives each region's density, cells and
+padding over free rows, on release 2.0's routed layout (run 24) and on release
+2.1's (run 25).
 
-===================  ========  =================  ================
-region               clusters  release 2.0        with spares
-===================  ========  =================  ================
-west strip           6         54.0%              55.5%
-west channel         6         69.6%              70.8%
-center               18        66.6%              67.5%
-east inner column    0         73.1%              73.1%
-east channel         6         58.0%              59.2%
-east outer column    2         3.0%               5.4%
-all rows             38        63.2%              64.3%
-===================  ========  =================  ================
+===================  ==============  ================  ================
+region               logic clusters  release 2.0       release 2.1
+===================  ==============  ================  ================
+west strip           12              54.0%             56.7%
+west channel         12              69.6%             69.8%
+center               60              66.6%             67.6%
+east inner column    0               73.1%             73.6%
+east channel         12              58.0%             59.5%
+east outer column    4               3.0%              5.1%
+all rows             100             63.2%             64.4%
+===================  ==============  ================  ================
 
 Spread
 ^^^^^^
 
-The clusters sit on a grid of six rows, at the middle of six equal bands of the
-core's height (11.8, 33.3, 54.7, 76.2, 97.7 and 119.1 um). Across the core, the
-grid has one column in the middle of each region of rows between macro
-columns: the west strip (8.6 um), the west channel (42.9 um) and the east
-channel (168.6 um). The center is 72.24 um wide and takes three columns (81.7,
-105.8 and 129.9 um), 24 um apart. The rows in the east inner column run on
-from the center's, so the center's clusters serve them. The 7.2 um rows beside
-the corrector's macro in the east outer column lie 20 um or more from the east
-channel, so they get a cluster at each of the two grid rows that they reach,
-with logic only. Each cluster is anchored at the free row nearest its grid
-point (the grid point at 105.8, 11.8 um lies on the FTQ metadata macro), filled
-from the nearest free sites within 2.2 um of the anchor's row before global
-placement, and fixed there.
+The logic clusters sit on a grid of twelve rows, at the middle of twelve equal
+bands of the core's height, 10.7 um apart. Across the core the grid has one
+column in the middle of each region of rows between macro columns (the west
+strip, the west channel and the east channel), and the 72.24 um center takes
+five, 14.4 um apart. The rows in the east inner column run on from the
+center's, so the center's clusters serve them. The 7.2 um rows beside the
+corrector's macro in the east outer column lie 20 um or more from the east
+channel, so they get a cluster at each of the four grid rows that they reach.
+The 36 registers sit on a coarser grid of six bands, one column to each region
+and three in the center, three to each scan chain. Each cluster is anchored at
+the free row nearest its grid point, since some grid points lie on a macro,
+filled from the nearest free sites within 2.2 um of the anchor's row before
+global placement with a firm status, which placement, repair and the clock
+tree leave in place.
 
-On release 2.0's layout the farthest register from the nearest grid point is
-28.4 um away (Manhattan), in the east inner column, and 99% of the registers lie
-within 21.5 um. At SS, 28.4 um of M3 adds about 21 ps to a NAND2x1 that drives
-it and 15 ps to an INVx2, against 15.7 ps and 10.7 ps at 23 um. The guard's
-fix at 850 MHz on release 1.0's layout, with its cells placed where they were
-needed, left 36.9 ps at SS. A spare-based fix pays a hop into the clusters,
-one between them and one out to its loads, about 45 ps at these rates, so the
-fix's timing is not assured by the grid. The ECO stage maps the cone against
-the budgets that the base itself gives the cone's registers, and then judges
-setup and hold on every path of the routed result.
+On release 2.1's layout the farthest register from the nearest logic cluster
+is 18.1 um away (Manhattan), and 99% of the registers lie within 13.5 um. At
+SS, 18.1 um of M3 adds 12.5 ps to a NAND2x1 that drives it and 8.7 ps to an
+INVx2.
 
-Ties and enables
-^^^^^^^^^^^^^^^^
+Ties
+^^^^
 
-Every input of a spare logic gate and of the hold cell, and the D input of the
-spare register, goes to one of the cluster's four TIELOx1 cells, 14 inputs
-each, and no spare output is connected. Tied low, each gate's output is
-constant, so the logic spares draw only leakage, about 10 nW each at TT. The
-ties, their nets, the logic spares and the hold cell are marked don't-touch,
-so that repair never buffers, sizes or removes them. The register and its
-gate can't be, since the tree builder stops on a don't-touch sink, so the flow
-checks after the clock tree and after routed repair that every spare keeps its
-cell and place.
+Every input of a logic spare and of the hold cell goes to one of its cluster's
+two TIELOx1 cells, 15 or 16 inputs each, and no spare output is connected.
+Tied low, each gate's output is constant, so the logic spares draw only
+leakage, about 10 nW each at TT. The ties, their nets, the logic spares and
+the hold cell are marked don't-touch, so that repair never buffers, sizes or
+removes them. The registers can't be, since the tree builder stops on a
+don't-touch sink, so the flow checks after the clock tree and after routed
+repair that every spare keeps its cell and place.
 
 Spare registers
 ^^^^^^^^^^^^^^^
 
-Each full cluster has one SDFHx1 register, clocked by ``clk`` behind the
-cluster's own ICG, whose test enable is ``scan_en`` as every gate's is. The
-gate's enable is tied high in the base. A register that no clock reaches fails
-the sign-off's timing checks in ``func``, so the spare registers are clocked
-in the base and capture their tied-low D input on every cycle. They are sinks
-of the clock tree, so an ECO that uses one changes no clock net. A fix of state
-moves the gate's enable onto its own logic and its D input onto the new next
-state. The enable must never be tied low, since a register that no clock
-reaches fails the timing checks. The register has no reset, so
-a fix that needs one builds it from spares and ``rst_n``.
+Each spare register is clocked by ``clk`` straight from the tree, with its D
+input on its own tie and its scan enable on ``scan_en``. It captures a constant
+on every cycle and is a sink of the clock tree in the base, so a fix that uses
+it changes no clock net. A fix that needs an enable builds it from spare logic
+in front of D. The register has no reset, so a fix that needs one builds it
+from spares and ``rst_n`` as well. It sits on a scan chain, and in the base
+only its shift path is tested. The 36 spare registers make the 12 chains 1,309
+flops long (15,708 in all). Their clock pins cost about 0.1 mW at 850 MHz.
 
-The register sits on a scan chain. In the base only its shift path is tested,
-since it captures a constant. The 36 spare registers make the 12 chains 1,309
-flops long (15,708 in all).
+The first plan put each spare register behind a clock gate of its own. A gate
+whose enable is held low leaves its register unclocked in ``func``, which the
+sign-off's timing checks fail, and one whose enable is held high passes no
+edge in a plain OpenSTA session, so the own clock-tree check read the spare
+registers and a lockup latch behind one as unclocked.
 
-The spare registers hold no design state, so the own clock-gating check counts
-them apart and holds its 94% bound on the design's flops, 14,741 of 15,672
-(94.06%) as in release 2.0. It fails if a spare register has no gate of its
-own, and reports both figures with the spares counted in: 14,777 of 15,708
-(94.07%) behind a gate, and 14,741 of 15,708 (93.84%) with the spare gates'
-enables tied high. The bound does not move. A spare register that a fix puts
-to use holds design state from then on, and the fix's own check counts it
-with the design's flops. Their clocks cost about 0.15 mW at 850 MHz.
+The spare registers hold no design state while their D inputs sit on ties, so
+the own clock-gating check counts them apart and holds its 94% bound on the
+design's flops, 14,741 of 15,672 (94.06%) as in release 2.0. It reports the
+share with the spares counted in as well, 14,741 of 15,708 (93.84%). The bound
+does not move. A spare register whose D input a fix moves off its tie holds
+design state from then on, and the check counts it with the design's flops,
+where it needs a listed reason if it has no gate.
 
-Each spare gate drives its one register directly, one leaf level above the
-registers behind a gate with a subtree of its own, but later than the 931
-ungated flops, which hang on leaf buffers with no gate. The tree builder
-balances the gates' clock pins with the rest, and the own clock-tree check
-measures skew with the spare registers among the sinks.
+Every spare register hangs on a leaf buffer like the 931 ungated design flops,
+and the tree builder balances it with them. The own clock-tree check measures
+skew with the spare registers among the sinks.
 
 Hold
 ^^^^
 
 On release 2.0's layout the router read the worst hold at FF 4 ps better than
-sign-off (+9.1 against +5.13 ps). The compact variants repair hold after
-routing to 9 ps on the router's extraction, the 4 ps and 5 ps left for a fix's
-reroutes, and their routed layouts measure the gap again (runs/25).
+sign-off (+9.1 against +5.13 ps). The compact variants with spares repair hold
+after routing to 9 ps on the router's extraction, which keeps that 4 ps and 5
+ps for a fix's reroutes, and their routed layouts measure the gap again
+(runs/25).
 
 Metal-only ECO
 ^^^^^^^^^^^^^^
@@ -1043,20 +1039,23 @@ Metal-only ECO
 ``make eco-metal OUTLINE=NAME ECO=FIX`` applies ``eco/FIX/`` to the routed base.
 The patch's cone, written as a module of its own between named registers, is
 synthesized onto the spare logic types alone, against the arrival and required
-times that the base gives the cone's registers, with 20 ps taken off for the
-spares' wires. Each gate of the mapped cone takes a free spare of its type near
-the place that its connections ask for. The spares are chosen twice, from the
-inputs forward and then the most critical gates first, and the better choice
-is kept. The spares' tied inputs are freed and connected, the loads at the cut
-move to the cone, and only the changed nets and those that the router must
-move are routed again. No cell is added, removed, moved or resized, fill
-included, and the stage fails if the cells differ from the base's. Timing
-repair may use spare buffers, inverters and hold cells only, and the stage
-fails unless setup is at least 0 and hold at least 5 ps on every path, which
-with the router's 4 ps of optimism leaves hold positive at sign-off. It stops
-with an error that names the type when the cone needs more spares of a type
-than are free within its reach, the box of the cone's fixed pins grown by
-30 um.
+times that the base gives the cone's registers, with a margin taken off for the
+spares' wires. Each gate of the mapped cone first takes the free spare of its
+type nearest the place that its connections ask for, from the inputs forward.
+Gates then move or swap among the spares of their type while that shortens the
+cone's wires weighted by slack, and the gates of the worst path try the nearest
+spares of their type on the timer. The spares' tied inputs are freed and
+connected, the loads at the cut move to the cone, and only the changed nets
+and those that the router must move are routed again. Setup repair takes the
+loads with slack to spare off the loaded stages of the failing paths, behind
+a free spare buffer within 6 um of the stage's driver, and a round that loses
+slack is undone. No cell is added, removed, moved or resized, fill included,
+and the stage fails if the cells differ from the base's. It fails unless setup
+is at least 0 and hold at least 5 ps on every path, which with the router's 4
+ps of optimism leaves hold positive at sign-off, and a miss passes only if the
+ECO lists it as open. It stops with an error that names the type when the cone
+needs more spares of a type than are free within its reach, the box of the
+cone's fixed pins grown by 30 um.
 
 Manufacturability rules
 -----------------------

@@ -3,7 +3,7 @@
 # Grid points of the clusters: a column in the middle of each region of rows
 # between macro columns, three in one as wide as the center, at the middle of
 # each band of the core's height
-proc spare_sites {} {
+proc spare_sites {grid_rows column_pitch} {
   set core [[block] getCoreArea]
   set columns {}
   foreach inst [[block] getInsts] {
@@ -29,10 +29,10 @@ proc spare_sites {} {
     lappend bounds {*}$wall
   }
   lappend bounds [$core xMax]
-  set pitch [dbu $::spare_column_pitch]
-  set band [expr {[$core dy] / $::spare_grid_rows}]
+  set pitch [dbu $column_pitch]
+  set band [expr {[$core dy] / $grid_rows}]
   set sites {}
-  for {set row 0} {$row < $::spare_grid_rows} {incr row} {
+  for {set row 0} {$row < $grid_rows} {incr row} {
     set y [expr {[$core yMin] + round(($row + 0.5) * $band)}]
     for {set span 0} {$span < [llength $bounds] - 1} {incr span} {
       set low [lindex $bounds $span]
@@ -227,17 +227,37 @@ proc insert_spares {} {
   set clusters 0
   set cells 0
   set held {}
-  foreach site [spare_sites] {
+
+  # Registers on a grid of their own, clocked straight from the tree
+  # A register behind a gate whose enable is held high passes no edge in a
+  # plain OpenSTA session, so the registers take no gate. A fix that needs an
+  # enable builds it from spare logic.
+  foreach site [spare_sites $::spare_register_rows $::spare_register_pitch] {
     lassign $site x y full
-    set cluster [format "spare_%02d" $clusters]
+    if {!$full} {
+      continue
+    }
+    set cluster [format "spare_%03d" $clusters]
     incr clusters
+    lassign [spare_anchor $rows $x $y] x y
+    set reach [dbu $::spare_cluster_reach]
+    set register [spare_place rows ${cluster}_[spare_type $::spare_register_cell]_0 $::spare_register_cell $x $y $reach]
+    set low [spare_place rows ${cluster}_[spare_type $::spare_tie_cell]_0 $::spare_tie_cell $x $y $reach]
+    set tie [odb::dbNet_create [block] ${cluster}_tie_net_0]
+    [$low findITerm [lindex $::spare_tie_pin 0]] connect $tie
+    [$register findITerm CLK] connect $clock_net
+    [$register findITerm SE] connect $enable_net
+    [$register findITerm D] connect $tie
+    lappend held $low $tie
+    incr cells 2
+  }
 
-    # Anchor the cluster at the free row nearest its grid point, which may lie
-    # on a macro
-    set anchor [spare_anchor $rows $x $y]
-    lassign $anchor x y
-
-    # Ties
+  # Logic clusters on the finer grid, their inputs tied low
+  foreach site [spare_sites $::spare_grid_rows $::spare_column_pitch] {
+    lassign $site x y full
+    set cluster [format "spare_%03d" $clusters]
+    incr clusters
+    lassign [spare_anchor $rows $x $y] x y
     set ties {}
     for {set index 0} {$index < $::spare_ties} {incr index} {
       set tie [spare_place rows ${cluster}_[spare_type $::spare_tie_cell]_$index $::spare_tie_cell $x $y [dbu $::spare_cluster_reach]]
@@ -247,30 +267,8 @@ proc insert_spares {} {
       lappend held $tie $net
     }
     set inputs 0
-    next_tie ties inputs
 
-    # Register behind a gate of its own, the gate's enable tied high
-    # Timing must see the register clocked in func, and a fix that uses it
-    # moves the enable onto its own logic or onto a low tie.
-    if {$full} {
-      set gate [spare_place rows ${cluster}_[spare_type $::spare_gate_cell]_0 $::spare_gate_cell $x $y [dbu $::spare_cluster_reach]]
-      set high [spare_place rows ${cluster}_[spare_type $::spare_high_cell]_0 $::spare_high_cell $x $y [dbu $::spare_cluster_reach]]
-      set enable [odb::dbNet_create [block] ${cluster}_enable]
-      [$high findITerm [lindex $::spare_high_pin 0]] connect $enable
-      lappend held $high $enable
-      set gated [odb::dbNet_create [block] ${cluster}_clock]
-      [$gate findITerm CLK] connect $clock_net
-      [$gate findITerm SE] connect $enable_net
-      [$gate findITerm ENA] connect $enable
-      [$gate findITerm GCLK] connect $gated
-      set register [spare_place rows ${cluster}_[spare_type $::spare_register_cell]_0 $::spare_register_cell $x $y [dbu $::spare_cluster_reach]]
-      [$register findITerm CLK] connect $gated
-      [$register findITerm SE] connect $enable_net
-      [$register findITerm D] connect [next_tie ties inputs]
-      incr cells 3
-    }
-
-    # Logic, the widest first so that the cluster packs
+    # Widest first, so that the cluster packs
     set logic {}
     foreach {type count} [concat $::spare_logic $::spare_hold] {
       for {set index 0} {$index < $count} {incr index} {
@@ -333,11 +331,13 @@ proc check_spares {} {
     incr count
   }
   set planned 0
-  foreach site [spare_sites] {
-    incr planned $::spare_ties
+  foreach site [spare_sites $::spare_register_rows $::spare_register_pitch] {
     if {[lindex $site 2]} {
-      incr planned 3
+      incr planned 2
     }
+  }
+  foreach site [spare_sites $::spare_grid_rows $::spare_column_pitch] {
+    incr planned $::spare_ties
     foreach {type number} [concat $::spare_logic $::spare_hold] {
       incr planned $number
     }

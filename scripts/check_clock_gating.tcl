@@ -94,6 +94,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Whether a cell's input pin sits on a tie cell's output
+proc tied_input {name pin} {
+  set net [[[ord::get_db_block] findInst $name] findITerm $pin]
+  set net [$net getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Walk each clock from its port through buffers, inverters and gates.
 # Every sink keeps the innermost gate above it, or the port.
 set sink_gate [dict create]
@@ -207,7 +222,7 @@ foreach inst_name [lsort [dict keys $sink_gate]] {
       lappend macros [list $inst_name [join [lsort [dict get $sink_pins $inst_name]] ,] $on]
     }
     flop {
-      if {[string match spare_* $inst_name]} {
+      if {[string match spare_* $inst_name] && [tied_input $inst_name D]} {
         lappend spares [list $inst_name [string map {\\ {}} [regsub {\.u_icg$} $gate {}]]]
         continue
       }
@@ -274,30 +289,17 @@ dict for {reason count} $by_reason {
 }
 
 # Report the spare registers apart
-# They hold no design state, and each sits behind a gate of its own whose
-# enable a fix that uses it takes over, so the share counts design flops only.
+# A spare register holds no design state while its D input sits on a tie cell,
+# so the share counts design flops only. A spare that a fix puts to use leaves
+# its tie and is counted with them.
 puts "spare registers"
 foreach line $spares {
-  lassign $line flop gate
-  set own [expr {$gate ni $clock_ports && [string match spare_* $gate]}]
-  if {$own} {
-    foreach other [dict keys $sink_gate] {
-      if {$other ne $flop && [dict get $sink_gate $other] eq [dict get $sink_gate $flop]} {
-        set own 0
-      }
-    }
-  }
-  if {!$own} {
-    puts "ERROR: spare register $flop has no gate of its own"
-    lappend problems "spare register $flop has no gate of its own"
-  }
-  puts [format "  %-38s behind %s" {*}$line]
+  puts [format "  %-38s on %s" {*}$line]
 }
 if {[llength $spares] > 0} {
   set all [expr {$total + [llength $spares]}]
-  puts [format "with the %d spare registers: %d of %d flops behind a gate (%.2f%%), %d of %d with the spare gates' enables tied high (%.2f%%)" \
-    [llength $spares] [expr {$gated + [llength $spares]}] $all [expr {100.0 * ($gated + [llength $spares]) / $all}] \
-    $gated $all [expr {100.0 * $gated / $all}]]
+  puts [format "with the %d spare registers counted: gated %d of %d flops, %.2f%%" \
+    [llength $spares] $gated $all [expr {100.0 * $gated / $all}]]
 }
 
 # Report the latches and macros apart
