@@ -200,8 +200,10 @@ endif
 gds: $(FLOW_BUILD)/final.gds
 views: $(VIEWS)/stamp
 
-# Everything from synthesis to the hand-off views
-layout: views
+# Everything from synthesis to the hand-off views, and the spare-cell map of
+# an outline with spares
+SPARE_OUTLINES := compact_spares compact_rehearsal
+layout: views $(if $(filter $(OUTLINE),$(SPARE_OUTLINES)),spare-map)
 
 # The project's own checks, run after the sign-off command
 OWN_CHECKS := check-floorplan checks checks-cases
@@ -398,8 +400,19 @@ $(CONE_SDC): $(ECO_STAMPS)/cone_budgets
 	@mkdir -p $(CONE_DIR) $(ECO_LOGS)
 	bash -o pipefail -c 'ECO_NAME=$(ECO) ECO_START=$(FLOW_BUILD)/final.odb CONE_SDC=$@ $(PNR) flow/cone_budgets.tcl 2>&1 | tee $(ECO_LOGS)/cone_budgets.log'
 
-.PHONY: eco-metal
+.PHONY: eco-metal eco-metal-case
 eco-metal: $(ECO_DIR)/views/stamp
+
+# The stage must stop, naming the type, when its reach holds too few spares
+eco-metal-case: $(FLOW_BUILD)/final.odb $(CONE_NETLIST)
+	PNR="$(PNR)" tests/run_metal_eco_case.sh $(ECO) $(FLOW_BUILD)/final.odb $(CONE_NETLIST) $(ECO_DIR)/case
+
+# Spare-cell map of the routed layout
+.PHONY: spare-map
+spare-map: $(VIEWS)/spare_map.csv
+$(VIEWS)/spare_map.csv: $(FLOW_BUILD)/final.def scripts/write_spare_map.py
+	mkdir -p $(VIEWS)
+	python3 scripts/write_spare_map.py $< --out $@
 
 $(ECO_DIR)/final.gds: $(ECO_STAMPS)/gds | $(ECO_DIR)/final.odb
 	bash -o pipefail -c '$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -rd config=flow/config.tcl 2>&1 | tee $(ECO_LOGS)/gds.log'

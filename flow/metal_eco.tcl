@@ -124,6 +124,10 @@ dict for {port places} $fixed_pins {
     lappend ys [lindex $place 1]
   }
 }
+# A bad-input case narrows the reach to see the stage stop
+if {[info exists ::env(SPARE_REACH)]} {
+  set spare_reach $::env(SPARE_REACH)
+}
 set reach [dbu $spare_reach]
 set box [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
   [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
@@ -326,36 +330,252 @@ proc cone_slack {cone chosen} {
   return $worst
 }
 
-# Choose the spares twice: first from the inputs forward, then the most
-# critical gates first, each near its place among the spares chosen before
+# Slack of each cone net, at its driver
+proc net_slacks {cone chosen} {
+  global port_net
+  set slacks [dict create]
+  foreach gate $cone {
+    lassign $gate name cell connections
+    set inst [dict get $chosen $name]
+    foreach {pin net} $connections {
+      set iterm [$inst findITerm $pin]
+      set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        continue
+      }
+      if {![dict exists $slacks $net] || $slack < [dict get $slacks $net]} {
+        dict set slacks $net $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+# Weight of each net by its slack: 1 with 50 ps or more, and one more for
+# every 10 ps below that
+proc net_weights {slacks {previous {}}} {
+  set weights [dict create]
+  dict for {net slack} $slacks {
+    set weight [expr {1.0 + max(0.0, 50.0 - $slack) / 10.0}]
+    if {[dict exists $previous $net]} {
+      set weight [expr {max($weight, [dict get $previous $net])}]
+    }
+    dict set weights $net $weight
+  }
+  return $weights
+}
+
+# Middle of a spare, in DBU
+proc spare_middle {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Weighted half-perimeter of a cone net with its gates where a choice puts them
+proc net_cost {net chosen weights} {
+  global net_gates fixed_pins
+  set xs {}
+  set ys {}
+  if {[dict exists $fixed_pins $net]} {
+    foreach point [dict get $fixed_pins $net] {
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+  }
+  foreach name [dict get $net_gates $net] {
+    lassign [spare_middle [dict get $chosen $name]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set weight [expr {[dict exists $weights $net] ? [dict get $weights $net] : 1.0}]
+  return [expr {$weight * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Move gates to other spares of their type, or swap two gates of one type,
+# while that shortens the weighted wires of the cone
+proc improve_choice {cone chosen available weights} {
+  set nets_of [dict create]
+  set cell_of [dict create]
+  foreach gate $cone {
+    lassign $gate name cell connections
+    dict set cell_of $name $cell
+    dict set nets_of $name [lsort -unique [dict values $connections]]
+  }
+  set moves 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set occupant [dict create]
+    dict for {name inst} $chosen {
+      dict set occupant $inst $name
+    }
+    set improved 0
+    foreach gate $cone {
+      set name [lindex $gate 0]
+      set current [dict get $chosen $name]
+      set best_delta -1.0
+      set best ""
+      foreach inst [dict get $available [dict get $cell_of $name]] {
+        if {$inst eq $current} {
+          continue
+        }
+        set other [expr {[dict exists $occupant $inst] ? [dict get $occupant $inst] : ""}]
+        set nets [dict get $nets_of $name]
+        if {$other ne ""} {
+          set nets [lsort -unique [concat $nets [dict get $nets_of $other]]]
+        }
+        set before 0.0
+        foreach net $nets {
+          set before [expr {$before + [net_cost $net $chosen $weights]}]
+        }
+        set trial [dict replace $chosen $name $inst]
+        if {$other ne ""} {
+          dict set trial $other $current
+        }
+        set after 0.0
+        foreach net $nets {
+          set after [expr {$after + [net_cost $net $trial $weights]}]
+        }
+        if {$after - $before < $best_delta} {
+          set best_delta [expr {$after - $before}]
+          set best [list $inst $other]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best inst other
+        if {$other ne ""} {
+          dict set chosen $other $current
+          dict set occupant $current $other
+        } else {
+          dict unset occupant $current
+        }
+        dict set chosen $name $inst
+        dict set occupant $inst $name
+        incr moves
+        set improved 1
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  puts "ECO: $moves moves in [expr {$pass + 1}] passes shorten the cone's weighted wires"
+  return $chosen
+}
+
+# Choose the spares from the inputs forward, each near its place among the
+# spares chosen before, then move them in rounds to shorten the cone's wires,
+# the nets weighted by the slack of the round before. The best round is kept.
 set forward [lmap gate $cone {lindex $gate 0}]
 set chosen [choose_spares $cone $forward $in_reach]
 connect_cone $cone $chosen
 estimate_parasitics -placement
-set first_slack [cone_slack $cone $chosen]
-set critical {}
-foreach gate $cone {
-  lassign $gate name cell connections
-  set inst [dict get $chosen $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend critical [list [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max] $name]
-    }
+set best_slack [cone_slack $cone $chosen]
+set best_choice $chosen
+puts [format "ECO: setup %.1f ps with the spares chosen forward" $best_slack]
+set weights {}
+for {set round 1} {$round <= $choice_rounds} {incr round} {
+  set weights [net_weights [net_slacks $cone $chosen] $weights]
+  disconnect_cone $cone $chosen $ties
+  set chosen [improve_choice $cone $chosen $in_reach $weights]
+  connect_cone $cone $chosen
+  estimate_parasitics -placement
+  set slack [cone_slack $cone $chosen]
+  puts [format "ECO: setup %.1f ps after round %d of moves" $slack $round]
+  if {$slack > $best_slack} {
+    set best_slack $slack
+    set best_choice $chosen
   }
 }
-set by_slack [lmap item [lsort -real -index 0 $critical] {lindex $item 1}]
-disconnect_cone $cone $chosen $ties
-set second [choose_spares $cone $by_slack $in_reach]
-connect_cone $cone $second
-estimate_parasitics -placement
-set second_slack [cone_slack $cone $second]
-puts [format "ECO: setup %.1f ps with the spares chosen forward, %.1f ps with the critical gates first" $first_slack $second_slack]
-if {$first_slack > $second_slack} {
-  disconnect_cone $cone $second $ties
+if {$best_choice ne $chosen} {
+  disconnect_cone $cone $chosen $ties
+  set chosen $best_choice
   connect_cone $cone $chosen
-} else {
-  set chosen $second
 }
+
+# Gates of the cone on its worst path, from the start
+proc worst_path_gates {cone chosen} {
+  set gate_of [dict create]
+  set pins {}
+  dict for {name inst} $chosen {
+    dict set gate_of [$inst getName] $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set path [lindex [find_timing_paths -through $pins -path_delay max -group_path_count 1] 0]
+  set gates {}
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst ne "NULL" && [dict exists $gate_of [get_full_name $inst]]} {
+      lappend gates [dict get $gate_of [get_full_name $inst]]
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+# Try each gate of the worst path on the nearest other spares of its type,
+# swapping with a cone gate that holds one, and take the move that gains the
+# most slack, until no move gains
+proc timing_moves {cone chosen available ties} {
+  global net_gates fixed_pins
+  set slack [cone_slack $cone $chosen]
+  for {set step 0} {$step < $::timing_move_steps} {incr step} {
+    set best_slack $slack
+    set best ""
+    set occupant [dict create]
+    dict for {name inst} $chosen {
+      dict set occupant $inst $name
+    }
+    foreach name [worst_path_gates $cone $chosen] {
+      set gate [lsearch -inline -index 0 $cone $name]
+      set placed [dict create]
+      dict for {other inst} $chosen {
+        if {$other ne $name} {
+          dict set placed $other [spare_middle $inst]
+        }
+      }
+      lassign [dict get [ideal_places $cone $placed] $name] x y
+      set current [dict get $chosen $name]
+      set near {}
+      foreach inst [dict get $available [lindex $gate 1]] {
+        if {$inst ne $current} {
+          lassign [spare_middle $inst] sx sy
+          lappend near [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst]
+        }
+      }
+      foreach item [lrange [lsort -real -index 0 $near] 0 [expr {$::timing_move_candidates - 1}]] {
+        set inst [lindex $item 1]
+        set trial [dict replace $chosen $name $inst]
+        if {[dict exists $occupant $inst]} {
+          dict set trial [dict get $occupant $inst] $current
+        }
+        disconnect_cone $cone $chosen $ties
+        connect_cone $cone $trial
+        estimate_parasitics -placement
+        set trial_slack [cone_slack $cone $trial]
+        disconnect_cone $cone $trial $ties
+        connect_cone $cone $chosen
+        if {$trial_slack > $best_slack + 0.5} {
+          set best_slack $trial_slack
+          set best $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    disconnect_cone $cone $chosen $ties
+    set chosen $best
+    connect_cone $cone $chosen
+    puts [format "ECO: timing move %d: setup %.1f ps" [expr {$step + 1}] $best_slack]
+    set slack $best_slack
+  }
+  estimate_parasitics -placement
+  return $chosen
+}
+set chosen [timing_moves $cone $chosen $in_reach $ties]
+puts [format "ECO: setup %.1f ps after the timing moves" [cone_slack $cone $chosen]]
 foreach gate $cone {
   lassign $gate name cell
   set inst [dict get $chosen $name]
@@ -409,9 +629,142 @@ cone_paths $chosen
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "ECO: setup %.1f ps, hold %.1f ps on the routed cone" $setup $hold]
+
+# Take the loads that have slack to spare off the loaded stages of the failing
+# paths, behind a free spare buffer near the stage's driver, so that the driver
+# sees only the loads on the path. A stage qualifies with 20 ps of delay or
+# more and two loads or more, and a load moves with 40 ps of slack or more.
+proc spare_buffer_paths {margin round} {
+  global eco_prefix
+  set drivers {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[sta::pin_direction $pin] eq "output" && ($previous eq "" || $arrival - $previous >= 20)} {
+        lappend drivers $pin
+      }
+      set previous $arrival
+    }
+  }
+  set by_name [dict create]
+  foreach driver $drivers {
+    dict set by_name [get_full_name $driver] $driver
+  }
+  set free [free_spares]
+  set buffers [expr {[dict exists $free $::spare_repair_buffer] ? [dict get $free $::spare_repair_buffer] : {}}]
+  set count 0
+  foreach name [lsort [dict keys $by_name]] {
+    set driver [dict get $by_name $name]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    set side {}
+    foreach load $loads {
+      if {[get_property $load slack_max] >= 40} {
+        lappend side $load
+      }
+    }
+    if {[llength $loads] < 2 || [llength $side] == 0 || [llength $side] == [llength $loads]} {
+      continue
+    }
+
+    # Nearest free buffer to the driver, within the reach
+    set driver_term [sta::sta_to_db_pin $driver]
+    lassign [pin_place $driver_term] x y
+    set best ""
+    set best_distance ""
+    foreach buffer $buffers {
+      lassign [spare_middle $buffer] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq "" || $best_distance > [dbu $::spare_buffer_reach]} {
+      puts "ECO: no free spare buffer within [format %.1f $::spare_buffer_reach] um of $name"
+      continue
+    }
+    set buffers [lsearch -all -inline -not -exact $buffers $best]
+
+    # Put the buffer between the net and the side loads
+    set net [$driver_term getNet]
+    set branch [odb::dbNet_create [block] ${eco_prefix}side_${round}_$count]
+    foreach load $side {
+      set iterm [sta::sta_to_db_pin $load]
+      lappend ::undo $iterm $net
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend ::undo $iterm [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        lappend ::undo $iterm NULL
+        $iterm connect $branch
+      }
+    }
+    $best setDoNotTouch 0
+    puts [format "ECO: %s takes %d of %d loads of %s, %.1f um from it" [$best getName] [llength $side] [llength $loads] $name [microns $best_distance]]
+    incr count
+  }
+  return $count
+}
+# Undo a round that loses slack, and route its nets back
+for {set round 1} {$round <= $spare_repair_rounds && $setup < $eco_setup_margin} {incr round} {
+  set before [net_pins]
+  set undo {}
+  global_route -start_incremental
+  set count [spare_buffer_paths $eco_setup_margin $round]
+  if {$count == 0} {
+    global_route -end_incremental
+    break
+  }
+  route_changed $before 12_eco_repair_$round
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set round_setup [sta::worst_slack -max]
+  set round_hold [sta::worst_slack -min]
+  puts [format "ECO: setup %.1f ps, hold %.1f ps after %d spare buffers in round %d" $round_setup $round_hold $count $round]
+  if {$round_setup > $setup && $round_hold >= $metal_eco_hold_margin} {
+    set setup $round_setup
+    set hold $round_hold
+    continue
+  }
+  set before [net_pins]
+  global_route -start_incremental
+  set pairs {}
+  foreach {iterm net} $undo {
+    set pairs [linsert $pairs 0 [list $iterm $net]]
+  }
+  foreach pair $pairs {
+    lassign $pair iterm net
+    $iterm disconnect
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  foreach net [[block] getNets] {
+    if {[string match ${eco_prefix}side_${round}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  route_changed $before 12_eco_undo_$round
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO: round %d undone, setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  break
+}
+cone_paths $chosen
 if {$setup < $eco_setup_margin || $hold < $metal_eco_hold_margin} {
-  fail [format "ECO: setup %.1f ps or hold %.1f ps misses its margin of %.1f or %.1f ps, and the spare buffers and inverters can't mend it here" \
+  set message [format "ECO: setup %.1f ps or hold %.1f ps misses its margin of %.1f or %.1f ps after the spare buffers" \
     $setup $hold $eco_setup_margin $metal_eco_hold_margin]
+  if {![info exists eco_miss_listed] || !$eco_miss_listed} {
+    fail $message
+  }
+  puts "$message, a miss that the ECO lists as open: the database is written for sign-off"
 }
 
 # Hold the base layers: the same cells, in the same places, fill included

@@ -12,45 +12,39 @@ def fail(message):
 
 
 def read_def(path):
-    units = None
-    components = {}
-    pins = {}
-    section = None
     text = open(path).read()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not match:
         fail(f"no units in {path}")
     units = int(match.group(1))
 
-    # Components and nets, one statement at a time
-    for statement in text.split(";"):
+    # Spare components, one statement each
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        fail(f"no components in {path}")
+    components = {}
+    for statement in section.group(1).split(";"):
         words = statement.split()
-        if not words:
+        if len(words) < 3 or words[0] != "-" or not words[1].startswith("spare_"):
             continue
-        if words[0] == "COMPONENTS":
-            section = "components"
-            words = words[2:]
-        elif words[0] == "NETS":
-            section = "nets"
-            words = words[2:]
-        elif words[0] == "END":
-            section = None
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not place:
+            fail(f"{words[1]} is not placed")
+        components[words[1]] = (words[2], int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
+
+    # Pins of the spares on signal nets
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        fail(f"no nets in {path}")
+    pins = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
             continue
-        if not words or words[0] != "-":
-            continue
-        if section == "components":
-            name, cell = words[1], words[2]
-            if not name.startswith("spare_"):
-                continue
-            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
-            if not place:
-                fail(f"{name} is not placed")
-            components[name] = (cell, place.group(1), int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
-        elif section == "nets":
-            net = words[1]
-            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
-                if instance.startswith("spare_"):
-                    pins.setdefault(instance, []).append((pin, net))
+        net = words[1]
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0]):
+            if instance.startswith("spare_"):
+                pins.setdefault(instance, []).append((pin, net))
     return components, pins
 
 
@@ -74,11 +68,11 @@ def main():
         "instance,cell,x_um,y_um,orientation,tied_pins,other_pins",
     ]
     for name in sorted(components):
-        cell, status, x, y, orientation = components[name]
+        cell, x, y, orientation = components[name]
         tied = []
         other = []
         for pin, net in sorted(pins.get(name, [])):
-            if re.match(r"spare_\d+_(tie_net|enable)_?\d*$", net):
+            if re.match(r"spare_\d+_tie_net_\d+$", net):
                 tied.append(f"{pin}={net}")
             else:
                 other.append(f"{pin}={net}")

@@ -32,6 +32,10 @@ built = "build/compact_spares/flow/views/sirente_bpu.lef"
 committed = "views/compact_spares/sirente_bpu_*.lib"
 built = "build/compact_spares/flow/views/sirente_bpu_*.lib"
 
+[[rebuilt]]
+committed = "views/compact_spares/spare_map.csv"
+built = "build/compact_spares/flow/views/spare_map.csv"
+
 # Design faults that the bench must catch in every whole run, planted in the
 # frozen RTL or in the stale_redirect patch and carried into the patched copy.
 # Each build clears OUTLINE, which make signoff OUTLINE=compact_spares passes on, so
