@@ -633,7 +633,8 @@ puts [format "ECO: setup %.1f ps, hold %.1f ps on the routed cone" $setup $hold]
 # Take the loads that have slack to spare off the loaded stages of the failing
 # paths, behind a free spare buffer near the stage's driver, so that the driver
 # sees only the loads on the path. A stage qualifies with 20 ps of delay or
-# more and two loads or more, and a load moves with 40 ps of slack or more.
+# more and two loads or more, and a load moves with the ECO's
+# spare_side_slack of slack or more.
 proc spare_buffer_paths {margin round} {
   global eco_prefix
   set drivers {}
@@ -660,7 +661,7 @@ proc spare_buffer_paths {margin round} {
     set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
     set side {}
     foreach load $loads {
-      if {[get_property $load slack_max] >= 40} {
+      if {[get_property $load slack_max] >= $::spare_side_slack} {
         lappend side $load
       }
     }

@@ -37,7 +37,11 @@ set timing_move_candidates 6
 # Spare buffers that take side loads off a failing path must sit this close to
 # the stage's driver, or their wire slows the path more than the loads did.
 # Each round gained 8 to 10 ps on the rehearsal, so more rounds run.
-set spare_buffer_reach 6.0
+# At 6 um and 40 ps the sixth attempt stopped with failing stages left that
+# had no free buffer within reach or no load with 40 ps to spare, so the
+# seventh takes buffers up to 8 um away and loads with 20 ps to spare.
+set spare_buffer_reach 8.0
+set spare_side_slack 20
 set spare_repair_rounds 6
 
 # The fix misses 850 MHz on the rehearsal base, a miss listed in
