@@ -209,12 +209,15 @@ layout: views $(if $(filter $(OUTLINE),$(SPARE_OUTLINES)),spare-map)
 OWN_CHECKS := check-floorplan checks checks-cases
 
 # Rebuild from a clean tree, then run the sign-off command and the own checks,
-# all of them even where one fails
+# all of them even where one fails. The rehearsal's configuration reads the
+# patched sources where design_stale_redirect.json names them, in the
+# release grade's ECO folder, so its sign-off writes that copy too.
 # Pass SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv
 signoff:
 	rm -rf $(FLOW_BUILD) $(SYNTH_DIR) $(ECO_DIR)
 	$(MAKE) --no-print-directory layout ECO=
 	$(if $(strip $(ECO)),$(MAKE) --no-print-directory eco)
+	$(if $(filter $(OUTLINE),$(METAL_ECO_OUTLINES)),$(MAKE) --no-print-directory eco-src ECO=$(ECO) OUTLINE=)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k --no-print-directory $(OWN_CHECKS) || status=1;) \
@@ -253,13 +256,15 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 ci-grade:
 	$(MAKE) --no-print-directory ci-flow ci-early GRADE=1ghz
 
-# The compact derivative through scan stitching, with its floorplan check and early sign-off
+# Release 2.1, the compact derivative with spares, through scan stitching,
+# with its floorplan check and early sign-off; release 2.0 differs from it only
+# by the spares
 ci-compact:
-	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact
+	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact_spares
 
-# Release 1.0's early sign-off, the 1ghz grade and the compact derivative side
-# by side, each with a log of its own that is shown when all have ended. The
-# early sign-offs run their timing sessions one thread each, so together they
+# Release 1.0's early sign-off, the 1ghz grade and release 2.1 side by side,
+# each with a log of its own that is shown when all have ended. The early
+# sign-offs run their timing sessions one thread each, so together they
 # keep CI within 20 minutes.
 CI_LOGS := build/ci
 ci-early-grade:
