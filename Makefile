@@ -412,6 +412,13 @@ eco-metal: $(ECO_DIR)/views/stamp
 eco-metal-case: $(FLOW_BUILD)/final.odb $(CONE_NETLIST)
 	PNR="$(PNR)" tests/run_metal_eco_case.sh $(ECO) $(FLOW_BUILD)/final.odb $(CONE_NETLIST) $(ECO_DIR)/case
 
+# Picture of the spare cells of the routed layout, doc/spares_OUTLINE.png
+SPARE_PICTURE := doc/spares_$(OUTLINE).png
+.PHONY: spare-picture
+spare-picture: $(SPARE_PICTURE)
+$(SPARE_PICTURE): $(FLOW_BUILD)/final.def scripts/draw_spares.py scripts/report_regions.py
+	python3 scripts/draw_spares.py $< --out $@
+
 # Spare-cell map of the routed layout
 .PHONY: spare-map
 spare-map: $(VIEWS)/spare_map.csv
