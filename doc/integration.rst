@@ -434,10 +434,23 @@ Design
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-- The routed repair of the compact layout needed all three of its rounds to
-  bring its clock trunk nets back within their landing windows (run 23). A
-  later change to the layout may need more, and the stage then stops rather
-  than leave a trunk off M6 and M7.
+- The routed repair of release 2.0's layout needed all three of its rounds to
+  bring its clock trunk nets back within their landing windows (run 23). The
+  cause was short clock nets with the tree's double spacing, packed over the
+  FTQ macro. The variants with spares take the rule off such nets; release 2.1
+  needed one round and the rehearsal base none (runs/25). Release 2.0 keeps
+  its layout as released.
+- Release 2.1's clock skew at SS is 78.2 ps against the limit of 80 ps (49.3
+  ps in release 2.0). Its earliest sink is the clock pin of the BTB way-3
+  macro at 207.4 ps, whose buffer the clock tree stage moved up a level of the
+  tree for an early macro clock. On release 2.1's tree such a step took 42 to
+  50 ps, against 25 to 35 ps on release 2.0's. The registers alone span
+  41.5 ps (runs/25).
+- The metal-only rehearsal of the ``stale_redirect`` guard misses 850 MHz by
+  14.9 ps at SS (runs/26, listed in signoff/pending). A fix of that depth
+  between those registers needs new cells or a lower clock.
+- A spare register has no reset and no enable, and in the base only its shift
+  path is tested. A fix builds either from spare logic.
 - The west channel holds its cells at 69.7% and the center at 66.6%, against
   61.4% and 60.1% in release 1.2, and the east channel carries the most route
   demand (run 23). An ECO on the derivative has less free room than one on
@@ -725,3 +738,138 @@ draws 58.35 mW at TT, against 58.25 mW in release 1.2. The block's static drop
 is 1.23% (8.61 mV) on VDD and 1.19% (8.35 mV) on VSS, worst at the FTQ
 metadata macro, the same as release 1.x's within 0.1 mV. It rests on the
 specification's SRAM power, so it is an estimate at the macros.
+
+
+Release 2.1: the compact derivative with spare cells
+----------------------------------------------------
+
+Release 2.1 is ``sirente_bpu_compact_spares``, release 2.0 with spare cells in
+its base layers, so that a fix after tape-out changes metal and vias only
+("Sirente-BPU specification", section "Spare cells"). Its function, ports,
+clocks, resets, port budgets, scan ports and register port are release 2.0's,
+and everything in the release 2.0 section holds for it except what this
+section gives. Its views are committed under ``views/compact_spares/``, and
+``make layout OUTLINE=compact_spares`` builds all of them, with the spare-cell
+map, into ``build/compact_spares/flow/views/``. Its figures come from the
+clean-checkout sign-off of runs/25 and the own checks on the same database.
+
+Spares
+~~~~~~
+
+The block holds 1,772 spare cells, every one named ``spare_NNN_TYPE_I``:
+
+- 100 logic clusters of 17 cells on a grid of 12 rows, 10.7 um apart, and 8
+  columns, one in each region of rows between macro columns and five in the
+  center 14.4 um apart, with 4 more beside the corrector's macro. Each holds three INVx2, two BUFx2,
+  two NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, two AOI22x1, an XNOR2x2 and a
+  MAJx2, all SLVT, an LVT hold cell (HB1xp67) and two TIELOx1 cells that tie
+  every input low. No spare output is connected.
+- 36 spare registers (SDFHx1), each clocked by ``clk`` straight from the tree,
+  with its D input on a TIELOx1 of its own and its scan enable on ``scan_en``.
+  Three sit on each scan chain, so the 12 chains are 1,309 flops long, against
+  1,306 in release 2.0. A chain's length is the number of shift cycles to load
+  it, so a test pattern set for release 2.0 does not load release 2.1.
+
+``views/compact_spares/spare_map.csv`` lists each spare's instance, cell,
+origin in um, orientation, the input pins on ties with their tie nets, and its
+other connected pins. ``scripts/write_spare_map.py`` writes it from the routed
+DEF (``make spare-map``), and the sign-off's rebuilt check compares it with a
+clean rebuild. A fix that uses spares changes the map: the same script on the
+ECO's DEF (``python3 scripts/write_spare_map.py
+build/OUTLINE/eco/FIX/final.def --out FILE``) lists the used spares with no
+tied pin and their new connections.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``make eco OUTLINE=NAME ECO=FIX`` on an outline with spares runs the
+metal-only stage (``flow/metal_eco.tcl``) on the routed base, where ``eco/FIX/``
+holds the RTL patch, the cone as a module between named registers
+(``cone.v``) and the cut with the stage's settings (``cut.tcl``). The stage:
+
+1. takes the budgets of the cone's registers from the base at SS, less a
+   margin for the spares' wires;
+2. synthesizes the cone onto the spare logic types alone;
+3. checks that each type has enough free spares within the box of the
+   cone's fixed pins grown by 30 um, and stops with an error that names each
+   short type if not (``make eco-metal-case`` shows it);
+4. chooses spares by the connections' places and then by timing;
+5. frees the chosen spares' inputs from their ties, connects them, and moves
+   the loads at the cut onto the cone;
+6. routes again only the changed nets and those the router must move;
+7. takes side loads off failing stages behind free spare buffers near the
+   stage's driver (within 8 um for ``stale_redirect``), undoing a round that
+   loses slack;
+8. writes the database, and fails if any cell was added, removed, moved or
+   resized, fill included, or if setup is below 0 or hold below 5 ps, unless
+   the ECO lists the miss as open.
+
+It keeps every base layer, the ports, pins, pin order, outline and clock tree,
+which the sign-off's frozen check compares with the base. The hold repair of
+the base leaves 9 ps on the router, 5 ps of it for a fix's reroutes (runs/25).
+
+Rehearsal
+~~~~~~~~~
+
+The stage was rehearsed on a base of release 1.0's function with the same
+spares (``OUTLINE=compact_rehearsal``), applying the ``stale_redirect`` guard
+(runs/26). The stage mapped the guard onto 40 logic spares and repaired with
+26 spare buffers, kept every cell in place and rerouted 147 nets, and
+sign-off's frozen check passed with the base layers kept. The result misses
+850 MHz by 14.9 ps at SS at sign-off, listed in signoff/pending. The fix's
+inputs and outputs sit on the FTQ's pointers and the restore registers, whose
+budgets leave the guard 166 to 266 ps at SS, and the spares' fixed places and
+drives take more than that. Placed with new cells at will, the same guard met
+850 MHz on the same base after repair with 18 new buffers. A fix of that depth
+on a path of that budget needs new cells or a lower clock; a shallower fix, or
+one on a path with more slack, fits the spares.
+
+What differs at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``scripts/compare_port_views.py`` on the
+committed views of releases 2.0 and 2.1, each port group's worst arc at 20 ps
+of transition and 5 fF of load:
+
+- The LEF abstract is release 2.0's, byte for byte: the same pins,
+  obstructions, supply straps and open reserved tracks.
+- The ``clk`` minimum period falls from 1,076.0 to 1,057.8 ps at SS, 806.5 to
+  797.1 ps at TT and 694.1 to 683.6 ps at FF.
+- Clock to output: ``fetch_valid`` comes up to 130.6 ps later at SS (548.7 ps),
+  87.7 ps at TT and 62.0 ps at FF; ``scan_out`` up to 60.6 ps later at SS and
+  ``fetch_ftq_index`` 47.0 ps. ``fetch_taken_slot`` comes 49.1 ps earlier.
+- Hold at the inputs: ``reg_rst_n`` needs up to 37.2 ps more at SS and 18.1 ps
+  more at FF, ``reg_write`` 24.5 ps more at SS and 12.6 ps at FF. Keep these
+  margins at the register-port drivers. Most ``clk`` inputs need less hold
+  and more setup: ``fetch_pd_valid`` needs 99.5 ps more setup at SS.
+- ``reg_clk``'s latest tree arrival grows by 26.1 ps at SS and 13.8 ps at FF.
+- The cells' area in the view grows from 16,651.5 to 16,832.1 um2.
+
+Every port still meets its budget inside the block, which sign-off checks with
+the budgets above. The sustained workload draws 58.21 mW at TT, against
+58.35 mW in release 2.0, and the static drop is 1.23% (8.61 mV) on VDD and
+1.19% (8.35 mV) on VSS, worst at the FTQ metadata macro as before.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Late arrivals of the rising edge with the 5% late derate, counted from the
+``clk`` pin, on the routed layout of runs/25 (``make check-clock-tree
+OUTLINE=compact_spares``), with the 36 spare registers among the registers.
+The skew, SRAM clock pins included, is 78.2 ps at SS, 59.5 ps at TT and
+49.9 ps at FF, against 49.3, 40.1 and 37.9 ps in release 2.0. The earliest sink
+at every corner is the BTB way-3 macro's clock pin (see "Known limitations").
+
+==========  ===========  ======  ==========  =========  =============
+corner      sinks        pins    least (ps)  mean (ps)  greatest (ps)
+==========  ===========  ======  ==========  =========  =============
+SS          registers    15,632  244.0       265.1      285.5
+SS          SRAMs        14      207.4       235.9      249.6
+TT          registers    15,632  178.1       196.9      212.5
+TT          SRAMs        14      153.0       173.1      185.0
+FF          registers    15,632  141.3       158.6      171.8
+FF          SRAMs        14      121.9       137.3      148.2
+==========  ===========  ======  ==========  =========  =============
+
+The registers' mean arrival at SS is 265.1 ps, against 272.4 ps in release
+2.0, so balance the neighbours to the new figures.

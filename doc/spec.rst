@@ -1048,8 +1048,9 @@ spares of their type on the timer. The spares' tied inputs are freed and
 connected, the loads at the cut move to the cone, and only the changed nets
 and those that the router must move are routed again. Setup repair takes the
 loads with slack to spare off the loaded stages of the failing paths, behind
-a free spare buffer within 6 um of the stage's driver, and a round that loses
-slack is undone. No cell is added, removed, moved or resized, fill included,
+a free spare buffer near the stage's driver, within a reach and for loads
+with a slack that the ECO sets (8 um and 20 ps for ``stale_redirect``), and a
+round that loses slack is undone. No cell is added, removed, moved or resized, fill included,
 and the stage fails if the cells differ from the base's. It fails unless setup
 is at least 0 and hold at least 5 ps on every path, which with the router's 4
 ps of optimism leaves hold positive at sign-off, and a miss passes only if the

@@ -63,6 +63,10 @@ minutes and the sign-off command about 30:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sirente_bpu_compact: 30 passed; not applicable: frozen, antenna, levels, record
 
+This record gave no excerpt of the ``ir`` item. Run 25 ran it again on the
+rebuilt database, byte for byte this one, and gives the excerpt: 1.2303%
+(8.61 mV) on VDD and 1.1927% (8.35 mV) on VSS, at the FTQ metadata macro.
+
 The figures that ``--record`` wrote equal those of 46010f5 and 9de6148, so
 runs/signoff.csv did not change. The ``die_area_um2`` goal reads 25,718 um2,
 within 25,300 to 26,100 um2. The worst setup path at SS runs inside a 32-bit

@@ -280,3 +280,25 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 43,892
      - 9,001.4
+
+   * - `25 <25-release-2.1.rst>`_
+     - 571ff9f
+     - release 2.1, the compact derivative with spare cells signed off
+     - +124.1
+     - 0.0
+     - +11.13
+     - 0
+     - 0
+     - 45,892
+     - 9,182.0
+
+   * - `26 <26-rehearsal.rst>`_
+     - d84476c to d9637dd
+     - rehearsal: metal-only ECO on the base with spares, seven attempts
+     - -84.4 to -42.7 on the router; -14.9
+     - -60.6
+     - +9.94
+     - 0
+     - 0
+     - 46,176
+     - 9,197.3

@@ -63,6 +63,38 @@ sirente_bpu_compact,setup_slack_ns,0.106881
 sirente_bpu_compact,synth_cells,38547
 sirente_bpu_compact,timed_endpoints,64920
 sirente_bpu_compact,wire_length_um,485361
+sirente_bpu_compact_rehearsal,bench_override_bubbles,0
+sirente_bpu_compact_rehearsal,bench_redirect_cycles,4
+sirente_bpu_compact_rehearsal,bench_throughput_pct,100
+sirente_bpu_compact_rehearsal,cell_area_um2,9197.27
+sirente_bpu_compact_rehearsal,core_area_um2,25015.9
+sirente_bpu_compact_rehearsal,die_area_um2,25718.3
+sirente_bpu_compact_rehearsal,excepted_endpoints,296
+sirente_bpu_compact_rehearsal,exceptions,12
+sirente_bpu_compact_rehearsal,hold_slack_ns,0.009942
+sirente_bpu_compact_rehearsal,max_delays_ns,1.176
+sirente_bpu_compact_rehearsal,period_ns,1.176
+sirente_bpu_compact_rehearsal,power_mw,58.267
+sirente_bpu_compact_rehearsal,setup_slack_ns,-0.014937
+sirente_bpu_compact_rehearsal,synth_cells,38547
+sirente_bpu_compact_rehearsal,timed_endpoints,64992
+sirente_bpu_compact_rehearsal,wire_length_um,507722
+sirente_bpu_compact_spares,bench_override_bubbles,0
+sirente_bpu_compact_spares,bench_redirect_cycles,4
+sirente_bpu_compact_spares,bench_throughput_pct,100
+sirente_bpu_compact_spares,cell_area_um2,9181.97
+sirente_bpu_compact_spares,core_area_um2,25015.9
+sirente_bpu_compact_spares,die_area_um2,25718.3
+sirente_bpu_compact_spares,excepted_endpoints,296
+sirente_bpu_compact_spares,exceptions,12
+sirente_bpu_compact_spares,hold_slack_ns,0.011125
+sirente_bpu_compact_spares,max_delays_ns,1.176
+sirente_bpu_compact_spares,period_ns,1.176
+sirente_bpu_compact_spares,power_mw,58.2141
+sirente_bpu_compact_spares,setup_slack_ns,0.124133
+sirente_bpu_compact_spares,synth_cells,38547
+sirente_bpu_compact_spares,timed_endpoints,64992
+sirente_bpu_compact_spares,wire_length_um,497429
 sirente_bpu_stale_redirect,bench_override_bubbles,0
 sirente_bpu_stale_redirect,bench_redirect_cycles,4
 sirente_bpu_stale_redirect,bench_throughput_pct,100

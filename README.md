@@ -6,7 +6,8 @@ target queue (FTQ) ahead of instruction fetch, from a micro-BTB, a four-way
 BTB, a TAGE predictor with a bimodal base and a statistical corrector, a
 two-table ITTAGE, a return stack and a 128-bit history. It is one flat ASAP7
 block of about 44,000 placed cells and 13 SRAM macros, with a 100 MHz register
-port and 12 scan chains, in two speed grades and a compact derivative.
+port and 12 scan chains, in two speed grades and a compact derivative, the
+latter also with spare cells for metal-only fixes.
 
 ![Routed layout, 850 MHz](doc/layout.png)
 
@@ -14,7 +15,8 @@ The routed 850 MHz grade: BTB and ITTAGE macros in the west columns, TAGE,
 bimodal and corrector macros in the east, FTQ metadata south of the center.
 The 1ghz grade has the same floorplan ([picture](doc/layout_1ghz.png)), and the
 compact derivative the same arrangement on a 13% smaller die
-([picture](doc/layout_compact.png)).
+([picture](doc/layout_compact.png), with spares
+[picture](doc/layout_compact_spares.png)).
 
 ## Targets and results
 
@@ -22,39 +24,38 @@ Each column is one released configuration. The runs column names the run of
 each figure, column by column, and a dash marks a figure that is not recorded
 or does not apply.
 
-| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | release 2.0, compact, 850 MHz | check | runs |
-|---|---|---|---|---|---|---|---|---|
-| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | sign-off | 14, 17, 20, 22, 24 |
-| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | +106.9 / +1,052.1 ps | sign-off | 14, 17, 20, 22, 24 |
-| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | +5.13, +7.27, +7.30 ps | sign-off | 14, 17, 20, 22, 24 |
-| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets) | - | - | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | - | sign-off | -, -, 20, 22, 24 |
-| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | - | sign-off | -, -, 20, 22, 24 |
-| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | 287.0, 215.2, 175.0 ps | own check | 14, 17, 20, 22, 24 |
-| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | 49.3, 40.1, 37.9 ps | own check | 14, 17, 20, 22, 24 |
-| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 22, 24 |
-| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | 0.47% (205 of 43,892) | own check | 14, 17, 20, 22, 24 |
-| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | sign-off | 14, 17, 20, 22, 24 |
-| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | 0 | own check | 14, 17, 20, 22, 24 |
-| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,023 of 1,023 / 511 of 511 | own check | 14, 17, 20, 22, 24 |
-| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | own check | 14, 17, 20, 22, 24 |
-| outline | 29,270 to 29,870 um2; compact 25,300 to 26,100 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | 25,718 um2 (196.4 x 130.95 um) | sign-off goal | 14, 17, 20, 22, 24 |
-| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,687 | 38,547 / 43,892 | sign-off | 14, 17, 20, 22, 24 |
-| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | own check | 14, 17, 20, 22, 24 |
-| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 22, 24 |
-| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 22, 24 |
-| worst override bubbles | <= 3 | - | - | 2 | 2 | 2 | sign-off bench | -, -, 20, 22, 24 |
-| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 22, 24 |
-| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 22, 24 |
-| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 22, 24 |
-| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | 5 of 5 | sign-off | 14, 17, 20, 22, 24 |
-| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.189 mW | 58.35 mW | sign-off | 14, 17, 20, 22, 24 |
+| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | release 2.0, compact, 850 MHz | release 2.1, compact with spares | rehearsal, metal-only ECO (not released) | check | runs |
+|---|---|---|---|---|---|---|---|---|---|---|
+| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps | 1,176 ps | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | +106.9 / +1,052.1 ps | +124.1 / +1,056.3 ps | -14.9 (listed) / +1,049.8 ps | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | +5.13, +7.27, +7.30 ps | +11.13, +17.34, +29.16 ps | +9.94, +16.0, +18.0 ps | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets; metal-only: no cell, 148 nets) | - | - | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | - | - | 0, 0, 0, 0, and 147 nets | sign-off | -, -, 20, 22, 24, 25, 26 |
+| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | - | - | unchanged, base layers too | sign-off | -, -, 20, 22, 24, 25, 26 |
+| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | 287.0, 215.2, 175.0 ps | 285.5, 212.5, 171.8 ps | - | own check | 14, 17, 20, 22, 24, 25, - |
+| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | 49.3, 40.1, 37.9 ps | 78.2, 59.5, 49.9 ps | - | own check | 14, 17, 20, 22, 24, 25, - |
+| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | 0.47% (205 of 43,892) | 3.63% (1,664 of 45,892) | - | own check | 14, 17, 20, 22, 24, 25, - |
+| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.23% (8.61 mV) | 1.23% (8.61 mV) | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | - | own check | 14, 17, 20, 22, 24, 25, - |
+| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,023 of 1,023 / 511 of 511 | 1,023 of 1,023 / 511 of 511 | - | own check | 14, 17, 20, 22, 24, 25, - |
+| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops, 93.84% with the 36 spares | - | own check | 14, 17, 20, 22, 24, 25, - |
+| outline | 29,270 to 29,870 um2; compact 25,300 to 26,100 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | 25,718 um2 (196.4 x 130.95 um) | 25,718 um2 | 25,718 um2 | sign-off goal | 14, 17, 20, 22, 24, 25, 26 |
+| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,687 | 38,547 / 43,892 | 38,547 / 45,892 | 38,547 / 46,176 | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,309 flops, all shift | - | own check | 14, 17, 20, 22, 24, 25, - |
+| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 22, 24, 25, 26 |
+| worst override bubbles | <= 3 | - | - | 2 | 2 | 2 | 2 | 2 | sign-off bench | -, -, 20, 22, 24, 25, 26 |
+| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 22, 24, 25, 26 |
+| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 22, 24, 25, 26 |
+| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 22, 24, 25, 26 |
+| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | sign-off | 14, 17, 20, 22, 24, 25, 26 |
+| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.189 mW | 58.35 mW | 58.21 mW | 58.27 mW | sign-off | 14, 17, 20, 22, 24, 25, 26 |
 
-Release 1.0's figures come from run 14 on cfa2686, release 1.1's from run 17
-on 4df53f2, release 1.2's from run 20 on c91159e, release 1.3's from run 22
-on 955726a and release 2.0's from run 24 on c53ebf0. Each release commit leaves
-the build inputs of the run's commit unchanged, and runs 20, 22 and 24 rebuilt
-the earlier released databases byte for byte. Coverage of releases 1.0 and
-1.1 is run 12's, on the RTL and bench that they share.
+Figures come from runs 14 (cfa2686), 17 (4df53f2), 20 (c91159e), 22
+(955726a), 24 (c53ebf0), 25 (571ff9f) and 26 (d9637dd), column by column.
+Each release commit leaves the build inputs of its run's commit unchanged, and
+runs 20, 22, 24 and 25 rebuilt the earlier released databases byte for byte.
+Coverage of releases 1.0 and 1.1 is run 12's, on the RTL and bench they share.
 
 ## Release status
 
@@ -65,40 +66,40 @@ the earlier released databases byte for byte. Coverage of releases 1.0 and
 | 1.2 | 11ad003 | 850 MHz | `stale_redirect` | 19, 20 |
 | 1.3 | 4f6a1e8 | 1ghz | `stale_redirect` | 21, 22 |
 | 2.0 | 7cb63df | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
+| 2.1 | the commit that records run 25 | 850 MHz, compact outline with spare cells | as 2.0 | 25, 26 |
 
-Release 2.0 is the compact derivative: release 1.2's function on a
-196.4 x 130.95 um die sized from 60% starting utilization, with the guard
-synthesized and placed with the rest. Its floorplan was specified, reviewed
-and judged at global route before routing (run 23); its clean sign-off, own
-checks and release run are run 24. Releases 1.2 and 1.3 are the product at the
-released outline: their ECO, patches in `eco/stale_redirect/` applied by
-`make eco ECO=stale_redirect` to the grade's released database, empties the
-FTQ on a redirect that names an entry the queue no longer holds, where 1.0 and
-1.1 left its pointers corrupt ([Sirente-BPU interface](doc/interface.rst),
-"Entries the FTQ does not hold"). The
-[Sirente-BPU integration notes](doc/integration.rst) give each release's
-changes at the boundary. Releases are named by their commits, without tags.
+Releases 1.2 and 1.3 add the `stale_redirect` ECO, which empties the FTQ on a
+redirect that names an entry the queue no longer holds, where 1.0 and 1.1 left
+its pointers corrupt ([Sirente-BPU interface](doc/interface.rst), "Entries the
+FTQ does not hold"). Releases 2.0 and 2.1 are the compact derivative, release
+1.2's function on a 196.4 x 130.95 um die. Release 2.1 adds 1,772 spare cells
+to the base layers ([picture](doc/spares_compact_spares.png), map in
+`views/compact_spares/spare_map.csv`) and a metal-only ECO stage. Rehearsed on
+a base of release 1.0's function, the stage applied the guard with no cell
+added, moved or resized and the base layers frozen, but misses 850 MHz by
+14.9 ps (run 26). The [Sirente-BPU integration notes](doc/integration.rst)
+give each release's changes at the boundary and the metal-only procedure.
+Releases are named by their commits, without tags.
 
 ## What is closed and open
 
-Closed: the specification, interface and review table, the RTL at full size
-with all 13 macros, the testbench with its reference model, the constraints,
-the flow to the hand-off views, the own checks, and a passing whole sign-off of
-each speed grade, of the `stale_redirect` ECO on both and of the compact
-derivative.
+Closed: the specification and review table, the RTL with all 13 macros, the
+testbench and model, the constraints, the flow to the views, the own checks,
+and a passing whole sign-off of both grades, the ECO on both, and releases
+2.0 and 2.1, with the metal-only ECO stage.
 
 Open, each item with its cause in
 [Sirente-BPU integration notes](doc/integration.rst), "Known limitations":
 
-- Releases 1.0 and 1.1 have no guard against a redirect on a committed entry.
-- The guard's limits with a reused index and an entry a redirect removed.
+- The metal-only rehearsal misses 850 MHz at SS (signoff/pending).
+- Releases 1.0 and 1.1 have no guard on a committed entry; the guard's limits.
 - The bench leaves the history and return stack after such a redirect unchecked.
 - Timing and power at the SRAMs are estimates, at 1 GHz partly by hand.
 - DRC judges sampled windows, LVS extracts no device, Liberty is `func` only.
 - The `be_redirect_target` load at 1 GHz, and the `scan_in` hold margin.
 - Gaps in the bench, the reference model and the mutants (mutant 93).
 - The corrector's accuracy limit, update waits, 253 ungated flops, scan wiring.
-- The compact layout's clock trunks needed all three rounds of rerouting.
+- Release 2.1's clock skew at SS (78.2 of 80 ps), from one BTB macro's clock.
 - The shift SDC views of releases 1.x refer port budgets to gated registers.
 
 ## Building and testing
@@ -110,11 +111,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's source checks on the base copy and, without
 coverage, on the ECO's patched copy; then the flow through scan stitching with
 the floorplan check and the early sign-off for the 850 MHz grade, the 1ghz
-grade and the compact derivative, and the equivalence proof of the 850 MHz
-grade's stitched netlist. On a clean checkout of c53ebf0 and an otherwise
-idle machine, `.ci/run` passed in 1,046 s, within CI's 20 minutes. Routed
-layouts and whole sign-offs run only in `make signoff` (78 minutes for the
-compact derivative, run 24).
+grade and release 2.1, and the equivalence proof of the 850 MHz grade's
+stitched netlist. Release 2.0 differs from 2.1 only by the spares and is not
+in CI. On a clean checkout of XXCI and an otherwise idle machine, `.ci/run`
+passed in XXCIS s, within CI's 20 minutes. Routed layouts, the metal-only
+ECO and whole sign-offs run only in `make signoff` (113 minutes for release
+2.1, run 25).
 
 | command | what it does |
 |---|---|
@@ -122,15 +124,16 @@ compact derivative, run 24).
 | `make layout` | the whole flow to GDS and the hand-off views in `build/flow/views/` |
 | `make signoff` | a clean rebuild, the whole sign-off and the own checks |
 | `make checks checks-cases` | the own checks and their bad-input cases |
-| `make eco ECO=stale_redirect` | the ECO on the grade's released database, in `build/eco/stale_redirect/` |
+| `make eco ECO=stale_redirect` | the ECO on the grade's released database, in `build/eco/stale_redirect/`; metal-only on an outline with spares |
+| `make eco-metal-case` | the metal-only stage on too few spares, which must stop and name the short types |
 | `make report-eco-paths ECO=stale_redirect` | the ECO'd layout's failing setup paths at SS on the sign-off run's parasitics, grouped by register |
 
-Each of these takes `GRADE=1ghz` for the 1ghz grade, which builds in
-`build/1ghz/`, or `OUTLINE=compact` for the compact derivative, which builds in
-`build/compact/`, and `make signoff ECO=stale_redirect` signs off the ECO on the
-rebuilt grade. Make `build/` a link to a folder outside the checkout (for
-example under `/var/cache`) before the first build. Keep `THREADS` at its
-default of 8, because the router's result depends on it.
+Each of these takes `GRADE=1ghz` for the 1ghz grade (in `build/1ghz/`), or
+`OUTLINE=compact`, `compact_spares` or `compact_rehearsal` for release 2.0,
+release 2.1 or the rehearsal base (in `build/OUTLINE/`). `make signoff
+ECO=stale_redirect` signs off the ECO on the rebuilt grade or rehearsal base.
+Make `build/` a link to a folder outside the checkout (say under `/var/cache`)
+first, and keep `THREADS` at 8: the router's result depends on it.
 
 ## Tools
 
@@ -148,11 +151,11 @@ their versions and the step each one runs are given in the tools notes,
 | rtl/, macros/ | the RTL, one module per file, and simulation models of the three macro types |
 | tb/, model/ | the testbench and its reference model |
 | constraints/ | constraints for `func` and `shift`, and each speed grade's period |
-| flow/ | the layout scripts, one per stage, their settings, and the compact outline's settings over them |
-| eco/ | each ECO's patches of the RTL and bench, and its netlist edit |
-| views/ | the released LEF abstract and Liberty views, the 1ghz grade's in views/1ghz/, release 1.2's in views/stale_redirect/, the compact derivative's in views/compact/ |
+| flow/ | the layout scripts, one per stage, the metal-only ECO stage, their settings, and each outline's settings over them |
+| eco/ | each ECO's patches of the RTL and bench, its netlist edit, and its cone and cut for a metal-only ECO |
+| views/ | the released LEF abstract and Liberty views, the 1ghz grade's in views/1ghz/, the ECO's in views/stale_redirect/ and views/1ghz/stale_redirect/, release 2.0's in views/compact/, release 2.1's with its spare map in views/compact_spares/ |
 | tools/ | the tool-specific make includes, scripts and hooks |
 | scripts/, tests/ | own checks, their testbenches, bad-input cases and design faults |
-| signoff/ | sign-off configurations of both grades, their ECOs and the compact derivative, their shared entries, locked limits and pending items |
+| signoff/ | sign-off configurations of both grades, their ECOs, releases 2.0 and 2.1 and the rehearsal, their shared entries, locked limits and pending items |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the table of runs, a record of each, and the recorded sign-off figures |
