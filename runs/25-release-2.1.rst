@@ -382,3 +382,32 @@ Liberty views equalled the committed one:
    76c597460fb1f592...  build/1ghz/eco/stale_redirect/final.odb  (release 1.3, views/1ghz/stale_redirect/)
    2115adb61d016f85...  build/1ghz/eco/stale_redirect/final.def
    9cb23450ff089c44...  build/compact/flow/final.odb             (release 2.0, views/compact/)
+
+CI
+--
+
+CI now runs release 2.1's flow through scan stitching, with its floorplan
+check, the check's four bad cases and its early sign-off, in the slot that ran
+release 2.0's (d9637dd); release 2.0 differs from 2.1 only by the spares. A
+clean checkout of abdf432, with ``build/`` inside it, an empty ``HOME`` and
+only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in its
+environment, ran ``.ci/run`` in 1,093 s (18 minutes 13 seconds, exit 0),
+within the 20 minutes that CI may take. A one-core gate-level simulation of
+run 26 ran beside it for its first ten minutes. It ran the source checks of
+the base copy and of the ECO's patched copy, the 850 MHz grade's flow through
+scan stitching with the floorplan check, its four bad cases and the
+equivalence proof of the stitched netlist, and then the early sign-offs of
+the 850 MHz grade, the 1ghz grade and release 2.1 side by side. For release
+2.1:
+
+.. code-block:: text
+
+   pass: starting utilization 60.2% of a 25016 um2 core (15061 um2 synthesized cells and macros)
+   pass: scan: 12 chains of 1309 to 1309 flops hold all 15708 scan flops
+   4 passed, 0 failed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 12 s
+   PASS  exceptions   3 of 3 items passed, 328 s
+   PASS  constrained  19 of 19 items passed, 329 s
+   PASS  sdc          21 of 21 items passed, 330 s
+   SIGNOFF PARTIAL sirente_bpu_compact_spares (not signed off): 5 passed; not run: ...
