@@ -411,3 +411,35 @@ the 850 MHz grade, the 1ghz grade and release 2.1 side by side. For release
    PASS  constrained  19 of 19 items passed, 329 s
    PASS  sdc          21 of 21 items passed, 330 s
    SIGNOFF PARTIAL sirente_bpu_compact_spares (not signed off): 5 passed; not run: ...
+
+Release run
+-----------
+
+The clean checkout of 571ff9f was then moved to 2685ced, which adds these
+records, the README's columns and release row, and the integration notes. No
+stage input of release 2.1 changed, so ``make layout OUTLINE=compact_spares``
+redid nothing and ``final.odb`` kept its hash (``691ba2e61f7eddbf...``). On
+it, in 40 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/sirente_bpu_compact_spares.toml --release --out build/signoff_release21
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      5 of 5 items passed, 3 s
+   PASS  equiv        6 of 6 items passed, 450 s
+   PASS  bench        16 of 16 items passed, 480 s
+   PASS  slack        36 of 36 items passed, 534 s
+   PASS  lvs          7 of 7 items passed, 613 s
+   PASS  routing      5 of 5 items passed, 765 s
+   PASS  drc          3 of 3 items passed, 1364 s
+   PASS  rtl          6 of 6 items passed, 1372 s
+   PASS  gatesim      24 of 24 items passed, 1530 s
+   PASS  ir           2 of 2 items passed, 1960 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 420 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_compact_spares: 31 passed; not applicable: frozen, antenna, levels
+
+(The other checks passed as well.) The record check found the run's figures
+within 2% of those that the clean run wrote to runs/signoff.csv.

@@ -29,8 +29,8 @@ The rehearsal base
 
 ``make layout OUTLINE=compact_rehearsal`` synthesizes the frozen RTL and
 lays it out with the compact outline's and the spares' settings, so the base
-holds the same 1,772 spares as release 2.1, each in the same place relative to
-its grid point. Its figures at each stage stand beside release 2.1's in runs/25:
+holds the same 1,772 spares as release 2.1, each with the same name, cell,
+place and orientation (their spare maps agree in those columns). Its figures at each stage stand beside release 2.1's in runs/25:
 setup +102.8 ps at placement, +96.4 ps at global route with no overflow, and
 +107.2 ps with hold +11.6 ps on the router after the routed repair, which added
 247 hold buffers and needed no round of trunk rerouting. The routed base
@@ -39,9 +39,10 @@ holds its cells at 64.5% of the free rows.
 The attempts
 ------------
 
-Each attempt ran the whole stage on the same base database and was judged on
-the router's extraction at SS, the stage's own reading. The stage's timing
-after routing reads within a few ps of sign-off (see below).
+Each attempt ran the whole stage on its plan's base database and was judged
+on the router's extraction at SS, the stage's own reading. Sign-off read the
+routed results of attempts 6 and 7 21.6 and 27.8 ps better than the router,
+so the stage's own judgement is the pessimistic one.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +98,13 @@ after routing reads within a few ps of sign-off (see below).
      - -42.7 ps (sign-off -14.9 ps)
 
 Attempts 1 to 3 ran the stage of d84476c with the changes that 503268f
-commits, on the first plan's base, and attempts 4 to 6 the stage of 503268f on
-the revised base; their logs were on a machine that was replaced. Attempt 6
-was run again on 571ff9f and gave the same -47.0 ps on the router; sign-off's
-``slack`` check then read -25.4 ps at SS in ``func``. Attempt 7 ran on
-7274269, twice, each time with the same database (``final.odb``
-``f899a5a978c5992a...``).
+commits, on the first plan's base, and attempts 4 to 6 the stage as it grew
+to 503268f on the revised base; their logs were on a machine that was
+replaced. Attempt 6 was run again on 571ff9f and gave the same -47.0 ps on the
+router; sign-off's ``slack`` check then read -25.4 ps at SS in ``func``.
+Attempt 7 ran three times, in a scratch copy with 7274269's changes, in the
+development tree on 7274269 and in the clean checkout of d9637dd, each time
+with the same database (``final.odb`` ``f899a5a978c5992a...``).
 
 The last attempt
 ----------------

@@ -13,10 +13,9 @@ latter also with spare cells for metal-only fixes.
 
 The routed 850 MHz grade: BTB and ITTAGE macros in the west columns, TAGE,
 bimodal and corrector macros in the east, FTQ metadata south of the center.
-The 1ghz grade has the same floorplan ([picture](doc/layout_1ghz.png)), and the
+The 1ghz grade has the same floorplan ([picture](doc/layout_1ghz.png)), the
 compact derivative the same arrangement on a 13% smaller die
-([picture](doc/layout_compact.png), with spares
-[picture](doc/layout_compact_spares.png)).
+([2.0](doc/layout_compact.png), [2.1](doc/layout_compact_spares.png)).
 
 ## Targets and results
 
@@ -66,7 +65,7 @@ Coverage of releases 1.0 and 1.1 is run 12's, on the RTL and bench they share.
 | 1.2 | 11ad003 | 850 MHz | `stale_redirect` | 19, 20 |
 | 1.3 | 4f6a1e8 | 1ghz | `stale_redirect` | 21, 22 |
 | 2.0 | 7cb63df | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
-| 2.1 | the commit that records run 25 | 850 MHz, compact outline with spare cells | as 2.0 | 25, 26 |
+| 2.1 | 2685ced | 850 MHz, compact outline with spare cells | as 2.0 | 25, 26 |
 
 Releases 1.2 and 1.3 add the `stale_redirect` ECO, which empties the FTQ on a
 redirect that names an entry the queue no longer holds, where 1.0 and 1.1 left
