@@ -514,20 +514,75 @@ proc worst_path_gates {cone chosen} {
   return [lsort -unique $gates]
 }
 
-# Try each gate of the worst path on the nearest other spares of its type,
-# swapping with a cone gate that holds one, and take the move that gains the
-# most slack, until no move gains
+# Parasitics of a trial choice. The seventh attempt's placement estimate read
+# the cone 40 ps worse than its routed extraction, and found its worst path
+# elsewhere, so the timing moves can take them from the incremental global
+# route of the changed nets instead.
+proc estimate_trial {} {
+  if {$::timing_move_parasitics eq "global_routing"} {
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Score of a choice: the worst setup slack at the cone's gates, and the total
+# negative slack of the design, which the cone's several near-critical outputs
+# all add to
+proc cone_score {cone chosen} {
+  return [list [cone_slack $cone $chosen] [sta::total_negative_slack -max]]
+}
+
+# A score is better with more worst slack, or with the same worst slack and
+# less negative slack in total
+proc better_score {trial best} {
+  lassign $trial trial_worst trial_total
+  lassign $best best_worst best_total
+  if {$trial_worst > $best_worst + 0.5} {
+    return 1
+  }
+  return [expr {$trial_worst >= $best_worst - 0.05 && $trial_total > $best_total + $::timing_move_total_gain}]
+}
+
+# Gates of the cone on its worst path, and those whose output slack lies
+# within the ECO's timing_move_window of the worst
+proc critical_gates {cone chosen} {
+  set gates [worst_path_gates $cone $chosen]
+  set worst [cone_slack $cone $chosen]
+  foreach gate $cone {
+    set name [lindex $gate 0]
+    set inst [dict get $chosen $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "INF" && $slack <= $worst + $::timing_move_window} {
+          lappend gates $name
+        }
+      }
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+# Try each critical gate on the nearest other spares of its type, swapping
+# with a cone gate that holds one, and take the move with the best score,
+# until no move betters it
 proc timing_moves {cone chosen available ties} {
   global net_gates fixed_pins
-  set slack [cone_slack $cone $chosen]
+  estimate_trial
+  set score [cone_score $cone $chosen]
   for {set step 0} {$step < $::timing_move_steps} {incr step} {
-    set best_slack $slack
+    set start [clock milliseconds]
+    set best_score $score
     set best ""
     set occupant [dict create]
     dict for {name inst} $chosen {
       dict set occupant $inst $name
     }
-    foreach name [worst_path_gates $cone $chosen] {
+    set gates [critical_gates $cone $chosen]
+    foreach name $gates {
       set gate [lsearch -inline -index 0 $cone $name]
       set placed [dict create]
       dict for {other inst} $chosen {
@@ -552,30 +607,218 @@ proc timing_moves {cone chosen available ties} {
         }
         disconnect_cone $cone $chosen $ties
         connect_cone $cone $trial
-        estimate_parasitics -placement
-        set trial_slack [cone_slack $cone $trial]
+        estimate_trial
+        set trial_score [cone_score $cone $trial]
         disconnect_cone $cone $trial $ties
         connect_cone $cone $chosen
-        if {$trial_slack > $best_slack + 0.5} {
-          set best_slack $trial_slack
+        if {[better_score $trial_score $best_score]} {
+          set best_score $trial_score
           set best $trial
         }
       }
     }
     if {$best eq ""} {
+      estimate_trial
       break
     }
     disconnect_cone $cone $chosen $ties
     set chosen $best
     connect_cone $cone $chosen
-    puts [format "ECO: timing move %d: setup %.1f ps" [expr {$step + 1}] $best_slack]
-    set slack $best_slack
+    estimate_trial
+    set score $best_score
+    puts [format "ECO: timing move %d: setup %.1f ps, total %.1f ps, %d gates tried in %.1f s" [expr {$step + 1}] \
+      {*}$score [llength $gates] [expr {([clock milliseconds] - $start) / 1000.0}]]
   }
-  estimate_parasitics -placement
   return $chosen
 }
+
+# Each cone net with the gates on it
+proc cone_net_gates {cone} {
+  set gates [dict create]
+  foreach gate $cone {
+    lassign $gate name cell connections
+    foreach {pin net} $connections {
+      dict lappend gates $net $name
+    }
+  }
+  return $gates
+}
+
+# Time a copy of an inverter that takes a group of its loads, on a free spare
+# inverter at the mean of the group and the input's driver, and put the cone
+# back: the score, the cone and choice with the copy, and the spare
+proc copy_trial {cone chosen name input output group inverter available ties} {
+  global net_gates port_net eco_prefix
+  set sx 0.0
+  set sy 0.0
+  set points 0
+  foreach load $group {
+    set sx [expr {$sx + [lindex $load 2]}]
+    set sy [expr {$sy + [lindex $load 3]}]
+    incr points
+  }
+  if {[dict exists $::fixed_pins $input]} {
+    foreach point [dict get $::fixed_pins $input] {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+      incr points
+    }
+  }
+  foreach other [lsort -unique [dict get $net_gates $input]] {
+    lassign [lsearch -inline -index 0 $cone $other] other_name other_cell other_connections
+    if {[dict exists $other_connections Y] && [dict get $other_connections Y] eq $input} {
+      lassign [spare_middle [dict get $chosen $other]] ix iy
+      set sx [expr {$sx + $ix}]
+      set sy [expr {$sy + $iy}]
+      incr points
+    }
+  }
+  set x [expr {$sx / $points}]
+  set y [expr {$sy / $points}]
+  set used [dict values $chosen]
+  set best ""
+  set best_distance ""
+  foreach inst [dict get $available $inverter] {
+    if {$inst in $used} {
+      continue
+    }
+    lassign [spare_middle $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "ECO: no free $inverter to copy $name"
+    return ""
+  }
+  set copy ${name}_copy
+  set copy_net ${output}_copy
+  set trial_cone {}
+  foreach item $cone {
+    lassign $item other other_cell other_connections
+    foreach load $group {
+      if {[lindex $load 0] eq $other} {
+        dict set other_connections [lindex $load 1] $copy_net
+      }
+    }
+    lappend trial_cone [list $other $other_cell $other_connections]
+  }
+  lappend trial_cone [list $copy $inverter [list A $input Y $copy_net]]
+  set trial_chosen [dict replace $chosen $copy $best]
+  disconnect_cone $cone $chosen $ties
+  connect_cone $trial_cone $trial_chosen
+  estimate_trial
+  set score [cone_score $trial_cone $trial_chosen]
+  disconnect_cone $trial_cone $trial_chosen $ties
+  connect_cone $cone $chosen
+  set net [[block] findNet $eco_prefix$copy_net]
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  dict unset port_net $copy_net
+  estimate_trial
+  return [list $score $trial_cone $trial_chosen $best]
+}
+
+# Split the loads of a slow inverter near the worst slack: a free spare inverter
+# with the same input takes the loads that lie nearer the farthest load than
+# the inverter, or the others. The better copy stays if it betters the score
+# as a timing move does.
+proc clone_inverters {cone chosen available ties} {
+  global net_gates port_net eco_prefix
+  set inverter $::spare_clone_inverter
+  set count 0
+  foreach name [critical_gates $cone $chosen] {
+    set gate [lsearch -inline -index 0 $cone $name]
+    lassign $gate name cell connections
+    if {$cell ne $inverter} {
+      continue
+    }
+    set output [dict get $connections Y]
+    set input [dict get $connections A]
+    if {[dict exists $::fixed_pins $output]} {
+      continue
+    }
+    set loads {}
+    foreach other [lsort -unique [dict get $net_gates $output]] {
+      if {$other eq $name} {
+        continue
+      }
+      lassign [lsearch -inline -index 0 $cone $other] other_name other_cell other_connections
+      foreach {pin net} $other_connections {
+        if {$net eq $output} {
+          lassign [spare_middle [dict get $chosen $other]] lx ly
+          lappend loads [list $other $pin $lx $ly]
+        }
+      }
+    }
+    puts "ECO: inverter $name drives [llength $loads] cone inputs"
+    if {[llength $loads] < $::clone_min_loads} {
+      continue
+    }
+    lassign [spare_middle [dict get $chosen $name]] dx dy
+    set far [lindex [lsort -real -decreasing -index 0 [lmap load $loads {
+      list [expr {abs([lindex $load 2] - $dx) + abs([lindex $load 3] - $dy)}] $load}]] 0 1]
+    lassign $far far_name far_pin fx fy
+    set group {}
+    foreach load $loads {
+      lassign $load other pin lx ly
+      if {abs($lx - $fx) + abs($ly - $fy) < abs($lx - $dx) + abs($ly - $dy)} {
+        lappend group $load
+      }
+    }
+    if {[llength $group] == 0 || [llength $group] == [llength $loads]} {
+      puts "ECO: the loads of $name lie in one group"
+      continue
+    }
+    set rest {}
+    foreach load $loads {
+      if {$load ni $group} {
+        lappend rest $load
+      }
+    }
+
+    # Try the copy on either group of loads, and keep the better if it betters
+    # the score
+    set before [cone_score $cone $chosen]
+    set best_trial ""
+    foreach split [list $group $rest] {
+      set trial [copy_trial $cone $chosen $name $input $output $split $inverter $available $ties]
+      if {$trial eq ""} {
+        continue
+      }
+      lassign $trial after trial_cone trial_chosen spare
+      puts [format "ECO: a copy of %s on %s with %d of %d loads: setup %.1f ps, total %.1f ps, against %.1f and %.1f" \
+        $name [$spare getName] [llength $split] [llength $loads] {*}$after {*}$before]
+      if {[better_score $after $before] && ($best_trial eq "" || [better_score $after [lindex $best_trial 0]])} {
+        set best_trial $trial
+      }
+    }
+    if {$best_trial ne ""} {
+      lassign $best_trial after cone chosen spare
+      disconnect_cone $cone $chosen $ties
+      connect_cone $cone $chosen
+      estimate_trial
+      set net_gates [cone_net_gates $cone]
+      puts "ECO: the copy of $name on [$spare getName] stays"
+      incr count
+    }
+  }
+  return [list $cone $chosen $count]
+}
+
 set chosen [timing_moves $cone $chosen $in_reach $ties]
 puts [format "ECO: setup %.1f ps after the timing moves" [cone_slack $cone $chosen]]
+if {$spare_clone_inverter ne ""} {
+  lassign [clone_inverters $cone $chosen $in_reach $ties] cone chosen copies
+  if {$copies > 0} {
+    set net_gates [cone_net_gates $cone]
+    set chosen [timing_moves $cone $chosen $in_reach $ties]
+    puts [format "ECO: setup %.1f ps after %d inverter copies and the timing moves" [cone_slack $cone $chosen] $copies]
+  }
+}
 foreach gate $cone {
   lassign $gate name cell
   set inst [dict get $chosen $name]

@@ -34,6 +34,33 @@ set choice_rounds 3
 set timing_move_steps 25
 set timing_move_candidates 6
 
+# The seventh attempt's timing moves stopped at -101.7 ps while several cone
+# outputs missed (routed: restore_index_n[1] -42.7, [0] -35.0, restore_keep_n
+# -21.8 and [2] -9.5 ps), and a move that speeds one of them leaves the worst
+# where it was. So the moves try every gate within 10 ps of the worst, and
+# also take a move that keeps the worst and cuts the total negative slack by
+# 2 ps or more. In the eighth attempt that took five moves more, and the
+# routed cone gained 5.0 ps (-37.7 ps on the router, -9.9 ps at sign-off).
+set timing_move_window 10
+set timing_move_total_gain 2.0
+
+# Its placement estimate read the cone 40 ps worse than the routed extraction
+# (-101.7 against -62.6 ps), with the worst path elsewhere. Moves judged on the
+# incremental global route read one choice at -97.8 and again at -116.5 ps, as
+# the routes of the nets around it changed from trial to trial, so the moves
+# stay on the placement estimate.
+set timing_move_parasitics placement
+
+# On the seventh attempt's worst path the inverter that gives the window test's
+# complement took 36 ps, driving five multiplexers in four clusters up to
+# 14 um away (13.6 fF). A free spare inverter on the same input may take one
+# group of the loads, those nearer the farthest load or the others, and stays
+# if the score gains. In the eighth attempt no copy of the three inverters
+# tried gained, since the free inverters lie outside the clusters that the
+# cone fills.
+set spare_clone_inverter INVx2_ASAP7_75t_SL
+set clone_min_loads 3
+
 # Spare buffers that take side loads off a failing path must sit this close to
 # the stage's driver, or their wire slows the path more than the loads did.
 # Each round gained 8 to 10 ps on the rehearsal, so more rounds run.
