@@ -456,11 +456,11 @@ answers to the first review (S6 to S8).
        between clusters four to six times.
      - The plan was revised: 100 smaller logic clusters on a 14.4 by 10.7 um
        grid, 200 spare buffers for load isolation, and a repair step in the
-       ECO stage. The revised plan's best attempt reads -42.7 ps on the router
-       and -14.9 ps at sign-off. The guard placed with new cells at will on
-       the same base reads -21.1 ps before repair and +11.1 ps after 18 new
-       buffers, so the fixed spare places and drives cost the fix about 54 ps
-       on a cut that leaves it 166 to 266 ps. The miss is listed in
-       signoff/pending.
-     - runs/26
+       ECO stage. The revised plan's best attempt, the eighth, reads -37.7 ps
+       on the router and -9.9 ps at sign-off. The guard placed with new cells
+       at will on the same base reads -21.1 ps before repair and +11.1 ps
+       after 18 new buffers, so the fixed spare places and drives cost the fix
+       about 49 ps on the router, on a cut that leaves it 166 to 266 ps. The
+       miss is listed in signoff/pending.
+     - runs/26 and runs/27
 

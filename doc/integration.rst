@@ -447,8 +447,9 @@ Compact derivative
   50 ps, against 25 to 35 ps on release 2.0's. The registers alone span
   41.5 ps (runs/25).
 - The metal-only rehearsal of the ``stale_redirect`` guard misses 850 MHz by
-  14.9 ps at SS (runs/26, listed in signoff/pending). A fix of that depth
-  between those registers needs new cells or a lower clock.
+  9.9 ps at SS after eight attempts (runs/26 and runs/27, listed in
+  signoff/pending). A fix of that depth between those registers needs new
+  cells or a lower clock.
 - A spare register has no reset and no enable, and in the base only its shift
   path is tested. A fix builds either from spare logic.
 - The west channel holds its cells at 69.7% and the center at 66.6%, against
@@ -813,13 +814,14 @@ Rehearsal
 
 The stage was rehearsed on a base of release 1.0's function with the same
 spares (``OUTLINE=compact_rehearsal``), applying the ``stale_redirect`` guard
-(runs/26). The stage mapped the guard onto 40 logic spares and repaired with
-26 spare buffers, kept every cell in place and rerouted 147 nets, and
-sign-off's frozen check passed with the base layers kept. The result misses
-850 MHz by 14.9 ps at SS at sign-off, listed in signoff/pending. The fix's
-inputs and outputs sit on the FTQ's pointers and the restore registers, whose
-budgets leave the guard 166 to 266 ps at SS, and the spares' fixed places and
-drives take more than that. Placed with new cells at will, the same guard met
+(runs/26 and runs/27). The stage mapped the guard onto 40 logic spares and
+repaired with 22 spare buffers, kept every cell in place and rerouted 134 nets,
+and sign-off's frozen check passed with the base layers kept. The result
+misses 850 MHz by 9.9 ps at SS at sign-off after eight attempts, listed in
+signoff/pending. The fix's inputs and outputs sit on the FTQ's pointers and the
+restore registers, whose budgets leave the guard 166 to 266 ps at SS, and the
+spares' fixed places and drives take more than that: the one cluster where the
+guard's registers and loads lie holds 15 of the 40 spares it needs. Placed with new cells at will, the same guard met
 850 MHz on the same base after repair with 18 new buffers. A fix of that depth
 on a path of that budget needs new cells or a lower clock; a shallower fix, or
 one on a path with more slack, fits the spares.

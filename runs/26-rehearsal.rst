@@ -16,7 +16,7 @@ The rehearsal does not close at 850 MHz. Seven attempts, three on the first
 spare plan and four on the revised one, each derived from the one before,
 left the fix's worst path between 84.4 and 42.7 ps short on the router, and
 the best of them 14.9 ps short at sign-off. The miss is listed in
-``signoff/pending`` with that figure, and the spare plan was revised before
+``signoff/pending`` (run 27 adds an eighth attempt, 9.9 ps short), and the spare plan was revised before
 release 2.1 (doc/design_review.rst, S10). Everything else that the rehearsal
 must show passed in the clean-checkout sign-off: the frozen check with the
 base layers, ports, pins, pin order, outline and clock tree kept, no cell

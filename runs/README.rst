@@ -302,3 +302,14 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 46,176
      - 9,197.3
+
+   * - `27 <27-rehearsal-attempt-8.rst>`_
+     - 2569abf
+     - rehearsal: the eighth attempt, timing moves past a plateau
+     - -37.7 on the router; -9.9
+     - -22.6
+     - +10.24
+     - 0
+     - 0
+     - 46,176
+     - 9,197.3

@@ -71,14 +71,14 @@ sirente_bpu_compact_rehearsal,core_area_um2,25015.9
 sirente_bpu_compact_rehearsal,die_area_um2,25718.3
 sirente_bpu_compact_rehearsal,excepted_endpoints,296
 sirente_bpu_compact_rehearsal,exceptions,12
-sirente_bpu_compact_rehearsal,hold_slack_ns,0.009942
+sirente_bpu_compact_rehearsal,hold_slack_ns,0.010236
 sirente_bpu_compact_rehearsal,max_delays_ns,1.176
 sirente_bpu_compact_rehearsal,period_ns,1.176
-sirente_bpu_compact_rehearsal,power_mw,58.267
-sirente_bpu_compact_rehearsal,setup_slack_ns,-0.014937
+sirente_bpu_compact_rehearsal,power_mw,58.2664
+sirente_bpu_compact_rehearsal,setup_slack_ns,-0.009852
 sirente_bpu_compact_rehearsal,synth_cells,38547
 sirente_bpu_compact_rehearsal,timed_endpoints,64992
-sirente_bpu_compact_rehearsal,wire_length_um,507722
+sirente_bpu_compact_rehearsal,wire_length_um,507704
 sirente_bpu_compact_spares,bench_override_bubbles,0
 sirente_bpu_compact_spares,bench_redirect_cycles,4
 sirente_bpu_compact_spares,bench_throughput_pct,100
