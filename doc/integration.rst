@@ -794,7 +794,10 @@ holds the RTL patch, the cone as a module between named registers
 3. checks that each type has enough free spares within the box of the
    cone's fixed pins grown by 30 um, and stops with an error that names each
    short type if not (``make eco-metal-case`` shows it);
-4. chooses spares by the connections' places and then by timing;
+4. chooses spares by the connections' places and then by timing, moving or
+   swapping the gates near the worst slack while the worst slack gains, or
+   holds and the total negative slack falls, and trying a free spare
+   inverter that takes one group of the loads of a slow inverter;
 5. frees the chosen spares' inputs from their ties, connects them, and moves
    the loads at the cut onto the cone;
 6. routes again only the changed nets and those the router must move;

@@ -139,6 +139,14 @@ The shortage case (``make eco-metal-case``) ran again on the changed stage and
 passed as in run 26: the stage stopped at its count of spares within reach,
 named the five short types and wrote no database.
 
+CI
+--
+
+``.ci/run`` on a clean checkout of fa226da, with an empty ``HOME`` and
+``build/`` a link to an empty folder under ``/var/cache``, passed in 822 s
+with nothing else running on the machine. CI does not run the metal-only
+stage.
+
 What is left
 ------------
 

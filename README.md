@@ -112,8 +112,9 @@ coverage, on the ECO's patched copy; then the flow through scan stitching with
 the floorplan check and the early sign-off for the 850 MHz grade, the 1ghz
 grade and release 2.1, and the equivalence proof of the 850 MHz grade's
 stitched netlist. Release 2.0 differs from 2.1 only by the spares and is not
-in CI. On a clean checkout of abdf432, `.ci/run` passed in 1,093 s, within
-CI's 20 minutes (run 25). Routed layouts, the metal-only
+in CI. On a clean checkout of fa226da, `.ci/run` passed in 822 s, within
+CI's 20 minutes, with nothing else running (run 27; 1,093 s on abdf432 beside
+other runs, run 25). Routed layouts, the metal-only
 ECO and whole sign-offs run only in `make signoff` (113 minutes for release
 2.1, run 25).
 
