@@ -445,9 +445,14 @@ answers to the first review (S6 to S8).
      - Every input has a tie of its cluster: two ties of 15 or 16 inputs in
        the revised plan's 17-cell clusters, and a tie of its own for each
        spare register. One free site on each side of every spare, not shared. Each cluster is anchored at the free row nearest its grid
-       point. The plan states the register's limits. Sign-off's antenna
-       check judges the ECO's routed result.
-     - runs/25 and runs/26
+       point. The plan states the register's limits. No check judges an
+       ECO's routed result for antennas: sign-off reports its ``antenna``
+       check as not applicable in every run, and the flow's check after
+       global routing can find nothing, because the kit has no antenna
+       rules. A kit with such rules would need a fix's long reroutes
+       broken by jumpers to an upper layer, since the spares hold no
+       diode, and that stays listed in the integration notes.
+     - runs/25 and runs/26 (antennas: none, as said)
    * - S10
      - high
      - Found by the rehearsal, and the case that S3 foresaw: with the first

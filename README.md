@@ -19,42 +19,42 @@ compact derivative the same arrangement on a 13% smaller die
 
 ## Targets and results
 
-Each column is one released configuration. The runs column names the run of
-each figure, column by column, and a dash marks a figure that is not recorded
-or does not apply.
+| target | limit | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | release 2.1, compact with spares | rehearsal, metal-only ECO (not released) | check | runs |
+|---|---|---|---|---|---|---|---|
+| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps | sign-off | 20, 22, 25, 27 |
+| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | +124.1 / +1,056.3 ps | -9.9 (listed) / +1,049.8 ps | sign-off | 20, 22, 25, 27 |
+| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | +11.13, +17.34, +29.16 ps | +10.24, +16.7, +18.8 ps | sign-off | 20, 22, 25, 27 |
+| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets; metal-only: no cell, 148 nets) | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | - | 0, 0, 0, 0, and 134 nets | sign-off | 20, 22, 25, 27 |
+| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | unchanged | unchanged | - | unchanged, base layers too | sign-off | 20, 22, 25, 27 |
+| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | 285.5, 212.5, 171.8 ps | - | own check | 20, 22, 25, - |
+| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | 78.2, 59.5, 49.9 ps | - | own check | 20, 22, 25, - |
+| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 20, 22, 25, 27 |
+| SLVT share | <= 35% of cells | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | 3.63% (1,664 of 45,892) | - | own check | 20, 22, 25, - |
+| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.23% (8.61 mV) | sign-off | 20, 22, 25, 27 |
+| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | - | own check | 20, 22, 25, - |
+| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,023 of 1,023 / 511 of 511 | - | own check | 20, 22, 25, - |
+| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops, 93.84% with the 36 spares | - | own check | 20, 22, 25, - |
+| outline | 29,270 to 29,870 um2; compact 25,300 to 26,100 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 25,718 um2 (196.4 x 130.95 um) | 25,718 um2 | sign-off goal | 20, 22, 25, 27 |
+| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,547 / 44,155 | 38,423 / 44,687 | 38,547 / 45,892 | 38,547 / 46,176 | sign-off | 20, 22, 25, 27 |
+| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,309 flops, all shift | - | own check | 20, 22, 25, - |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off | 20, 22, 25, 27 |
+| antennas | clean | not applicable | not applicable | not applicable | not applicable | sign-off | 20, 22, 25, 27 |
+| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | sign-off bench | 20, 22, 25, 27 |
+| worst override bubbles | <= 3 | 2 | 2 | 2 | 2 | sign-off bench | 20, 22, 25, 27 |
+| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | sign-off bench | 20, 22, 25, 27 |
+| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 19, 22, 25, 27 |
+| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 19, 22, 25, 27 |
+| design faults caught | every one | 5 of 5, the guard's removal included | 5 of 5 | 5 of 5 | 5 of 5 | sign-off | 20, 22, 25, 27 |
+| power, sustained workload at TT | | 58.251 mW | 65.189 mW | 58.21 mW | 58.27 mW | sign-off | 20, 22, 25, 27 |
 
-| target | limit | release 1.0, 850 MHz | release 1.1, 1ghz | release 1.2, 850 MHz with the ECO | release 1.3, 1ghz with the ECO | release 2.0, compact, 850 MHz | release 2.1, compact with spares | rehearsal, metal-only ECO (not released) | check | runs |
-|---|---|---|---|---|---|---|---|---|---|---|
-| core clock period | 1,176 ps; grade 1ghz 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,000 ps | 1,176 ps | 1,176 ps | 1,176 ps | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| setup at SS, 5% OCV, `func` / `shift` | slack >= 0 | +115.6 / +1,049.5 ps | +44.8 / +878.8 ps | +36.9 / +1,049.5 ps | +17.2 / +878.8 ps | +106.9 / +1,052.1 ps | +124.1 / +1,056.3 ps | -9.9 (listed) / +1,049.8 ps | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| hold at FF, TT, SS | slack >= 0 | +6.40, +16.4, +23.1 ps | +6.69, +12.2, +12.4 ps | +6.40, +16.4, +22.8 ps | +6.86, +12.7, +13.7 ps | +5.13, +7.27, +7.30 ps | +11.13, +17.34, +29.16 ps | +10.24, +16.7, +18.8 ps | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| ECO cells added, removed, moved, resized, and nets rerouted | goals at twice each estimate, none removed or moved (850 MHz: 126 cells, 226 nets; 1ghz: 124 cells, 664 resized, 302 nets; metal-only: no cell, 148 nets) | - | - | 43, 0, 0, 0, and 63 nets | 115, 0, 0, 27, and 215 nets | - | - | 0, 0, 0, 0, and 134 nets | sign-off | -, -, 20, 22, 24, 25, 27 |
-| frozen ports, pins, pin order, outline, clock tree and placement | unchanged | - | - | unchanged | unchanged | - | - | unchanged, base layers too | sign-off | -, -, 20, 22, 24, 25, 27 |
-| clock insertion delay at SS, TT, FF, SRAM clock pins included | <= 350 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.6, 184.2 ps | 307.6, 230.9, 187.5 ps | 302.9, 225.7, 184.2 ps | 287.0, 215.2, 175.0 ps | 285.5, 212.5, 171.8 ps | - | own check | 14, 17, 20, 22, 24, 25, - |
-| clock skew at SS, TT, FF, SRAM clock pins included | <= 80 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.2, 43.5 ps | 55.8, 45.0, 39.8 ps | 66.4, 50.3, 43.5 ps | 49.3, 40.1, 37.9 ps | 78.2, 59.5, 49.9 ps | - | own check | 14, 17, 20, 22, 24, 25, - |
-| port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns) | sdc, constrained, slack | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | pass in both modes | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| SLVT share | <= 35% of cells | 0.33% (146 of 44,112) | 8.68% (3,871 of 44,572) | 0.43% (189 of 44,155) | 8.98% (4,013 of 44,687) | 0.47% (205 of 43,892) | 3.63% (1,664 of 45,892) | - | own check | 14, 17, 20, 22, 24, 25, - |
-| static IR drop | <= 2% per rail | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.46% (10.2 mV) | 1.23% (8.61 mV) | 1.23% (8.61 mV) | 1.23% (8.61 mV) | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks | 0 | 0 | 0 | 0 | 0 | 0 | 0 | - | own check | 14, 17, 20, 22, 24, 25, - |
-| whole reserved tracks, M5 / M6 | every fourth track | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,097 of 1,097 / 548 of 548 | 1,023 of 1,023 / 511 of 511 | 1,023 of 1,023 / 511 of 511 | - | own check | 14, 17, 20, 22, 24, 25, - |
-| clock gating | throughout | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops | 94.06% of flops, 93.84% with the 36 spares | - | own check | 14, 17, 20, 22, 24, 25, - |
-| outline | 29,270 to 29,870 um2; compact 25,300 to 26,100 um2 | 29,568 um2 (210.6 x 140.4 um) | 29,568 um2 | 29,568 um2 | 29,568 um2 | 25,718 um2 (196.4 x 130.95 um) | 25,718 um2 | 25,718 um2 | sign-off goal | 14, 17, 20, 22, 24, 25, 27 |
-| cells, synthesized / placed | about 50,000 (ceiling 100,000) | 38,204 / 44,112 | 38,177 / 44,572 | 38,547 / 44,155 | 38,423 / 44,687 | 38,547 / 43,892 | 38,547 / 45,892 | 38,547 / 46,176 | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| scan | 12 chains | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,306 flops, all shift | 12 chains of 1,309 flops, all shift | - | own check | 14, 17, 20, 22, 24, 25, - |
-| DRC, LVS, routing, antennas | clean | clean | clean | clean | clean | clean | clean | clean | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| throughput, sustained workload | 100 blocks per 100 cycles | 100 | 100 | 100 | 100 | 100 | 100 | 100 | sign-off bench | 14, 17, 20, 22, 24, 25, 27 |
-| worst override bubbles | <= 3 | - | - | 2 | 2 | 2 | 2 | 2 | sign-off bench | -, -, 20, 22, 24, 25, 27 |
-| worst redirect latency | <= 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 | sign-off bench | 14, 17, 20, 22, 24, 25, 27 |
-| mutants caught, all / control | >= 85% / >= 70% | 100% (30 of 30) / 95% (19 of 20) | pass, survivor 93 (control) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | 100% (30 of 30) / 95% (19 of 20) | sign-off | 14, 17, 19, 22, 24, 25, 27 |
-| coverage, lines / branches | >= 90% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | 100% / 99.7% | sign-off | 12, 12, 19, 22, 24, 25, 27 |
-| design faults caught | every one | 4 of 4 | 4 of 4 | 5 of 5, the guard's removal included | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-| power, sustained workload at TT | | 58.24 mW | 65.17 mW | 58.251 mW | 65.189 mW | 58.35 mW | 58.21 mW | 58.27 mW | sign-off | 14, 17, 20, 22, 24, 25, 27 |
-
-Figures come from runs 14 (cfa2686), 17 (4df53f2), 20 (c91159e), 22
-(955726a), 24 (c53ebf0), 25 (571ff9f) and 27 (2569abf), column by column.
-Each release commit leaves the build inputs of its run's commit unchanged, and
-runs 20, 22, 24 and 25 rebuilt the earlier released databases byte for byte.
-Coverage of releases 1.0 and 1.1 is run 12's, on the RTL and bench they share.
+The columns of releases 1.0, 1.1 and 2.0 are in [Runs](runs/README.rst),
+"Figures of releases 1.0, 1.1 and 2.0". Figures come from runs 20 (c91159e), 22
+(955726a), 25 (571ff9f) and 27 (2569abf), column by column, unless the runs
+column names another, and a dash marks a figure that is not recorded or does
+not apply. Each release commit leaves the build inputs of its run's commit
+unchanged, and runs 20, 22, 24 and 25 rebuilt the earlier released databases
+byte for byte. Sign-off reports its `antenna` check as not applicable in every
+run, because the ASAP7 PDK has no antenna rules.
 
 ## Release status
 
@@ -76,9 +76,9 @@ to the base layers ([picture](doc/spares_compact_spares.png), map in
 `views/compact_spares/spare_map.csv`) and a metal-only ECO stage. Rehearsed on
 a base of release 1.0's function, the stage applied the guard with no cell
 added, moved or resized and the base layers frozen, but misses 850 MHz by
-9.9 ps after eight attempts (runs 26 and 27). The [Sirente-BPU integration notes](doc/integration.rst)
-give each release's changes at the boundary and the metal-only procedure.
-Releases are named by their commits, without tags.
+9.9 ps after eight attempts (runs 26 and 27). The [Sirente-BPU integration
+notes](doc/integration.rst) give each release's changes at the boundary and the
+metal-only procedure. Releases are named by their commits, without tags.
 
 ## What is closed and open
 
@@ -103,20 +103,16 @@ Open, each item with its cause in
 
 ## Building and testing
 
-The test command, which CI runs through `.ci/run`, is
-
-    make ci
-
-It runs the sign-off command's source checks on the base copy and, without
-coverage, on the ECO's patched copy; then the flow through scan stitching with
-the floorplan check and the early sign-off for the 850 MHz grade, the 1ghz
-grade and release 2.1, and the equivalence proof of the 850 MHz grade's
-stitched netlist. Release 2.0 differs from 2.1 only by the spares and is not
-in CI. On a clean checkout of fa226da, `.ci/run` passed in 822 s, within
-CI's 20 minutes, with nothing else running (run 27; 1,093 s on abdf432 beside
-other runs, run 25). Routed layouts, the metal-only
-ECO and whole sign-offs run only in `make signoff` (113 minutes for release
-2.1, run 25).
+CI runs `make ci` through `.ci/run`. It runs the sign-off command's source
+checks on the base copy and, without coverage, on the ECO's patched copy. Then
+it runs the flow through scan stitching, with the floorplan check and the early
+sign-off, for the 850 MHz grade, the 1ghz grade and release 2.1 (release 2.0,
+which differs only by the spares, is not in CI), and the equivalence proof of
+the 850 MHz grade's stitched netlist. On a clean checkout of fa226da, `.ci/run`
+passed in 822 s, within CI's 20 minutes, with nothing else running (run 27),
+and in 1,093 s on abdf432 beside other runs (run 25). Routed layouts, the
+metal-only ECO and whole sign-offs run only in `make signoff` (113 minutes for
+release 2.1, run 25).
 
 | command | what it does |
 |---|---|
@@ -140,9 +136,9 @@ first, and keep `THREADS` at 8: the router's result depends on it.
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD and OpenSTA, Verilator, KLayout, ImageMagick for the README picture,
 and the sign-off command `signoff`, whose verdict SIGNOFF PASS is the only
-sign-off. The synthesis, place and route, simulation and equivalence tools,
-their versions and the step each one runs are given in the tools notes,
-[Tools](tools/README.rst). Everything that names them lies in tools/.
+sign-off. [Tools](tools/README.rst) gives the synthesis, place and route,
+simulation and equivalence tools, their versions and the step each one runs,
+and everything that names them lies in tools/.
 
 ## Layout of the repository
 
