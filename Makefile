@@ -21,27 +21,38 @@ endif
 # the stale_redirect patches, as eco-src builds them) on another outline, with
 # the settings of flow/outline_NAME.tcl over the released ones, in a folder of
 # its own. The rehearsal base, compact_rehearsal, lays out release 1.0's
-# function and takes its ECO metal-only.
+# function and takes its ECO metal-only. An outline variant may set a speed
+# grade of its own (OUTLINE_GRADE_NAME); release 2.2, compact_1ghz, is release
+# 2.1 at the 1ghz grade.
 OUTLINE ?=
 OUTLINE_PARENTS_compact_spares := compact
 OUTLINE_PARENTS_compact_rehearsal := compact compact_spares
+OUTLINE_PARENTS_compact_1ghz := compact compact_spares
+OUTLINE_GRADE_compact_1ghz := 1ghz
 METAL_ECO_OUTLINES := compact_rehearsal
 ifneq ($(strip $(OUTLINE)),)
 ifneq ($(strip $(GRADE)),)
-$(error OUTLINE=$(OUTLINE) builds at release 1.0's grade)
+$(error OUTLINE=$(OUTLINE) builds at its own grade; GRADE does not apply)
 endif
 ifeq ($(wildcard flow/outline_$(OUTLINE).tcl),)
 $(error no settings flow/outline_$(OUTLINE).tcl for OUTLINE=$(OUTLINE))
 endif
 ifeq ($(filter $(OUTLINE),$(METAL_ECO_OUTLINES)),)
+# Only the metal-only stage's shortage case runs an ECO on such a base, to show
+# that the stage runs on it
 ifneq ($(strip $(ECO)),)
+ifneq ($(strip $(MAKECMDGOALS)),eco-metal-case)
 $(error OUTLINE=$(OUTLINE) carries the stale_redirect patches already and takes no ECO)
+endif
 endif
 OUTLINE_ECO := stale_redirect
 RTL_SOURCE := build/eco/$(OUTLINE_ECO)/src
 endif
 GRADE_DIR := build/$(OUTLINE)
 SIGNOFF_NAME := sirente_bpu_$(OUTLINE)
+ifneq ($(strip $(OUTLINE_GRADE_$(OUTLINE))),)
+CLOCK_GRADE := $(OUTLINE_GRADE_$(OUTLINE))
+endif
 OUTLINE_SETTINGS := $(foreach name,$(OUTLINE_PARENTS_$(OUTLINE)) $(OUTLINE),flow/outline_$(name).tcl)
 endif
 
@@ -202,7 +213,7 @@ views: $(VIEWS)/stamp
 
 # Everything from synthesis to the hand-off views, and the spare-cell map of
 # an outline with spares
-SPARE_OUTLINES := compact_spares compact_rehearsal
+SPARE_OUTLINES := compact_spares compact_rehearsal compact_1ghz
 layout: views $(if $(filter $(OUTLINE),$(SPARE_OUTLINES)),spare-map)
 
 # The project's own checks, run after the sign-off command
@@ -256,13 +267,14 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 ci-grade:
 	$(MAKE) --no-print-directory ci-flow ci-early GRADE=1ghz
 
-# Release 2.1, the compact derivative with spares, through scan stitching,
-# with its floorplan check and early sign-off; release 2.0 differs from it only
-# by the spares
+# Release 2.2, the compact derivative with spares at 1 GHz, through scan
+# stitching, with its floorplan check and early sign-off. Releases 2.0 and 2.1
+# share its outline, floorplan and spares scripts, and its own settings act
+# from the clock tree on.
 ci-compact:
-	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact_spares
+	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact_1ghz
 
-# Release 1.0's early sign-off, the 1ghz grade and release 2.1 side by side,
+# Release 1.0's early sign-off, the 1ghz grade and release 2.2 side by side,
 # each with a log of its own that is shown when all have ended. The early
 # sign-offs run their timing sessions one thread each, so together they
 # keep CI within 20 minutes.
@@ -298,8 +310,15 @@ ci-sources:
 	cat $(CI_LOGS)/signoff.log $(CI_LOGS)/eco.log; \
 	exit $$status
 
+# Later settings off for every released configuration, on for release 2.2,
+# and the check's bad case
+.PHONY: check-settings
+check-settings:
+	tclsh scripts/check_settings.tcl
+	tests/run_settings_case.sh build/checks/settings_case
+
 # Everything that CI runs, in order
-ci: ci-sources ci-flow ci-equiv ci-early-grade
+ci: check-settings ci-sources ci-flow ci-equiv ci-early-grade
 
 # Routed layout picture
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.gds flow/picture.tcl
@@ -313,6 +332,14 @@ LAYOUT_PICTURE := doc/layout$(if $(strip $(GRADE)),_$(GRADE))$(if $(strip $(OUTL
 layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.png
 	convert $< -resize 640x -colors 64 -strip $@
+
+# Hold at FF on the router's extraction against sign-off's parasitics of the
+# same routed layout, endpoint by endpoint, from a sign-off run's folder
+HOLD_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_NAME)
+.PHONY: compare-hold
+compare-hold: $(FLOW_BUILD)/final.odb
+	SIGNOFF_SPEF=$(HOLD_SIGNOFF_DIR)/parasitics/FF.spef HOLD_WINDOW=20 \
+	  bash -o pipefail -c '$(PNR) scripts/compare_hold.tcl 2>&1 | grep -v -E "^\[(INFO|WARNING)|^read "'
 
 # Worst setup path of each class of path at SS on a stage, STAGE=7_place by default
 .PHONY: report-paths

@@ -447,6 +447,103 @@ proc buffer_bare_ports {cell} {
   return $buffered
 }
 
+# Input ports that get a buffer of their own at the pin
+# Clock and scan inputs are left as the tree and stitching wire them, and an
+# input with no load needs none. Stitching gives the scan enable its root
+# buffer with the rest of its tree.
+proc pin_buffered_ports {{with_scan_enable 1}} {
+  set ports {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$bterm getName] in $::clock_ports || [string match "$::scan_in_port\\\[*" [$bterm getName]]} {
+      continue
+    }
+    if {!$with_scan_enable && [$bterm getName] eq $::scan_enable_port} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 0} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Put a buffer at each input port's pin before global placement, fixed and kept from repair
+# Repair may take out a port's buffer and drive the port's loads from a buffer
+# near the logic, which loads the pin with the wire between, and the legalizer
+# moves a buffer added late away from pins that the rows beside them crowd. A
+# buffer that takes every load of its port from the nearest free site to the
+# pin, placed before the logic, keeps the pin's load to its input and a few um
+# of wire. Its net and the buffer are kept from repair, which works behind it.
+proc place_port_buffers {cell reach} {
+  set rows [spare_rows]
+  set master [[ord::get_db] findMaster $cell]
+  set width [$master getWidth]
+  set farthest 0.0
+  set count 0
+  foreach bterm [pin_buffered_ports 0] {
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    set best ""
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      set box [lindex $rows $index 1]
+      set dy [expr {abs([$box yMin] + [$box dy] / 2 - $pin_y)}]
+      if {$dy > [dbu $reach]} {
+        continue
+      }
+      set fit [spare_fit [lindex $rows $index] $pin_x $width 0]
+      if {$fit ne ""} {
+        set cost [expr {[lindex $fit 0] + $dy}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $index [lindex $fit 1]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      fail "no free site within $reach um of port [$bterm getName]"
+    }
+    lassign $best cost index start
+    lassign [lindex $rows $index] core_row box taken
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
+      -location [list [microns $start] [microns [$box yMin]]] -buffer_name ${name}_pin_buffer -net_name ${name}_pin]
+    set inst [[block] findInst [get_full_name $buffer]]
+    $inst setOrient [$core_row getOrient]
+    $inst setLocation $start [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend taken [list $start [expr {$start + $width}]]
+    lset rows $index 2 $taken
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch $buffer
+    lassign [[$inst findITerm A] getAvgXY] ok x y
+    set farthest [expr {max($farthest, [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]])}]
+    incr count
+  }
+  puts [format "put %d port buffers at their pins, the farthest %.1f um away" $count $farthest]
+}
+
+# Report input ports that drive more than their own buffer, or one beyond the reach
+proc check_port_buffers {reach} {
+  set strays {}
+  foreach bterm [pin_buffered_ports] {
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    set loads [[$bterm getNet] getITerms]
+    set farthest 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set farthest [expr {max($farthest, [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]])}]
+    }
+    if {[llength $loads] != 1 || $farthest > $reach} {
+      lappend strays [format "%s (%d loads, %.1f um)" [$bterm getName] [llength $loads] $farthest]
+    }
+  }
+  puts "port buffers: [llength $strays] ports off their own buffer within $reach um[expr {[llength $strays] ? ": [join $strays {, }]" : ""}]"
+  return [llength $strays]
+}
+
 # Source a hook of the tools in use
 # A missing hook stops the stage, because the step it stands for would
 # otherwise be left out without a word.
@@ -463,6 +560,9 @@ proc tool_hook {name} {
 
 # Write a stage's worst paths and its figures, at every corner loaded
 proc report_stage {name} {
+  if {$::port_buffer_reach > 0} {
+    check_port_buffers $::port_buffer_reach
+  }
   set report_file $::build_dir/$name.timing.rpt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_file
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file

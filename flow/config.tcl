@@ -125,6 +125,8 @@ set clock_ports {clk reg_clk}
 # Placement
 set place_density 0.62
 set place_seed 1
+# Regions held under a density at global placement: x1 y1 x2 y2 in um and percent
+set placement_density_caps {}
 
 # Spare cells, none unless an outline variant plans them (flow/spares.tcl)
 set spare_logic {}
@@ -154,6 +156,11 @@ set clock_max_skew 40
 set clock_max_slew 70
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 30
+# Clock buffer sizes that bring a macro's clock to the lead, or none to move
+# its buffer up a level of the tree alone, and the estimated skew at which
+# the sizing stops the stage
+set macro_clock_sizes {}
+set macro_clock_max_skew 70
 # Clock nets shorter than this, in um of their pins' box, lose the tree's
 # non-default rule, or 0 to keep it on every net
 set clock_ndr_min_span 0
@@ -166,6 +173,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 
 # Buffer for a port whose own buffer a setup repair took out
 set port_buffer_cell BUFx2_ASAP7_75t_SL
+# Farthest reach in um of an input port's one buffer, kept from repair from
+# the clock tree on, or 0 to let repair take port buffers out
+set port_buffer_reach 0
 
 # Routing
 set route_seed 1

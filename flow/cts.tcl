@@ -7,8 +7,12 @@ open_stage 7_place $repair_corners
 apply_padding
 apply_layer_rules
 
-# Buffer the ports
-buffer_ports
+# Buffer the ports, the outputs alone where the inputs have theirs at the pins
+if {$port_buffer_reach > 0} {
+  buffer_ports -outputs
+} else {
+  buffer_ports
+}
 estimate_parasitics -placement
 
 # Put a buffer of its own in front of each macro's clock pins
@@ -91,34 +95,163 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
 set register_mean [expr {$total / $count}]
 puts [format "clk reaches %d register pins at %.1f ps on average" $count $register_mean]
 
-# Move each macro buffer up a level of the tree when it comes later than the lead allows
+# Bring each macro's clock the lead ahead of the registers
 # Macro inputs need about 50 ps of hold, and their read paths are long, so an
 # early macro clock saves hold buffers and gives the outputs time.
-foreach name $macro_buffers {
-  set buffer [[block] findInst $name]
-  set input [$buffer findITerm A]
-  set output_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
-  set arrival [get_property $output_pin arrival_max_rise]
-  set driver [[[$input getNet] getFirstOutput] getInst]
-  if {$arrival > $register_mean - $macro_clock_lead / 2.0 && [string match BUF* [[$driver getMaster] getName]]} {
-    set upper [[$driver findITerm A] getNet]
-    set leaf_net [$input getNet]
-    unset_dont_touch [get_cells $name]
-    $input disconnect
-    $input connect $upper
-    set_dont_touch [get_cells $name]
+if {[llength $macro_clock_sizes] > 0} {
+  # Choose each macro buffer's size and level, in its place or a level up,
+  # that lands nearest the lead within a window around it. One level of the
+  # tree can be a large part of its upper half, where the tree builder puts a
+  # macro buffer in a gates' cluster, so the move alone may overshoot.
+  set aim [expr {$register_mean - $macro_clock_lead}]
+  set earliest_allowed [expr {$register_mean - 1.5 * $macro_clock_lead}]
+  set latest_allowed [expr {$register_mean - $macro_clock_lead / 2.0}]
+  puts [format "macro clocks aim at %.1f ps, within %.1f to %.1f ps" $aim $earliest_allowed $latest_allowed]
 
-    # Take out the leaf buffer if the macro was its only load
-    if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
-      puts "took out [$driver getName], which drove $name alone"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $leaf_net
-    }
+  proc macro_trial {buffer output_pin cell} {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
-    set moved [get_property $output_pin arrival_max_rise]
-    puts [format "%s from %.1f to %.1f ps, on %s" [get_full_name $output_pin] $arrival $moved [$upper getName]]
-  } else {
-    puts [format "%s at %.1f ps" [get_full_name $output_pin] $arrival]
+    return [get_property $output_pin arrival_max_rise]
+  }
+  proc sink_arrivals {net skip} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $skip} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    return $arrivals
+  }
+
+  foreach name $macro_buffers {
+    set buffer [[block] findInst $name]
+    set input [$buffer findITerm A]
+    set leaf_net [$input getNet]
+    set driver [[$leaf_net getFirstOutput] getInst]
+    set output_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+    set arrival [get_property $output_pin arrival_max_rise]
+    set first [[$buffer getMaster] getName]
+    if {$arrival >= $earliest_allowed && $arrival <= $latest_allowed} {
+      puts [format "%s at %.1f ps" [get_full_name $output_pin] $arrival]
+      continue
+    }
+    set neighbours [sink_arrivals $leaf_net $name]
+    unset_dont_touch [get_cells $name]
+
+    # Time every size in place, then a level up
+    set trials {}
+    foreach cell $macro_clock_sizes {
+      lappend trials [list $cell 0 [macro_trial $buffer $output_pin $cell]]
+    }
+    set upper ""
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      foreach cell $macro_clock_sizes {
+        lappend trials [list $cell 1 [macro_trial $buffer $output_pin $cell]]
+      }
+      $input disconnect
+      $input connect $leaf_net
+    }
+
+    # Keep the trial nearest the aim inside the window, else the one in place nearest the window
+    set best ""
+    foreach trial $trials {
+      lassign $trial cell moved time
+      if {$time >= $earliest_allowed && $time <= $latest_allowed &&
+          ($best eq "" || abs($time - $aim) < abs([lindex $best 2] - $aim))} {
+        set best $trial
+      }
+    }
+    if {$best eq ""} {
+      foreach trial $trials {
+        lassign $trial cell moved time
+        set outside [expr {max($earliest_allowed - $time, $time - $latest_allowed)}]
+        if {!$moved && ($best eq "" || $outside < [lindex $best 3])} {
+          set best [list $cell $moved $time $outside]
+        }
+      }
+    }
+    lassign $best cell moved
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    set leaf_gone 0
+    if {$moved} {
+      $input disconnect
+      $input connect $upper
+      if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+        puts "took out [$driver getName], which drove $name alone"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+        set leaf_gone 1
+      }
+    }
+    set_dont_touch [get_cells $name]
+    estimate_parasitics -placement
+
+    # Report the macro and how far its former neighbours moved
+    set shift 0.0
+    if {!$leaf_gone} {
+      foreach before $neighbours after [sink_arrivals $leaf_net $name] {
+        if {$after ne "" && $before ne ""} {
+          set shift [expr {max($shift, abs($after - $before))}]
+        }
+      }
+    }
+    puts [format "%s from %.1f to %.1f ps, %s to %s%s, its leaf's other sinks moved up to %.1f ps" \
+      [get_full_name $output_pin] $arrival [get_property $output_pin arrival_max_rise] $first $cell \
+      [expr {$moved ? " on [$upper getName]" : ""}] $shift]
+  }
+
+  # Stop on a tree whose macros leave too little of the skew limit
+  set latest_register 0.0
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock"] {
+    if {![[[[block] findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
+      set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  set earliest_macro ""
+  foreach name $macro_buffers {
+    set output_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+    set time [get_property $output_pin arrival_max_rise]
+    if {$earliest_macro eq "" || $time < $earliest_macro} {
+      set earliest_macro $time
+    }
+  }
+  set skew [expr {$latest_register - $earliest_macro}]
+  puts [format "macro clocks: latest register %.1f ps, earliest macro %.1f ps, skew %.1f ps" $latest_register $earliest_macro $skew]
+  if {$skew > $macro_clock_max_skew} {
+    fail [format "the macro clocks leave a skew of %.1f ps, over %.1f ps" $skew $macro_clock_max_skew]
+  }
+} else {
+  # Move each macro buffer up a level of the tree when it comes later than the lead allows
+  foreach name $macro_buffers {
+    set buffer [[block] findInst $name]
+    set input [$buffer findITerm A]
+    set output_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] 0]
+    set arrival [get_property $output_pin arrival_max_rise]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {$arrival > $register_mean - $macro_clock_lead / 2.0 && [string match BUF* [[$driver getMaster] getName]]} {
+      set upper [[$driver findITerm A] getNet]
+      set leaf_net [$input getNet]
+      unset_dont_touch [get_cells $name]
+      $input disconnect
+      $input connect $upper
+      set_dont_touch [get_cells $name]
+
+      # Take out the leaf buffer if the macro was its only load
+      if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+        puts "took out [$driver getName], which drove $name alone"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf_net
+      }
+      estimate_parasitics -placement
+      set moved [get_property $output_pin arrival_max_rise]
+      puts [format "%s from %.1f to %.1f ps, on %s" [get_full_name $output_pin] $arrival $moved [$upper getName]]
+    } else {
+      puts [format "%s at %.1f ps" [get_full_name $output_pin] $arrival]
+    }
   }
 }
 

@@ -382,6 +382,26 @@ while {[llength $loads] > $scan_enable_fanout} {
   set loads $drivers
   incr level
 }
+
+# Give the tree a root buffer at the port's pin where input ports keep theirs there
+if {$port_buffer_reach > 0 && [llength $loads] > 1} {
+  lassign [[[block] findBTerm $scan_enable_port] getFirstPinLocation] ok pin_x pin_y
+  set core [[block] getCoreArea]
+  set root [odb::dbInst_create [block] [[ord::get_db] findMaster $scan_enable_buffer] "scan_enable_root"]
+  $root setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax])}] [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+  $root setPlacementStatus PLACED
+  set trunk [odb::dbNet_create [block] "scan_enable_trunk"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $trunk
+  }
+  [$root findITerm Y] connect $trunk
+  [$root findITerm A] connect $enable_net
+  # Leave the trunk to repair, which buffers it as it did the port's net
+  lappend tree $root $enable_net
+  incr buffers
+  puts "scan enable: a root buffer at the pin drives [llength $loads] branches"
+}
 foreach object $tree {
   $object setDoNotTouch 1
 }

@@ -22,16 +22,22 @@ SCAN_CHAINS ?= $(if $(wildcard $(FINAL_DEF)),$(FLOW_BUILD)/8_cts.chains,$(FLOW_B
 XPROP_RTL ?= $(if $(ECO),$(ECO_RTL),$(RTL_FILES))
 XPROP_NETLIST ?= $(if $(ECO),$(ECO_SYNTH_NETLIST),$(SYNTH_NETLIST))
 
+# Input pin loads at SS against release 1.0's, on the layouts that buffer their ports at the pins
+PIN_LOAD_OUTLINES := compact_1ghz
+PIN_LOAD_CHECKS := $(if $(filter $(OUTLINE),$(PIN_LOAD_OUTLINES)),check-pin-loads)
+PIN_LOADS_VIEW ?= $(LAYOUT_DIR)/views/sirente_bpu_SS.lib
+PIN_LOADS_REFERENCE ?= views/sirente_bpu_SS.lib
+
 .PHONY: checks checks-cases check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop
-.PHONY: check-abstract check-sdc-views
+.PHONY: check-abstract check-sdc-views check-pin-loads check-pin-loads-cases
 .PHONY: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases check-scan-shift-cases check-xprop-cases
 .PHONY: check-abstract-cases check-sdc-views-cases
 
 # Every own check, and every bad case
 checks: check-manufacturability check-clock-tree check-vt check-clock-gating check-scan-shift check-xprop \
-  check-abstract check-sdc-views
+  check-abstract check-sdc-views $(PIN_LOAD_CHECKS)
 checks-cases: check-manufacturability-cases check-clock-tree-cases check-vt-cases check-clock-gating-cases \
-  check-scan-shift-cases check-xprop-cases check-abstract-cases check-sdc-views-cases
+  check-scan-shift-cases check-xprop-cases check-abstract-cases check-sdc-views-cases $(PIN_LOAD_CHECKS:=-cases)
 
 check-manufacturability:
 	CHECK_DEF=$(MANUFACTURABILITY_DEF) CHECK_REPORT=$(if $(CHECK_DIR),$(CHECK_DIR)/manufacturability.rpt,$(MANUFACTURABILITY_REPORT)) \
@@ -46,6 +52,11 @@ check-vt:
 
 check-clock-gating:
 	CHECK_DEF=$(CLOCK_GATING_DEF) $(CHECK_OPENROAD) scripts/check_clock_gating.tcl
+
+# Each data input within release 1.0's largest be_redirect_target pin
+check-pin-loads:
+	python3 scripts/check_pin_loads.py $(PIN_LOADS_VIEW) --reference $(PIN_LOADS_REFERENCE) \
+	  --bound-group be_redirect_target --skip scan_in clk reg_clk
 
 check-abstract:
 	CHECK_LEF=$(ABSTRACT_LEF) CHECK_DEF=$(ABSTRACT_DEF) $(CHECK_OPENROAD) scripts/check_abstract.tcl
@@ -75,6 +86,9 @@ check-vt-cases:
 
 check-clock-gating-cases:
 	GOOD_DEF=$(CLOCK_GATING_DEF) tests/run_check_cases.sh clock_gating
+
+check-pin-loads-cases:
+	GOOD_VIEW=$(PIN_LOADS_VIEW) tests/run_check_cases.sh pin_loads
 
 check-abstract-cases:
 	GOOD_LEF=$(ABSTRACT_LEF) GOOD_DEF=$(ABSTRACT_DEF) tests/run_check_cases.sh abstract

@@ -9,6 +9,7 @@ VARIANTS = [
     ("design_1ghz.json", 1.0, None, "build/1ghz"),
     ("design_stale_redirect.json", None, "stale_redirect", "build"),
     ("design_1ghz_stale_redirect.json", 1.0, "stale_redirect", "build/1ghz"),
+    ("design_compact_1ghz.json", 1.0, "stale_redirect", "build"),
 ]
 
 # Runs that an ECO's bench patch extends with tests of its own

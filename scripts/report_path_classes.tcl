@@ -54,7 +54,10 @@ set classes [list \
   "fetch outputs, to fetch_*" [list -to [get_ports fetch_*]] \
   "predecode corrections, from fetch_pd_*" [list -from [get_ports fetch_pd_*]] \
   "update engine, into u_update" [list -to [registers_of u_update.*]] \
-  "clock gate enables" [list -to [get_pins -quiet -hierarchical */ENA]]]
+  "clock gate enables" [list -to [get_pins -quiet -hierarchical */ENA]] \
+  "stale-redirect guard, from the FTQ pointers" [list -from [concat [registers_of u_ftq.commit_pointer*] \
+    [registers_of u_ftq.enqueue_pointer*] [registers_of u_predict_pipe.restore_q_*]]] \
+  "event counters, into u_control" [list -to [registers_of u_control.g_counter*]]]
 foreach {name arguments} $classes {
   set paths [find_timing_paths -path_delay max {*}$arguments -group_path_count 1]
   if {[llength $paths] == 0} {

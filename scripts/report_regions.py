@@ -77,6 +77,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--count", metavar="PREFIX", help="also count the cells whose master starts with PREFIX")
     options = parser.parse_args()
 
     lefs = sorted(glob.glob(os.path.join(options.lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -141,12 +142,15 @@ def main():
     area = [0.0] * len(spans)
     padded = [0.0] * len(spans)
     count = [0] * len(spans)
+    matched = [0] * len(spans)
     outside = 0
     for name, master, x, y, cell_area in cells:
         for index, (low, high) in enumerate(spans):
             if low <= x < high:
                 area[index] += cell_area
                 count[index] += 1
+                if options.count and master.startswith(options.count):
+                    matched[index] += 1
                 if masters[master]["pins"] >= PADDING_MIN_PINS:
                     padded[index] += 2 * PADDING_SITES * site_width * row_height
                 break
@@ -167,6 +171,9 @@ def main():
     total_padded = total_area + sum(padded)
     print(f"{'all':14} {core_lx:8.2f} {core_ux:8.2f} {core_ux - core_lx:7.2f} {total_free:9.1f} {sum(count):7d} "
           f"{total_area:9.1f} {total_padded:10.1f} {100 * total_padded / total_free:7.1f}%")
+    if options.count:
+        print(f"cells whose master starts with {options.count}: "
+              + ", ".join(f"{names[index]} {matched[index]}" for index in range(len(spans))) + f", all {sum(matched)}")
 
 
 if __name__ == "__main__":

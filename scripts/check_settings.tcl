@@ -1,0 +1,34 @@
+# Settings of each configuration
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+if {[info exists ::env(SETTINGS_ROOT)]} {
+  set root $::env(SETTINGS_ROOT)
+}
+set failures 0
+
+# Released configurations keep every later setting off, release 2.2 has them on
+set cases {
+  "" off
+  compact off
+  compact_spares off
+  compact_rehearsal off
+  compact_1ghz on
+}
+foreach {outline wanted} $cases {
+  set ::env(FLOW_OUTLINE) $outline
+  set values [apply {{root} {
+    source $root/flow/config.tcl
+    return [list [llength $macro_clock_sizes] $port_buffer_reach [expr {[llength $placement_density_caps] / 5}]]
+  }} $root]
+  lassign $values sizes reach caps
+  set on [expr {$sizes > 0 && $reach > 0 && $caps > 0}]
+  set off [expr {$sizes == 0 && $reach == 0 && $caps == 0}]
+  set name [expr {$outline eq "" ? "released outline" : $outline}]
+  if {($wanted eq "on" && $on) || ($wanted eq "off" && $off)} {
+    puts "pass: settings: $name has the later settings $wanted ($sizes macro clock sizes, port reach $reach, $caps density caps)"
+  } else {
+    puts "FAIL: settings: $name should have the later settings $wanted ($sizes macro clock sizes, port reach $reach, $caps density caps)"
+    incr failures
+  }
+}
+exit [expr {$failures > 0}]
