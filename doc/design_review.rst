@@ -469,3 +469,123 @@ answers to the first review (S6 to S8).
        miss is listed in signoff/pending.
      - runs/26 and runs/27
 
+
+Review of the compact derivative at 1 GHz
+-----------------------------------------
+
+The specification's section "Compact derivative at 1 GHz" was reviewed before
+the first placement of release 2.2, by a reviewer with no part in it, from the
+requirements, the specification and the plan alone. The reviewer worked the
+cases that the release must pass and stopped at five serious faults. The plan
+under review repaired where release 1.1 had bound, kept the move of a macro's
+clock buffer up a level as the sizing step's fallback, took 9 ps of router
+hold from worst-against-worst readings, added a port buffer wherever a load lay
+beyond 4 um of the pin (judged against each bus's largest pin in release 1.0,
+or 1.4 fF), and gave the east inner column a range of 70 to 77%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Release 1.3's worst path runs through the guard into a macro's
+       ``addr_in``, and every macro column is now an 18.88 um wall with no
+       rows, which a detour along costs about 12.5 ps of the 17.2 ps that
+       release 1.3 kept. The plan gave the guard's paths no class of their own,
+       and its stop on "any overflow at global route" was undecided against
+       the 118 to 119% of run 25.
+     - Release 2.1's routed layout was timed at 1,000 ps before any placement
+       (counters -57.8 ps, ``rst_n`` -42.6, FTQ and update -31.8, back end
+       -21.0, the guard -19.0 and -10.6, SRAM reads -8.1 ps). The guard is a
+       class of its own at placement and global route. The stop is the
+       router's overflow count, 0 for release 2.1; the 118% is the demand
+       map's measure and is reported beside it.
+     - runs/28, paths by class at placement and global route
+   * - G2
+     - high
+     - When no size fitted, the sizing step fell back on the move that made
+       release 2.1's 78.2 ps, with nothing checked after it. Its window had no
+       lower end, and it was replayed on one tree only.
+     - A window from 45 to 15 ps before the register mean, trials in place
+       and a level up, and the buffer kept in place at the size nearest the
+       window when no trial fits. The stage reports how far a resized leaf's
+       other sinks moved and stops above 70 ps of estimated skew. Replayed on
+       releases 2.0's and 2.1's trees: 48.7 and 49.3 ps.
+     - The clock tree stage's report and the own clock-tree check on release
+       2.2, runs/28
+   * - G3
+     - high
+     - The 9 ps router target kept 5 ps at sign-off only if no endpoint's gap
+       exceeded 4.0 ps, a figure from the worst endpoint of each reading,
+       which need not be the same endpoint.
+     - ``make compare-hold`` times a routed layout at FF endpoint by endpoint
+       on both extractions. On release 2.1 the largest gap is 7.63 ps, so
+       release 2.2 repairs hold to 13 ps on the router.
+     - runs/28, the comparison on releases 2.1 and 2.2
+   * - G4
+     - high
+     - The port rule tested distance, not load: a pin buffer at 1 um and a
+       hold cell at 3.5 um load about 1.7 fF and added no buffer. The bound
+       per bus was looser than release 1.0 pin by pin, the 1.4 fF cap looked
+       fitted to the reach, and a buffer added after the routed repair had no
+       setup repair after it.
+     - Each input port drives exactly one buffer, placed at the nearest free
+       site within 3 um of its pin and fixed before global placement, and
+       its net and buffer are kept from repair; no buffer is added after the
+       last setup repair. (A buffer added at the clock tree stage, tried
+       first, was legalized 10 to 27 um from its pin.) Every data input is
+       bounded by release 1.0's largest ``be_redirect_target`` pin, 1.3146 fF,
+       below release 1.0's own largest inputs, and the check reports the pins
+       above their own release 1.0 figure. Its bad case is 0.05 fF over.
+     - ``make check-pin-loads`` and its case in release 2.2's sign-off run
+   * - G5
+     - high
+     - The east inner column had 19.6 um2 under the 80% stop, the low end of
+       its range came from release 1.1's own clock tree, and the stop was
+       judged at placement only, before most repair cells.
+     - A partial placement blockage holds the column to 68% during global
+       placement and is taken out before repair, which leaves about 37 um2.
+       Densities are reported in um2 and percent after placement, the clock
+       tree, global route and the routed repair, and the stop applies at each.
+     - runs/28, region table
+   * - G6
+     - medium
+     - The channel projections credited hold cells that release 1.1's tree
+       shed, and left out the BTB hold cells that a later macro clock brings
+       back.
+     - The west channel is projected up to about 71%, and hold cells are
+       reported by region.
+     - runs/28
+   * - G7
+     - medium
+     - CI's time for release 2.2 was asserted, not measured, and CI ran none
+       of the new settings.
+     - The record gives each slot's time. CI checks that every released
+       configuration resolves the new settings to off, and fails above
+       1,200 s.
+     - ``.ci/run`` on the release commit
+   * - G8
+     - medium
+     - Keeping release 2.1's spares was argued from release 2.1's base, but
+       release 2.2 is a new base.
+     - The plan gives the spares' purpose on release 2.2 (the metal-only path
+       for the fast grade) and their cost per region.
+     - runs/28, densities at placement
+   * - G9
+     - low
+     - The static drop at 1 GHz mixed two SRAM power bases.
+     - One basis: sign-off's figures with the fixed part scaled, marked as an
+       estimate.
+     - Integration notes, "Release 2.2"
+   * - G10
+     - low
+     - The SLVT share had no named check and took release 1.1's share.
+     - Release 1.3's 8.98% is the basis (about 11.6% with the spares), and the
+       own threshold-voltage check counts the spares.
+     - The own threshold-voltage check on release 2.2

@@ -1058,6 +1058,358 @@ ECO lists it as open. It stops with an error that names the type when the cone
 needs more spares of a type than are free within its reach, the box of the
 cone's fixed pins grown by 30 um.
 
+Compact derivative at 1 GHz
+---------------------------
+
+Release 2.2 (``sirente_bpu_compact_1ghz``) is release 2.1, release 1.2's
+function on the compact outline with the same 1,772 spare cells, built at the
+``1ghz`` grade. The RTL stays locked, so the grade is reached by implementation
+alone, as release 1.1 was. It builds with ``OUTLINE=compact_1ghz`` into
+``build/compact_1ghz/``, takes ``flow/outline_compact_1ghz.tcl`` over release
+2.1's settings, reads its period from ``constraints/grade_1ghz.sdc`` and signs
+off with ``signoff/sirente_bpu_compact_1ghz.toml`` at the compact
+derivative's limits, with the goal ``period_ns`` at most 1.0. Its reference is
+the patched RTL synthesized afresh at 1,000 ps, as release 2.0's was at
+1,176 ps. The port budgets stay absolute, as in "Speed grade 1ghz": 470 ps for
+fetch, 640 ps for the back end and 4.5 ns for the register port outside the
+block, which leaves 225 ps of logic and wire inside for the back end and
+``rst_n``. Releases 1.0 to 2.1 keep their settings, and every new setting below
+is off for them.
+
+What 1 GHz needed on the 52% outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 (runs/16 and runs/17) closed with no setting of its own, and
+release 1.3 (runs/21 and runs/22) added the stale-redirect guard to it as a
+functional ECO:
+
+===========================  ==============================  ==============================
+figure                       release 1.1                     release 1.3
+===========================  ==============================  ==============================
+setup at SS, sign-off        +44.8 ps, ``rst_n`` to          +17.2 ps, ``commit_pointer``
+                             ``u_history.fold[109]``         through the guard to a macro's
+                                                             ``addr_in``
+worst groups, routed         reset 29.9 ps, clock gate       the guard's 88 paths into the
+(router, SS)                 enables 32.4, back-end          return stack, the history and
+                             redirect 34.1, FTQ and update   the table addresses, 96% cell
+                             39.8 ps; ``pc`` loop 133.8,     delay
+                             SRAM reads 83.1 ps
+SLVT share                   8.68% (3,871 of 44,572)         8.98% (4,013 of 44,687)
+buffers                      1,020 repair buffers SLVT;      72 buffers and 27 swaps for
+                             the ``rst_n`` tree split into   the guard
+                             six SLVT stages
+hold cells                   1,309 (1,279 at 850 MHz)        as 1.1, plus the ECO's
+clock tree at SS             302.9 ps insertion, 66.4 ps     as 1.1
+                             skew
+hold at FF, sign-off         +6.69 ps                        +6.86 ps
+===========================  ==============================  ==============================
+
+The grade binds at the ports: the back end, ``rst_n`` and the clock-gate
+enables that ``rst_n`` reaches have 225 ps inside, against 724 ps for a
+path between registers. The 1 GHz repair of release 1.1 added 460 cells and
+14.9 um2 of cell area to release 1.0's layout. By region, on the routed DEFs
+of releases 1.0 and 1.1 rebuilt on this commit (``scripts/report_regions.py``,
+cells and padding), it moved cells rather than adding them:
+
+===================  ===========  ===========  ===========
+region               release 1.0  release 1.1  change
+===================  ===========  ===========  ===========
+west strip           860.2 um2    885.4 um2    +25.2 um2
+west channel         1,470.7      1,476.1      +5.4
+center               6,196.1      6,232.4      +36.3
+east inner column    185.8        175.1        -10.7
+east channel         1,297.8      1,251.1      -46.7
+all rows             10,032.2     10,041.6     +9.4
+===================  ===========  ===========  ===========
+
+The west strip holds the register port and the ``rst_n`` and scan-enable
+trees, the center the predict pipe, the FTQ and the back-end paths. The east
+channel lost hold cells at the SRAM inputs (410 against 461), since release
+1.1's tree clocked those macros otherwise.
+
+What the compact outline makes harder
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- **Density.** Release 2.1's center runs at 67.6% and its west channel at
+  69.8% (run 25), against 60.4% and 61.6% for release 1.1. A repair buffer or
+  a larger gate must find a site near its path, and the legalizer moves it
+  farther where rows are full, so the same repair buys less on the compact
+  outline. The repair may also fail to fit the east inner column, whose
+  305.5 um2 of rows run at 73.6%.
+- **Channels.** The 20 um channels of the compact outline (22 um released)
+  carry the SRAM address and read data and the BTB and TAGE hold cells. The
+  SRAM reads kept 83.1 ps at 1 GHz on the 52% outline, and release 2.1's east
+  channel is the tightest spot at global route (118 to 119% of what detailed
+  routing fills, at (155, 23) um, run 25). A detour there costs the reads, and
+  more hold cells at the macro inputs cost the channel.
+- **Wire length.** The compact die is 196.4 x 130.95 um against 210.6 x
+  140.4 um, so each path between regions is about 7% shorter, and release
+  2.1 routes 497,429 um of wire against release 1.1's 538,579 um. This helps
+  the SRAM reads and the ``rst_n`` tree, but the spares lie in the rows, so a
+  path between two clusters of spares (14.4 um apart) can't shorten.
+- **Walls.** Each macro column is a wall 18.88 um wide (16.72 um and two
+  halos) over the whole core height, with no rows. A path from the center to
+  a west or east macro's address pins, or an ``rst_n`` stage, must cross it
+  on M5 to M7 with no buffer on the way.
+
+Release 2.1's routed layout, timed at 1,000 ps on its own extraction with
+no change (``make report-paths OUTLINE=compact_spares REPORT_STAGE=10_route
+CLOCK_GRADE=1ghz``, and the guard's registers alone), shows which classes bind
+on this geometry before any 1 GHz repair:
+
+=========================================  ==========  ===================================
+class                                      worst (ps)  path
+=========================================  ==========  ===================================
+32-bit event counters                      -57.8       ``u_control.g_counter[6]`` carry
+reset, clock-gate enables                  -42.6       ``rst_n`` to a counter gate's enable
+FTQ, update engine                         -31.8       ``rst_n`` to ``u_ftq.commit_pending``
+back-end redirect                          -21.0       ``be_redirect_target[5]`` into ``pc``
+the guard, from ``restore_q``              -19.0       to an update entry gate's enable
+the guard, from ``enqueue_pointer``        -10.6       to the same enable
+SRAM reads                                 -8.1        corrector macro to ``u_tage.f3_result``
+``pc`` loop                                +27.9
+=========================================  ==========  ===================================
+
+Setup WNS is -57.8 ps and TNS -4,705 ps on 398 endpoints, with release 2.1's
+850 MHz synthesis and repair. Release 1.1 started from +33.3 ps at placement
+with its own 1 GHz synthesis, so the 1 GHz synthesis and repair must win
+about 60 ps on the counters and 45 ps on the ports. The guard's paths are a
+class of their own: each attempt reports their worst slack beside the other
+classes at placement and global route, and the guard's registers are not
+placed by hand before the first attempt shows a need.
+
+The 1 GHz repair and density
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The repair goes where the ports bind, as in release 1.1: the ``rst_n`` tree
+and the clock-gate enables over the whole core, led from the west strip, the
+back-end redirect into ``pc`` in the south of the center, and the FTQ and
+update paths in the center. Adding release 1.1's change per region to release
+2.1's routed regions gives the densities below, and the runs measure them at
+placement, global route and routing (runs/28 on):
+
+===================  ===========  ===================
+region               release 2.1  with the 1 GHz repair
+===================  ===========  ===================
+west strip           56.7%        58.1%
+west channel         69.8%        70.0%
+center               67.6%        68.0%
+east inner column    73.6%        about 70 to 77%
+east channel         59.5%        57.5%
+all rows             64.4%        64.5%
+===================  ===========  ===================
+
+The east inner column has so few rows (305.5 um2) that 10 um2 moves it 3.3
+points. Release 1.1's loss of 10.7 um2 there came with release 1.1's own
+clock tree and can't be counted on, so release 2.2 starts that column lower
+instead: a partial placement blockage holds it to 68%, the center's density,
+during global placement, and is taken out before repair. That leaves about
+37 um2 for the repair under 80%. The west channel may rise further than
+the table shows, because the clock tree fix below brings the BTB macros about
+32 ps later than release 2.1's tree did, and their inputs need more hold delay,
+as in release 2.0 (69.6% there, with 18.6 um2 fewer spares), so up to about
+71%. The global placement target stays 0.70, since the average of the rows is
+64.5% and the target must lie above it. Region densities are reported after
+placement, the clock tree, global route and the routed repair, in um2 and
+percent, and a region above 80% at any of them stops the attempt before
+routing. So does any overflow at global route, by the router's overflow count,
+which was 0 for release 2.1. The 118 to 119% at (155, 23) um in run 25 is
+another measure, the route demand map's share of what detailed routing
+fills, and is reported beside it.
+
+Spares: the plan of release 2.1, unchanged
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spares keep release 2.1's mix, count, grid, ties, registers and
+placement (section "Spare cells"), and the spare map keeps its form, for
+these reasons:
+
+- Release 2.2 is a new base, synthesized and placed afresh, and it carries
+  spares so that the fast grade gets the metal-only fix path that release 2.1
+  gave the 850 MHz grade. Keeping release 2.1's plan keeps one spare map form
+  and one metal-only procedure for both grades of the next core.
+- They cost about 1.05 points of the center (60 clusters, 93 um2) and 0.8
+  points of the west channel (12 clusters, 18.6 um2), the two regions where
+  the 1 GHz repair must fit. The first attempt judges those regions at
+  placement with the spares in.
+- The 1,400 SLVT logic spares are 3.0% of about 46,500 placed cells. The
+  design's own SLVT share is taken from release 1.3, which carries the guard:
+  8.98% of about 44,700 design cells is about 4,000, so the share comes to
+  about 11.6% (about 5,400 of 46,500), a third of the 35% limit. The own
+  threshold-voltage check counts every placed cell, spares included, on the
+  routed layout.
+- Their place is fixed before global placement with a firm status, so the
+  1 GHz repair builds around them as release 2.1's repair did.
+- A fix at 1 GHz has less time than the rehearsal's fix had. The rehearsal
+  was run at 850 MHz only and missed it by 9.9 ps (signoff/pending), so this
+  plan claims no metal-only fix for release 2.2 at 1 GHz. The shortage case
+  of the metal-only stage is run on release 2.2's routed database, so that
+  the stage is shown to run on it.
+
+Clock tree
+^^^^^^^^^^
+
+Release 2.1's skew at SS is 78.2 ps, against 49.3 ps in release 2.0. Its
+cause was found on release 2.1's database, rebuilt byte for byte, by replaying
+the clock tree stage up to the step that moves a macro's clock buffer up a
+level of the tree:
+
+- On release 2.0's tree each macro buffer that moved hung on a leaf buffer of
+  its own (a BUFx4 that drove it alone, 6 to 10 um of net). The step took that
+  leaf buffer out, and the macro came 25 to 35 ps earlier.
+- On release 2.1's tree the four BTB macro buffers share one leaf,
+  ``clknet_leaf_10_clk``, with the seven return-stack entry gates and a
+  subtree buffer: 12 loads over 88.7 um, driven by a BUFx12f at 180.8 ps. The
+  tree builder balances a macro buffer as a gate, and at 187 to 190 ps these
+  buffers needed the same arrival as the gates, so it put them in the gates'
+  cluster. The level above is a net of the tree's upper half
+  (``clknet_2_0__f_clk``, 134.7 ps at its driver). Moving a buffer there
+  skips a BUFx12f and an 88.7 um net, and the BUFx4 then drives the macro pin
+  with a sharper input slew: the way-3 macro came from 261.5 to 211.2 ps at
+  the estimate, 45 ps past the lead's aim (245.6 ps, the register mean of
+  275.6 ps less the 30 ps lead). The skew at sign-off is the latest register
+  (285.5 ps) less that macro (207.4 ps).
+
+So the cause is that the step moves by whatever one level of the tree
+happens to be, and on release 2.1's tree one level was a large part of the
+upper tree. The step's aim is sound (a macro clock 15 to 30 ps before the
+registers saves hold cells at the macro inputs), and the lead stays 30 ps.
+The fix is in the step. For release 2.2 it aims each macro at the register
+mean less the lead, within a window from the mean less 1.5 leads to the mean
+less half a lead (45 to 15 ps before the mean). A macro inside the window
+stays as it is. For any other, the step times its own buffer at each clock
+buffer size (BUFx4, BUFx8, BUFx12f, BUFx16f), in place and a level up, and
+keeps the trial inside the window nearest the aim. If no trial lands in the
+window, the buffer stays in place at the size nearest the window, and never
+moves up. The step then reports every macro, how far the other sinks of a
+resized buffer's leaf moved, and the latest register less the earliest
+macro, and it stops the stage if that skew exceeds 70 ps, which leaves 10 ps
+of the limit for routing (release 2.1's way-3 macro came 3.8 ps earlier at
+sign-off than at the estimate).
+
+Replayed at the estimate on the trees of releases 2.1 and 2.0 (both rebuilt
+byte for byte), the step gives:
+
+====================================  ==================  ==================
+figure                                release 2.1's tree  release 2.0's tree
+====================================  ==================  ==================
+register mean, window                 275.6, 230.6 to     285.1, 240.1 to
+                                      260.6 ps            270.1 ps
+macros changed                        6 to BUFx8          2 to BUFx8, 2 up a
+                                                          level, 1 to BUFx16f
+earliest macro                        243.0 ps            252.9 ps
+other sinks of a changed leaf moved   up to 0.3 ps        up to 10.0 ps
+latest register less earliest macro   49.3 ps             48.7 ps
+====================================  ==================  ==================
+
+The 10 ps on release 2.0's tree is a leaf of seven loads that the way-1
+macro left, whose other sinks came earlier. The registers' own spread at
+1 GHz is not known before the tree is built (release 1.1's skew was 66.4 ps
+with the SRAMs, release 2.1's registers spread 41.5 ps), so the 70 ps stop
+and the own clock-tree check judge it. The step is the setting
+``macro_clock_sizes``, empty for releases 1.0 to 2.1, whose trees stay as
+released. It chooses at SS, and the stage's clock latency report at FF shows
+the macros there too.
+
+At 1 GHz the tree is built for the same sinks at the same places, and
+release 1.1's insertion at SS was 302.9 ps against release 1.0's 307.6, so
+release 2.2 is expected near release 2.1's 285.5 ps, 64.5 ps under 350 ps.
+
+Port buffers
+^^^^^^^^^^^^
+
+The clock tree stage gives every input port a buffer at its pin. At 1 GHz the
+setup repair of release 1.1 took out 15 of the ``be_redirect_target`` port
+buffers and drove the ports' loads from a new buffer near the logic, so the
+pins load up to 9.5 fF, against 1.315 fF at most in release 1.0. Release 2.1
+shows the same at 850 MHz on two pins: ``be_redirect_target[37]`` drives a
+repair buffer 34.8 um from its pin (4.24 fF), ``[38]`` one 18.2 um away, and
+``reg_write`` a hold cell 14.6 um away (2.72 fF).
+
+Release 2.2 places each input port's buffer before the logic instead, clock
+and scan inputs apart. Before global placement, every input port with a load
+gets a ``port_buffer_cell`` (BUFx2, SLVT) at the nearest free site to its pin
+within ``port_buffer_reach`` (3 um) of it, fixed there, which takes all of the
+port's loads. The port's net and its buffer are marked don't-touch, so that
+every repair, the routed one included, works behind the buffer and never pulls
+a load back onto the pin's net or takes the buffer out. A buffer added late
+can't do this: on the first trial the clock tree stage's buffers, legalized
+among the placed logic, landed 10 to 27 um from their pins along the crowded
+south and north edges of the center. The scan enable's tree, which stitching
+builds after global placement, gets a root buffer at its pin in the same way,
+legalized there. Every later stage reports any port that drives more than its
+own buffer or one beyond the reach. At SS the buffer's input is 0.4 to 0.6 fF
+and 3 um of M4 or M5 about 0.5 fF, so a pin stays near 1.1 fF.
+
+The bound is release 1.0's largest ``be_redirect_target`` pin, 1.3146 fF at
+SS, for every data input of release 2.2 (``make check-pin-loads``, which reads
+the bound from release 1.0's SS Liberty view). Release 1.0's own inputs range
+from 0.41 to 3.49 fF, by the cell that its repair left at each pin, so a
+pin-by-pin bound would judge that choice rather than the wire. The single
+bound is below release 1.0's largest data inputs (3.49 fF on
+``be_commit_branch_mask``, 2.42 fF on ``fetch_pd_ftq_index``), so no pin of
+release 2.2 loads more than any of release 1.0's, and the check also reports
+how many pins load more than their own release 1.0 figure. Its bad case puts
+one redirect pin 0.05 fF over the bound. The kept buffers cost the 1 GHz
+repair the option of taking a port buffer out, as release 1.1 did 15 times on
+``be_redirect_target``, so the back-end and ``rst_n`` classes are judged at
+global route before routing.
+
+Hold
+^^^^
+
+The readings of finding S1 compare the worst endpoint of each reading, which
+need not be the same endpoint. Release 2.1's routed layout was therefore timed
+at FF endpoint by endpoint, on the router's extraction and on sign-off's
+parasitics of the same layout (``make compare-hold OUTLINE=compact_spares``,
+with the parasitics of a ``slack`` run): of 11,594 endpoints under 20 ps in
+either reading, the router reads one up to 7.63 ps better than sign-off
+(``commit_branch_mask[8]``, +23.64 against +16.01 ps), while the worst
+endpoints differ by 0.2 ps. Release 2.2 therefore repairs hold after routing
+to 13 ps on the router, 5 ps for sign-off and a fix's reroutes plus the largest
+gap found, rounded up. Its routed layout is compared the same way, and the
+record gives its largest gap. The 1 GHz repair adds hold cells at the ports
+whose setup it shortens, and each new port buffer adds delay, which helps
+hold.
+
+Attempts
+^^^^^^^^
+
+Each attempt is judged at placement and at global route on its worst paths
+by class, its densities by region and its overflow, and routed only with no
+overflow and setup within about 20 ps of met at global route. The runs are
+recorded from runs/28 on, with a table against releases 2.1 and 1.3. If
+three attempts, each derived from the previous one's paths, leave 1 GHz
+unmet, the miss goes into signoff/pending with its best figure and its
+limit, and hand-off goes on from the best routed database.
+
+Power and static drop
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's SRAM power is each model's clocked energy at the workload's
+1 GHz plus the specification's fixed figure, which is for 850 MHz. The
+integration notes give the 1 GHz estimate on one basis, as they do for
+release 1.1: sign-off's figures with only the fixed figures scaled by
+1,000/850 (3.1 mW more), since the clocked energy is already at 1 GHz, and
+the static drop bounded from sign-off's by the largest factor that this
+raises any SRAM's current. Both are marked as estimates.
+
+CI
+^^
+
+CI ran in 822 s on fa226da, with three early sign-offs side by side: release
+1.0, the 1ghz grade and release 2.1. Release 2.2 shares release 2.1's
+outline, floorplan, spares and scripts and differs in its grade and its new
+settings, which act from global placement on. CI's compact slot runs release
+2.2 through scan stitching, with its floorplan check, the check's bad cases
+and its early sign-off, in place of release 2.1. Its synthesis at 1,000 ps
+took 23 s, the same as at 1,176 ps, so the time should stay near 822 s, and
+the record gives each slot's time. Release 2.1 is then covered by its release
+run and by the byte-for-byte rebuild, not by CI. CI also checks that every
+released configuration resolves the new settings (``macro_clock_sizes``,
+``port_buffer_reach``, ``placement_density_caps``) to off and release 2.2 to
+on, and it fails if it runs over 1,200 s.
+
 Manufacturability rules
 -----------------------
 
