@@ -341,7 +341,8 @@ Estimates and checks left out
 - Power and static IR drop are estimates at the macros, because sign-off takes
   each SRAM's power as the specification's figure on top of the SRAM model's
   clocked energy.
-- In the 1ghz grade the SRAM power and static drop are an estimate by hand.
+- In the 1ghz grade and release 2.2 the SRAM power and static drop are an
+  estimate by hand.
   The specification's SRAM figures are for 850 MHz and sign-off adds them
   unscaled, so "Power and static drop at 1 GHz" bounds the effect of scaling
   them. No drop analysis was run with the scaled figures.
@@ -443,13 +444,25 @@ Compact derivative
 - Release 2.1's clock skew at SS is 78.2 ps against the limit of 80 ps (49.3
   ps in release 2.0). Its earliest sink is the clock pin of the BTB way-3
   macro at 207.4 ps, whose buffer the clock tree stage moved up a level of the
-  tree for an early macro clock. On release 2.1's tree such a step took 42 to
-  50 ps, against 25 to 35 ps on release 2.0's. The registers alone span
-  41.5 ps (runs/25).
+  tree for an early macro clock. On release 2.1's tree the BTB macro buffers
+  share a leaf with the return stack's clock gates, so one level up skipped a
+  BUFx12f and 88.7 um of net (runs/28). Release 2.2's tree stage sizes the
+  macro buffers instead; release 2.1 keeps its layout as released.
+- No check judges antennas: the kit has no antenna rules, so sign-off reports
+  its ``antenna`` check as not applicable and the flow's check after global
+  routing finds nothing. On a kit with such rules a metal-only fix's long
+  reroutes would need jumpers to an upper layer, since the spares hold no
+  diode.
 - The metal-only rehearsal of the ``stale_redirect`` guard misses 850 MHz by
   9.9 ps at SS after eight attempts (runs/26 and runs/27, listed in
   signoff/pending). A fix of that depth between those registers needs new
-  cells or a lower clock.
+  cells or a lower clock. The spare plan was rehearsed at 850 MHz only: on
+  release 2.2 the metal-only stage was shown to run (its shortage case), and
+  no fix was rehearsed at 1 GHz.
+- On release 2.2's routed layout the router reads one endpoint's hold at FF
+  8.29 ps better than sign-off, so an endpoint left at the routed repair's
+  13 ps would keep 4.7 ps at sign-off, not the 5 ps kept for a fix's reroutes
+  (runs/28). Re-time hold at sign-off after any fix.
 - A spare register has no reset and no enable, and in the base only its shift
   path is tested. A fix builds either from spare logic.
 - The west channel holds its cells at 69.7% and the center at 66.6%, against
@@ -878,3 +891,106 @@ FF          SRAMs        14      121.9       137.3      148.2
 
 The registers' mean arrival at SS is 265.1 ps, against 272.4 ps in release
 2.0, so balance the neighbours to the new figures.
+
+Release 2.2: the compact derivative at 1 GHz
+--------------------------------------------
+
+Release 2.2 is ``sirente_bpu_compact_1ghz``, release 2.1 at the 1ghz grade:
+the same function, ports, outline, pins, spares, scan chains and register
+port, with ``clk`` at 1,000 ps ("Sirente-BPU specification", section "Compact
+derivative at 1 GHz"). Everything in the release 2.1 section holds for it
+except what this section gives, and the port budgets are those of "Speed grade
+1ghz" (470 ps, 640 ps and 4.5 ns outside the block). Its views are committed
+under ``views/compact_1ghz/``, and ``make layout OUTLINE=compact_1ghz``
+builds all of them, with the spare map, into ``build/compact_1ghz/flow/views/``.
+Its figures come from the clean-checkout sign-off of runs/29 and the own
+checks on the same database.
+
+What differs at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``scripts/compare_port_views.py`` on the committed
+views, each port group's worst arc at 20 ps of transition and 5 fF of load,
+against release 2.1 (the same outline at 850 MHz) and release 1.3 (the 1ghz
+grade with the same function on the 52% outline):
+
+- The LEF abstract is release 2.1's, byte for byte.
+- The ``clk`` minimum period at SS is 922.0 ps, against 1,057.8 ps in release
+  2.1 and 998.8 ps in release 1.3 (742.4 and 656.7 ps at TT and FF).
+- Clock to output at SS: ``fetch_next`` comes up to 70.8 ps later than in
+  release 2.1 (524.4 ps) and 59.7 ps later than in release 1.3,
+  ``fetch_taken_slot`` 44.0 ps later than in release 2.1, and ``scan_out``
+  55.9 ps later than in release 1.3 (559.2 ps). ``fetch_valid`` comes 108.3 ps
+  earlier than in release 2.1 (436.3 ps) and ``fetch_ftq_index`` 61.8 ps
+  earlier. ``reg_ack`` and ``reg_rdata`` come 7 to 41 ps earlier.
+- Input pin loads: every input port but the clocks and ``scan_in`` drives one
+  buffer placed at its pin and kept from repair. No data input loads more
+  than 1.3146 fF at SS, release 1.0's largest ``be_redirect_target`` pin: the
+  largest back-end pin loads 0.803 fF, the largest ``be_redirect_target`` pin
+  0.706 fF and ``scan_en`` 1.083 fF, against 9.517, 9.517 and 2.369 fF in
+  release 1.3 and 4.243, 4.243 and 12.278 fF in release 2.1
+  (``make check-pin-loads``).
+- Hold at the inputs grows for many ``clk`` inputs, since the routed repair
+  holds 13 ps on the router: ``be_redirect_keep`` needs up to 51.6 ps more
+  hold at SS than in release 2.1 and ``be_commit_slot`` 41.7 ps more. Keep
+  these margins at the back end's drivers.
+- The cells' area in the view grows to 16,993.1 um2, from 16,832.1 um2 in
+  release 2.1.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Late arrivals of the rising edge with the 5% late derate, counted from the
+``clk`` pin, on the routed layout (``make check-clock-tree
+OUTLINE=compact_1ghz``), with the 36 spare registers among the registers. The
+skew, SRAM clock pins included, is 62.4 ps at SS, 47.1 ps at TT and 42.4 ps at
+FF, against 78.2, 59.5 and 49.9 ps in release 2.1 and 66.4, 50.3 and 43.5 ps
+in release 1.3. The earliest sink at every corner is the FTQ metadata macro's
+read clock.
+
+==========  ===========  ======  ==========  =========  =============
+corner      sinks        pins    least (ps)  mean (ps)  greatest (ps)
+==========  ===========  ======  ==========  =========  =============
+SS          registers    15,632  255.7       277.8      295.9
+SS          SRAMs        14      233.4       251.0      263.5
+TT          registers    15,632  187.4       205.9      219.3
+TT          SRAMs        14      172.2       186.3      193.9
+FF          registers    15,632  147.9       165.2      179.6
+FF          SRAMs        14      137.2       149.4      156.3
+==========  ===========  ======  ==========  =========  =============
+
+The registers' mean arrival at SS is 277.8 ps, 12.7 ps later than in release
+2.1 and 4.1 ps earlier than in release 1.1, so balance the neighbours to the
+new figures.
+
+Spares
+~~~~~~
+
+The spares are release 2.1's, by type, count, grid and tie, and
+``views/compact_1ghz/spare_map.csv`` lists them in the same form. Every spare
+sits where it sits in release 2.1, with the same orientation; only the nets of
+the spare registers' clock, scan enable and scan chain pins differ, so take
+those from this map. The
+metal-only stage runs on release 2.2's database (``make eco-metal-case
+OUTLINE=compact_1ghz ECO=stale_redirect`` stops and names each short type, as
+it must), but the spare plan was rehearsed at 850 MHz only, where the
+``stale_redirect`` guard missed by 9.9 ps (runs/27). A fix at 1 GHz has less
+time than that, so plan a fix on release 2.2 with new cells unless its paths
+have the slack to spare.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run gives 65.34 mW for the sustained workload at TT, 57.01 mW of
+it in the SRAMs, and a static drop of 1.42% (9.92 mV) on VDD and 1.64%
+(11.5 mV) on VSS, the latter worst at the FTQ metadata macro's clock buffer.
+Sign-off takes each SRAM's power as its model's clocked energy at the run's
+1 GHz plus the specification's fixed figure, which is for 850 MHz.
+
+**Estimate, not signed off.** With only the fixed figures scaled by
+1,000/850, the 13 SRAMs add 3.1 mW, so the workload would draw about
+68.4 mW. As for release 1.1 ("Power and static drop at 1 GHz"), no SRAM's
+current in the drop analysis rises by more than 6.1%, so the static drop stays
+at most 1.50% (10.5 mV) on VDD and 1.74% (12.2 mV) on VSS, under the 2% limit.
+The bound was worked out from the sign-off figures of runs/29, and no drop
+analysis ran with the scaled figures.

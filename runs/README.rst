@@ -313,6 +313,26 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 46,176
      - 9,197.3
+   * - `28 <28-release-2.2-closure.rst>`_
+     - 7329c1f
+     - release 2.2 at 1 GHz: the skew's cause, macro clocks sized, port buffers at the pins, routed
+     - +36.4 on the router; +33.4
+     - 0.0
+     - +14.41
+     - 0
+     - 0
+     - 48,179
+     - 9,343.0
+   * - `29 <29-release-2.2-signoff.rst>`_
+     - 4b3ac72
+     - release 2.2 signed off from a clean checkout; releases 1.0 to 2.1 rebuilt byte for byte
+     - +33.4
+     - 0.0
+     - +14.41
+     - 0
+     - 0
+     - 48,179
+     - 9,343.0
 
 Figures of releases 1.0, 1.1 and 2.0
 ------------------------------------

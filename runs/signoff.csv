@@ -63,6 +63,22 @@ sirente_bpu_compact,setup_slack_ns,0.106881
 sirente_bpu_compact,synth_cells,38547
 sirente_bpu_compact,timed_endpoints,64920
 sirente_bpu_compact,wire_length_um,485361
+sirente_bpu_compact_1ghz,bench_override_bubbles,0
+sirente_bpu_compact_1ghz,bench_redirect_cycles,4
+sirente_bpu_compact_1ghz,bench_throughput_pct,100
+sirente_bpu_compact_1ghz,cell_area_um2,9343
+sirente_bpu_compact_1ghz,core_area_um2,25015.9
+sirente_bpu_compact_1ghz,die_area_um2,25718.3
+sirente_bpu_compact_1ghz,excepted_endpoints,296
+sirente_bpu_compact_1ghz,exceptions,12
+sirente_bpu_compact_1ghz,hold_slack_ns,0.014408
+sirente_bpu_compact_1ghz,max_delays_ns,1
+sirente_bpu_compact_1ghz,period_ns,1
+sirente_bpu_compact_1ghz,power_mw,65.3381
+sirente_bpu_compact_1ghz,setup_slack_ns,0.033406
+sirente_bpu_compact_1ghz,synth_cells,38423
+sirente_bpu_compact_1ghz,timed_endpoints,64992
+sirente_bpu_compact_1ghz,wire_length_um,525042
 sirente_bpu_compact_rehearsal,bench_override_bubbles,0
 sirente_bpu_compact_rehearsal,bench_redirect_cycles,4
 sirente_bpu_compact_rehearsal,bench_throughput_pct,100
