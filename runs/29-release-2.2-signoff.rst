@@ -82,8 +82,21 @@ The same run then ran the own checks and their bad-input cases:
    pass: pin loads: 218 inputs of 28 groups within 1.3146 fF
 
 The sign-off command gave its verdict 36 minutes after the start, the layout
-included. The bad-input cases of the own checks ran after that in the same
-run; their result is recorded with the release run.
+included, and ``make signoff`` ended with exit status 0 after 91 minutes, with
+the rebuild of the released databases and a CI run beside it. Every bad-input
+case failed its check as it must:
+
+.. code-block:: text
+
+   manufacturability cases: 4 passed, 0 failed
+   clock_tree cases: 1 passed, 0 failed
+   vt cases: 1 passed, 0 failed
+   clock_gating cases: 2 passed, 0 failed
+   scan_shift cases: 1 passed, 0 failed
+   xprop cases: 1 passed, 0 failed
+   abstract cases: 2 passed, 0 failed
+   sdc_views cases: 2 passed, 0 failed
+   pin_loads cases: 1 passed, 0 failed
 
 Before and after
 ----------------
@@ -207,6 +220,35 @@ and each LEF, Liberty view and spare map equalled the committed one:
 The settings check (``make check-settings``) finds every later setting off for
 the released configurations and on for release 2.2, and fails on a copy with
 one turned on for release 2.1.
+
+Release run
+-----------
+
+The clean checkout of 4b3ac72 was then moved to 5f57441, which adds these
+records, the recorded figures, the README's column and release row, the
+integration notes and the layout picture. No stage input of release 2.2
+changed, so ``make layout OUTLINE=compact_1ghz`` redid nothing and
+``final.odb`` kept its hash (``3488d76cd23e6b19...``). On it, in 33 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/sirente_bpu_compact_1ghz.toml --release --out build/signoff_release22
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  rebuilt      5 of 5 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 594 s
+   PASS  slack        36 of 36 items passed, 581 s
+   PASS  lvs          7 of 7 items passed, 744 s
+   PASS  routing      5 of 5 items passed, 914 s
+   PASS  drc          3 of 3 items passed, 1350 s
+   PASS  gatesim      24 of 24 items passed, 1351 s
+   PASS  ir           2 of 2 items passed, 1730 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 230 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_compact_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+Release 2.2 is commit 5f57441.
 
 Not checked here
 ----------------

@@ -67,7 +67,7 @@ released databases byte for byte. The kit has no antenna rules.
 | 1.3 | 4f6a1e8 | 1ghz | `stale_redirect` | 21, 22 |
 | 2.0 | 7cb63df | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
 | 2.1 | 2685ced | 850 MHz, compact outline with spare cells | as 2.0 | 25, 26, 27 |
-| 2.2 | the commit that records run 29 | 1ghz, compact outline with spare cells | as 2.0 | 28, 29 |
+| 2.2 | 5f57441 | 1ghz, compact outline with spare cells | as 2.0 | 28, 29 |
 
 Releases 1.2 and 1.3 add the `stale_redirect` ECO, which empties the FTQ on a
 redirect that names an entry the queue no longer holds, where 1.0 and 1.1 left
