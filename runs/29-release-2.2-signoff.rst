@@ -250,6 +250,28 @@ changed, so ``make layout OUTLINE=compact_1ghz`` redid nothing and
 
 Release 2.2 is commit 5f57441.
 
+CI
+--
+
+CI's compact slot now runs release 2.2 through scan stitching with its
+floorplan check, the check's bad cases and its early sign-off, in place of
+release 2.1, and CI also runs the settings check and its bad case. A clean
+checkout of 6e5c3b5, with ``build/`` inside it, an empty ``HOME`` and only
+``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in its environment,
+ran ``.ci/run`` with nothing else on the machine:
+
+.. code-block:: text
+
+   pass: the settings check failed on the bad copy
+   SIGNOFF PARTIAL sirente_bpu_compact_1ghz (not signed off): 5 passed; not run: ...
+   ci: make ci took 854 s
+   real    14m13.992s
+   exit 0
+
+That is 32 s more than the 822 s of run 27 and within the 1,200 s at which
+``.ci/run`` now fails. An earlier run on 6efd911, beside the own checks of the
+sign-off above, took 976 s.
+
 Not checked here
 ----------------
 

@@ -114,8 +114,8 @@ and 2.1, which share its outline, floorplan and spares, are not in CI), the
 equivalence proof of the 850 MHz grade's stitched netlist, and the check that
 the settings added for release 2.2 stay off for every released configuration.
 `.ci/run` fails if `make ci` takes over 1,200 s. On a clean checkout of
-6efd911 it passed, `make ci` taking 976 s beside the own checks of a sign-off
-(run 29); on fa226da, with nothing else running, it took 822 s. Routed layouts, the
+6e5c3b5, with nothing else running, it passed with `make ci` taking 854 s
+(822 s on fa226da before release 2.2's slot; run 29). Routed layouts, the
 metal-only ECO and whole sign-offs run only in `make signoff` (run 29).
 
 | command | what it does |
