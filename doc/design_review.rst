@@ -566,10 +566,10 @@ or 1.4 fF), and gave the east inner column a range of 70 to 77%.
      - medium
      - CI's time for release 2.2 was asserted, not measured, and CI ran none
        of the new settings.
-     - The record gives each slot's time. CI checks that every released
+     - The record gives CI's time. CI checks that every released
        configuration resolves the new settings to off, and fails above
        1,200 s.
-     - ``.ci/run`` on the release commit
+     - ``.ci/run`` on 6e5c3b5, 854 s (runs/29)
    * - G8
      - medium
      - Keeping release 2.1's spares was argued from release 2.1's base, but

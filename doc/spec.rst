@@ -1404,7 +1404,7 @@ settings, which act from global placement on. CI's compact slot runs release
 2.2 through scan stitching, with its floorplan check, the check's bad cases
 and its early sign-off, in place of release 2.1. Its synthesis at 1,000 ps
 took 23 s, the same as at 1,176 ps, so the time should stay near 822 s, and
-the record gives each slot's time. Release 2.1 is then covered by its release
+the record gives CI's time. Release 2.1 is then covered by its release
 run and by the byte-for-byte rebuild, not by CI. CI also checks that every
 released configuration resolves the new settings (``macro_clock_sizes``,
 ``port_buffer_reach``, ``placement_density_caps``) to off and release 2.2 to
