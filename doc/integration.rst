@@ -32,7 +32,8 @@ become known only through the other domain's reset.
 The register port relies on ``clk`` running at its functional rate whenever the
 port is used, because the ``clk`` side answers a request within five ``clk``
 cycles and the front end counts on that after ``reg_rst_n``. Don't stop ``clk``
-while a register access is open.
+while a register access is open. ``reg_clk`` may stop at any time, and an open
+access completes once it runs again.
 
 The block's ``clk`` insertion delay is at most 350 ps with at most 80 ps of
 skew, macro clock pins included. Balance the fetch and rename neighbours to the

@@ -25,9 +25,9 @@ Fetch joins the two halves as it does for any other instruction that crosses a
 window.
 
 A fetch block starts at its start address and ends with the first control
-transfer in its window that is predicted taken, or at the end of the window.
-Its next address is the predicted target in the first case, and the start of
-the following window in the second.
+transfer at or after its start address that is predicted taken, or at the end
+of the window. Its next address is the predicted target in the first case, and
+the start of the following window, modulo 2\ :sup:`39`, in the second.
 
 Control-transfer kinds
 ----------------------
@@ -129,10 +129,15 @@ be_commit_valid                   in   the oldest uncommitted block is retired
 be_commit_taken                   in   it ended at a taken transfer
 be_commit_slot[3:0]               in   slot of that transfer
 be_commit_kind[2:0]               in   its kind
-be_commit_branch_mask[15:0]       in   slots that hold a conditional branch
+be_commit_branch_mask[15:0]       in   slots from the block's start to its end,
+                                       both included, that hold a conditional
+                                       branch
 be_commit_mispredict              in   the block was redirected by the back end
 be_commit_target[38:0]            in   target of the taken transfer
 ================================  ===  ===========================================
+
+With ``be_commit_taken`` at 0, ``be_commit_slot``, ``be_commit_kind`` and
+``be_commit_target`` are ignored.
 
 Register port (west edge, ``reg_clk``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -167,7 +172,9 @@ earliest. The micro-BTB predicts the next start address in F1, so a new block
 enters every cycle. The main predictor's result is known in F3. Where it
 differs from the micro-BTB's, the main result is taken, the two younger blocks
 in F1 and F2 are discarded, and the next block appears three cycles after the
-overriding one (two empty cycles). This is an *override*.
+overriding one (two empty cycles). This is an *override*. The micro-BTB tags
+an entry with start address bits 20 to 1, so blocks whose start addresses agree
+in those bits share it.
 
 Throughput is one block per cycle while the micro-BTB and the main predictor
 agree, ``fetch_ready`` is 1, the FTQ has room and the update buffer holds fewer
@@ -197,7 +204,7 @@ In both cases the block starting at ``be_redirect_target`` is offered in cycle
 
 If the FTQ holds ``FTQ_DEPTH`` entries after the removal (a redirect with
 ``be_redirect_keep`` at 1 on the youngest entry of a full queue), the new block
-waits until a commit frees an entry, and is offered in the cycle after that
+waits until a commit frees an entry, and is offered two cycles after that
 commit at the earliest. A redirect with ``be_redirect_keep`` at 0 always
 leaves room.
 
@@ -316,7 +323,9 @@ When ``rst_n`` rises, and when ``1`` is written to ``INIT``, the block clears
 every row of the twelve table macros in 256 cycles and empties the update
 buffer. During that time every table lookup misses, there is no override,
 blocks follow the micro-BTB or fall through, redirects and commits are accepted
-with their usual timing, and every update is dropped and counted.
+with their usual timing, and every update that a commit queues is dropped and
+counted. A block predicted during the initialization queues one only if it was
+mispredicted.
 ``STATUS.init_busy`` is 1 until the last row is written. A write of ``1`` to
 ``INIT`` while initialization runs starts it again.
 
@@ -328,8 +337,9 @@ The register port is a four-phase handshake on ``reg_clk``. You raise
 them until ``reg_ack`` is 1. ``reg_rdata`` is valid while ``reg_ack`` is 1. You
 then lower ``reg_req``, and ``reg_ack`` falls some cycles later. The next request
 may start in the cycle after ``reg_ack`` is seen at 0. The request crosses to
-``clk`` through a two-flop synchronizer each way, so an access takes about eight
-``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling. ``reg_rdata``
+``clk`` through a two-flop synchronizer each way, so an access takes seven to
+eight ``reg_clk`` cycles from ``reg_req`` rising to ``reg_ack`` falling, for a
+master that lowers ``reg_req`` in the cycle after it sees ``reg_ack`` at 1. ``reg_rdata``
 is defined only for a read; after a write it keeps the data of the last read,
 and it is 0 after ``reg_rst_n``.
 
@@ -351,7 +361,8 @@ address     name            type  reset         description
 0x01        INIT            W     0             write bit 0 as 1 to start initialization;
                                                 reads 0
 0x02        STATUS          R     see text      bit 0 ``init_busy``; bits 12 to 8 hold
-                                                ``FTQ_DEPTH`` minus one
+                                                ``FTQ_DEPTH`` minus one; other bits read
+                                                0; writes are ignored
 0x08        CNT_BLOCKS      RW    0             blocks transferred to fetch
 0x09        CNT_OVERRIDE    RW    0             overrides
 0x0A        CNT_REDIRECT    RW    0             back-end redirects, the boot one too
@@ -455,7 +466,8 @@ Where requests meet
    * - redirect with ``be_redirect_keep`` at 0 on the oldest entry
      - the FTQ is empty, and the new block takes that entry
    * - commit while the FTQ is full and F3 waits
-     - the waiting block enters in the next cycle
+     - the waiting block enters in the next cycle and is offered two cycles
+       after the commit at the earliest
    * - two updates to one row
      - merged, the second sees the first
    * - prediction of a row with a pending update

@@ -315,8 +315,9 @@ stated for a loop that has run long enough for its updates to be written. An
 update is written when the engine finds the ports idle or the buffer reaches
 three rows. The guarantees below hold as long as no update is dropped and the
 loop's transfers share no table row or corrector counter with other code. A
-transfer with a fixed behaviour is a direct jump or call, a return, an indirect
-jump with one target, or a conditional branch that is always taken or, after
+transfer with a fixed behaviour is a direct jump or call, a return (with the
+return stack on, or of a function called from one site), an indirect jump with
+one target, or a conditional branch that is always taken or, after
 some runs, never taken.
 
 =======================  ======================================================
@@ -340,9 +341,9 @@ TAGE off, corrector on   The same branch is predicted without error when each
                          own.
 ITTAGE on                An indirect jump whose target is a fixed function of
                          the last 16 history bits is predicted without error.
-updates on               A transfer mispredicted once is predicted correctly
-                         at every run that is predicted after its update was
-                         written.
+updates on               A jump, call or return mispredicted once is predicted
+                         correctly at every run that is predicted after its
+                         update was written.
 updates off              No row changes, so a transfer that the tables have not
                          seen is mispredicted at every run.
 =======================  ======================================================
