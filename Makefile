@@ -22,13 +22,17 @@ endif
 # the settings of flow/outline_NAME.tcl over the released ones, in a folder of
 # its own. The rehearsal base, compact_rehearsal, lays out release 1.0's
 # function and takes its ECO metal-only. An outline variant may set a speed
-# grade of its own (OUTLINE_GRADE_NAME); release 2.2, compact_1ghz, is release
-# 2.1 at the 1ghz grade.
+# grade of its own (OUTLINE_GRADE_NAME) and sources of its own
+# (OUTLINE_ECO_NAME); release 2.2, compact_1ghz, is release 2.1 at the 1ghz
+# grade, and release 2.3, compact_repaired, is release 2.2 with the RTL repairs.
 OUTLINE ?=
 OUTLINE_PARENTS_compact_spares := compact
 OUTLINE_PARENTS_compact_rehearsal := compact compact_spares
 OUTLINE_PARENTS_compact_1ghz := compact compact_spares
 OUTLINE_GRADE_compact_1ghz := 1ghz
+OUTLINE_PARENTS_compact_repaired := compact compact_spares compact_1ghz
+OUTLINE_GRADE_compact_repaired := 1ghz
+OUTLINE_ECO_compact_repaired := rtl_repairs
 METAL_ECO_OUTLINES := compact_rehearsal
 ifneq ($(strip $(OUTLINE)),)
 ifneq ($(strip $(GRADE)),)
@@ -42,10 +46,10 @@ ifeq ($(filter $(OUTLINE),$(METAL_ECO_OUTLINES)),)
 # that the stage runs on it
 ifneq ($(strip $(ECO)),)
 ifneq ($(strip $(MAKECMDGOALS)),eco-metal-case)
-$(error OUTLINE=$(OUTLINE) carries the stale_redirect patches already and takes no ECO)
+$(error OUTLINE=$(OUTLINE) builds from patched sources already and takes no ECO)
 endif
 endif
-OUTLINE_ECO := stale_redirect
+OUTLINE_ECO := $(or $(OUTLINE_ECO_$(OUTLINE)),stale_redirect)
 RTL_SOURCE := build/eco/$(OUTLINE_ECO)/src
 endif
 GRADE_DIR := build/$(OUTLINE)
@@ -213,7 +217,7 @@ views: $(VIEWS)/stamp
 
 # Everything from synthesis to the hand-off views, and the spare-cell map of
 # an outline with spares
-SPARE_OUTLINES := compact_spares compact_rehearsal compact_1ghz
+SPARE_OUTLINES := compact_spares compact_rehearsal compact_1ghz compact_repaired
 layout: views $(if $(filter $(OUTLINE),$(SPARE_OUTLINES)),spare-map)
 
 # The project's own checks, run after the sign-off command
@@ -267,14 +271,14 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 ci-grade:
 	$(MAKE) --no-print-directory ci-flow ci-early GRADE=1ghz
 
-# Release 2.2, the compact derivative with spares at 1 GHz, through scan
-# stitching, with its floorplan check and early sign-off. Releases 2.0 and 2.1
-# share its outline, floorplan and spares scripts, and its own settings act
-# from the clock tree on.
+# Release 2.3, the compact derivative with spares at 1 GHz and the RTL
+# repairs, through scan stitching, with its floorplan check and early
+# sign-off. Releases 2.0 to 2.2 share its outline, floorplan and spares
+# scripts.
 ci-compact:
-	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact_1ghz
+	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact_repaired
 
-# Release 1.0's early sign-off, the 1ghz grade and release 2.2 side by side,
+# Release 1.0's early sign-off, the 1ghz grade and release 2.3 side by side,
 # each with a log of its own that is shown when all have ended. The early
 # sign-offs run their timing sessions one thread each, so together they
 # keep CI within 20 minutes.
@@ -291,14 +295,14 @@ ci-early-grade:
 	cat $(CI_LOGS)/early.log $(CI_LOGS)/grade.log $(CI_LOGS)/compact.log; \
 	exit $$status
 
-# The stale_redirect ECO's sources on its patched copy: lock, design
-# description, bench and mutants, and the design descriptions in step
+# Release 2.3's sources, the RTL repairs on the stale_redirect patches: lock,
+# design description, bench and mutants, and the design descriptions in step
 ci-eco:
 	$(MAKE) --no-print-directory check-design-variants
-	$(MAKE) --no-print-directory eco-src ECO=stale_redirect
-	signoff run signoff/sirente_bpu_stale_redirect.toml --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory eco-src ECO=rtl_repairs
+	signoff run signoff/sirente_bpu_compact_repaired.toml --only lock,design,bench,mutants
 
-# Release 1.0's source checks and the ECO's side by side, each with a log of
+# Release 1.0's source checks and release 2.3's side by side, each with a log of
 # its own that is shown when both have ended
 ci-sources:
 	@mkdir -p $(CI_LOGS)
@@ -375,8 +379,10 @@ $(RTL_SOURCE)/rtl/%.v: outline-src
 	@test -f $@
 endif
 
-# Patched copy of the RTL, testbench and model for an ECO
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+# Patched copy of the RTL, testbench and model for an ECO, on the patches of
+# the ECO it builds on (ECO_BASE_NAME)
+ECO_BASE_rtl_repairs := stale_redirect
+ECO_PATCHES = $(foreach name,$(ECO_BASE_$(ECO)) $(ECO),$(sort $(wildcard eco/$(name)/*.patch)))
 ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.v tb/cells/*.v model/*.sv))
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/ready

@@ -86,6 +86,15 @@ set_max_delay -ignore_clock_latency $clk_period -from $acknowledge_level -to $ac
 # Skip hold on the acknowledge level, since clk and reg_clk are unrelated
 set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 
+# Leave the register-side reset unbounded into its clk synchronizer, where the
+# RTL repairs have one. The port only opens once it has been seen high and
+# closes two cycles after it is seen low, so a later arrival only delays that,
+# and at power-up it is low from the start.
+set port_reset_sync [get_cells -quiet u_control.u_port_reset_sync.first_stage*]
+if {[llength $port_reset_sync] > 0} {
+    set_false_path -from [get_ports reg_rst_n] -to $port_reset_sync
+}
+
 # Bound the read data to one clk period. It is held from the acknowledge and
 # captured a reg_clk cycle after the synchronized acknowledge rises.
 set_max_delay -ignore_clock_latency $clk_period -from $read_data -to $read_capture

@@ -49,6 +49,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* IC
 # Floorplan
 set start_utilization 0.52
 set die_aspect 1.5
+# Rows and sites of a core kept from an earlier release, 0 to size it from the cells
+set core_rows 0
+set core_sites 0
 set core_margin 1.08
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -43,6 +43,12 @@ set rows [expr {int(($die_height - 2.0 * $core_margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 set sites [expr {int(($die_aspect * $die_height - 2.0 * $core_margin) / $site_width)}]
+if {$core_rows > 0} {
+  set rows $core_rows
+  set sites $core_sites
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $core_margin}]
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set core_lx $core_margin

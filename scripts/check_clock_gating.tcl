@@ -50,6 +50,20 @@ set ungated_reasons {
     {u_ras.top_address}}
 }
 
+# Ungated registers that only the RTL repairs have
+set repaired_outlines {compact_repaired}
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) in $repaired_outlines} {
+  lappend ungated_reasons \
+    {"synchronizer stage, samples the other clock on every edge"
+      {u_control.u_port_reset_sync.*}} \
+    {"control state of eight bits or fewer, too small to pay for a gate"
+      {u_control.port_running_trail u_ras.read_pointer u_ras.read_live u_ras.below_pointer
+       u_ras.below_live u_ras.write_pointer u_ras.committed_pointer u_ras.reload
+       u_ras.reload_committed}} \
+    {"sampled on every cycle and used only after its valid bit, as the queue write address beside it"
+      {u_ras.write_below u_ras.write_below_live}}
+}
+
 # Lowest gated share of flops. The specification asks for gating throughout and
 # gives no figure, so the bound comes from the list above. Its registers hold
 # 931 of the 15,672 flops at FTQ_DEPTH 32 (5.9%), which leaves 94% gated.

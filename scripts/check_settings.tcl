@@ -6,13 +6,14 @@ if {[info exists ::env(SETTINGS_ROOT)]} {
 }
 set failures 0
 
-# Released configurations keep every later setting off, release 2.2 has them on
+# Released configurations keep every later setting off, releases 2.2 and 2.3 have them on
 set cases {
   "" off
   compact off
   compact_spares off
   compact_rehearsal off
   compact_1ghz on
+  compact_repaired on
 }
 foreach {outline wanted} $cases {
   set ::env(FLOW_OUTLINE) $outline

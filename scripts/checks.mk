@@ -23,7 +23,7 @@ XPROP_RTL ?= $(if $(ECO),$(ECO_RTL),$(RTL_FILES))
 XPROP_NETLIST ?= $(if $(ECO),$(ECO_SYNTH_NETLIST),$(SYNTH_NETLIST))
 
 # Input pin loads at SS against release 1.0's, on the layouts that buffer their ports at the pins
-PIN_LOAD_OUTLINES := compact_1ghz
+PIN_LOAD_OUTLINES := compact_1ghz compact_repaired
 PIN_LOAD_CHECKS := $(if $(filter $(OUTLINE),$(PIN_LOAD_OUTLINES)),check-pin-loads)
 PIN_LOADS_VIEW ?= $(LAYOUT_DIR)/views/sirente_bpu_SS.lib
 PIN_LOADS_REFERENCE ?= views/sirente_bpu_SS.lib

@@ -10,17 +10,39 @@ VARIANTS = [
     ("design_stale_redirect.json", None, "stale_redirect", "build"),
     ("design_1ghz_stale_redirect.json", 1.0, "stale_redirect", "build/1ghz"),
     ("design_compact_1ghz.json", 1.0, "stale_redirect", "build"),
+    ("design_compact_repaired.json", 1.0, "rtl_repairs", "build"),
 ]
+
+# ECOs whose patches go on top of another's, as the Makefile's ECO_BASE_NAME says
+ECO_BASE = {
+    "rtl_repairs": "stale_redirect",
+}
 
 # Runs that an ECO's bench patch extends with tests of its own
 ECO_RUNS = {
     "stale_redirect": {
         "+test=ftq_full_redirect,redirect_keep": "+test=ftq_full_redirect,redirect_keep,stale_redirect",
     },
+    "rtl_repairs": {
+        "+test=reg_reset,reg_access": "+test=power_up,reg_reset,reg_access",
+        "+test=commit_flood,update_whole": "+test=commit_flood,update_whole,btb_removal",
+        "+test=correction_race,slot_crossing": "+test=correction_race,slot_crossing,ras_restore",
+        "+test=init_traffic,corrector_way3": "+test=init_traffic,corrector_way3,ubtb_enable",
+        "+test=accuracy": "+test=accuracy,ittage_slots",
+    },
 }
+
 
 # Source folders that an ECO patches in its copy
 PATCHED = ("rtl/", "tb/", "model/")
+
+
+def extended(design, eco):
+    runs = ECO_RUNS.get(eco, {})
+    missing = [run for run in runs if run not in design["bench"]["plusargs"]]
+    if missing:
+        sys.exit(f"design variants: design.json has no run {missing[0]}")
+    return [runs.get(run, run) for run in design["bench"]["plusargs"]]
 
 
 def variant(base, period, eco, grade_dir):
@@ -38,11 +60,9 @@ def variant(base, period, eco, grade_dir):
         design["files"] = [moved(path) for path in design["files"]]
         design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
         design["model"] = moved(design["model"])
-        runs = ECO_RUNS.get(eco, {})
-        missing = [run for run in runs if run not in design["bench"]["plusargs"]]
-        if missing:
-            sys.exit(f"design variants: design.json has no run {missing[0]}")
-        design["bench"]["plusargs"] = [runs.get(run, run) for run in design["bench"]["plusargs"]]
+        for name in [ECO_BASE[eco]] if eco in ECO_BASE else []:
+            design["bench"]["plusargs"] = extended(design, name)
+        design["bench"]["plusargs"] = extended(design, eco)
     return design
 
 
