@@ -24,8 +24,10 @@ port           clock                 requirement
 =============  ====================  ==========================================
 
 Both resets are synchronous, and each acts on its own domain only. You must
-deliver each one already synchronized to its clock. At power-up, hold both
-resets low for at least two cycles of their own clocks while both clocks run.
+deliver each one already synchronized to its clock. At power-up, both
+resets must be low from the start, and each must stay low for at least two
+cycles of its own clock while both clocks run. They may rise in any order, and
+their two-cycle holds need not overlap.
 The handshake flops between the two domains have no reset of their own and
 become known only through the other domain's reset.
 
@@ -369,6 +371,25 @@ Estimates and checks left out
   because the timing repair moved their port buffers away from the pins (see
   "What differs at the boundary"). This is left for a later release.
 
+Releases 1.0 to 2.2
+~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 2.2 keep their layouts and the frozen RTL, so they lack the
+repairs of release 2.3 and keep these faults:
+
+- The register port can serve a request made of power-on values when ``rst_n``
+  rises before ``reg_clk`` has sampled ``reg_rst_n`` at 0, so in about 4% of
+  such power-ups a register holds a value never written. Hold ``rst_n`` low
+  until ``reg_clk`` has sampled ``reg_rst_n`` at 0 twice.
+- Two indirect transfers in one window share one ITTAGE entry, so one of them
+  is mispredicted on every run. With ``CTRL`` bit 3 at 0 both come from the BTB.
+- A BTB entry for a transfer that the block does not have (changed code or a
+  false tag hit) is never removed, so the block is mispredicted at every run.
+- After ``CTRL`` bit 0 is turned off and on, the micro-BTB can hold two entries
+  for one start address, whose fields are ORed. Only ``rst_n`` clears them.
+- A redirect or correction restores only the top of the return stack, so a
+  return below an entry that a removed block overwrote is mispredicted.
+
 Redirects on entries the FTQ does not hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -427,6 +448,12 @@ Design
 - An update below three buffered entries waits for idle table ports. While the
   pipe runs with no idle cycle, it can wait until later commits fill the buffer
   to three ("Sirente-BPU specification", section "Updates").
+- Prediction stalls for the update engine from three buffered entries on, not
+  only when the buffer is full as the requirements ask, so three updates queued
+  while the pipe runs at full rate cost two stall cycles. Stalling only on a
+  full buffer keeps updates unwritten while a loop runs at full rate and breaks
+  the accuracy guarantees, which the bench's accuracy run shows. The bench's
+  ``update_stall`` test measures this and fails.
 - The 253 flops that load only on a valid cycle are not gated. They were left
   so at RTL freeze ("Sirente-BPU specification", section "Scan and clock
   gating").

@@ -237,10 +237,10 @@ would:
   redirect counts in ``CNT_REDIRECT`` as any other.
 - The new block gets the index of the oldest entry that the FTQ held, or, with
   the FTQ empty, the index that the next block would have had.
-- The history and the return stack are restored from the named index's
-  storage, which holds them from before the last block written there, and the
-  resolved-transfer fields are ignored. Which blocks are predicted next
-  therefore depends on that block.
+- The history is restored from the named index's storage, which holds it from
+  before the last block written there, the return stack is that of the
+  committed blocks, and the resolved-transfer fields are ignored. Which blocks
+  are predicted next therefore depends on that block.
 
 From then on every commit, redirect and correction acts as usual, and the FTQ
 again takes ``FTQ_DEPTH`` blocks before a block waits. An accepted correction
@@ -261,14 +261,15 @@ these three limits:
   commit of its own block is therefore guarded only while the FTQ held fewer
   than ``FTQ_DEPTH`` entries at that commit, and for as long as no new block
   has taken the index.
-- For an index not written since ``rst_n`` rose the restored history and
-  return stack are unknown. A four-state simulation then carries X in them, in
-  the blocks predicted from them and in the table rows that their updates
-  write, until ``rst_n``. A chip predicts from whatever the storage holds.
+- For an index not written since ``rst_n`` rose the restored history is
+  unknown. A four-state simulation then carries X in it, in the blocks
+  predicted from it and in the table rows that their updates write, until
+  ``rst_n``. A chip predicts from whatever the storage holds.
 
 This behaviour is part of release 1.2 (the ``stale_redirect`` ECO). Releases 1.0
 and 1.1 leave the FTQ's pointers corrupt after such a redirect, so a back end
-for them must never send one.
+for them must never send one. Releases 1.2 to 2.2 restore the return stack from
+the named index's storage as they do the history.
 
 Predecode correction
 ^^^^^^^^^^^^^^^^^^^^

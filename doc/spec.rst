@@ -31,7 +31,7 @@ bpu_btb             main BTB, 4 ways of 256 sets, one branch per way            
 bpu_tage            four tagged tables and the bimodal base                     4 x 256x64, 1 x 256x32
 bpu_sc              statistical corrector on the TAGE result                    1 x 256x32
 bpu_ittage          two tagged indirect-target tables                           2 x 256x64
-bpu_ras             32-entry return stack with a checkpoint per FTQ entry       flops
+bpu_ras             32-entry return stack, speculative queue, FTQ checkpoints   flops
 bpu_history         128-bit global history and its folded copies                flops
 bpu_ftq             FTQ, addresses in flops, metadata in the macro              flops, 1 x 32x46 1R1W
 bpu_update          commit decode, update buffer, row updates, initialization   flops
@@ -72,7 +72,11 @@ F3     Make the final prediction from one-hot selects of provider, alternate,
 =====  ============================================================================
 
 A block is offered to fetch in the cycle after its F3. An override squashes the
-two younger blocks in F1 and F2 and costs two bubbles. The final prediction must
+two younger blocks in F1 and F2 and costs two bubbles. It also trains the
+micro-BTB, writing the entry whose tag matches the block's start or else the
+pseudo-LRU victim. The match is made against every valid entry at write time,
+whatever the micro-BTB's enable, so no start address ever has two entries. The
+final prediction must
 be made in F3. An F4 stage is not an option, even at the three bubbles that the
 override limit would allow. A redirect's block leaves F3 in *r* + 3, so with a
 decision in F4 it would be offered in *r* + 5, one cycle past the redirect
@@ -94,7 +98,8 @@ moves to one past a kept entry and to a given-up entry itself. From release 1.2
 between the commit pointer and the write pointer, the two wrap bits telling
 whether that window runs past the last index. Where it does not, the cut is
 made at the commit pointer with the keep bit forced to 0, so the FTQ is emptied,
-and the history and return-stack restore sees keep at 0 too ("Sirente-BPU
+the history restore sees keep at 0 too, and the return stack takes the
+committed blocks' state ("Sirente-BPU
 interface", section "Entries the FTQ does not hold", gives the outcome). The
 check adds about seven gate levels to the restore's index paths, which the
 1ghz grade's slack does not cover. The restored
@@ -250,9 +255,16 @@ bits     field       content
 63       valid       entry in use
 62       useful      useful bit
 61:60    confidence  2-bit confidence
-59:38    tag         22-bit tag
+59:42    tag         18-bit tag
+41:38    slot        slot of the indirect transfer
 37:0     target      target address bits 38 to 1
 =======  ==========  ===============================
+
+An ITTAGE entry belongs to the one indirect transfer whose slot it holds. In F2
+an entry hits only at or after the block's start slot, and on a hit in both
+tables the lower slot provides, the longer table on a tie. F3 gives the target
+only to the BTB way at that slot, and every other indirect way takes its BTB
+target. The update counts an entry of another slot as a miss.
 
 FTQ metadata (``bpu_update``) holds what the update of a committed block needs
 to know, namely whether a correct outcome would still change a row:
@@ -264,7 +276,8 @@ bits     field         content
                        direction row even when it resolves as predicted
 19:4     way slots     slot of the branch in each way, four bits a way
 20       target moves  a correct indirect target still moves its ITTAGE row
-45:21    unused        0
+24:21    target slot   slot of the ITTAGE provider, which bit 20 is for
+45:25    unused        0
 =======  ============  ===================================================
 
 Updates
@@ -284,6 +297,14 @@ reads all of the head entry's rows in one cycle in which prediction leaves the
 ports idle, merges every change in the next cycle, and writes the rows back
 together in the next idle cycle. A commit therefore needs exactly one place,
 and its update is kept or dropped whole, never in part.
+
+The BTB write of a mispredicted block also clears every way of its set with
+the block's tag whose slot lies from the block's start up to, but not
+including, the slot where the block ended. The end is the committed slot for a
+block that ended taken, and otherwise one past the last slot that fetch was
+offered. A conditional branch at a slot that the commit's branch mask names
+stays. Only the valid bit of a cleared way is written, and the new row wins
+where the two meet.
 
 From three buffered entries on, the engine takes the ports and prediction
 stalls, except in a protected F1 cycle. That leaves one place for a commit
@@ -363,6 +384,24 @@ update and causes no update stall. After ``rst_n`` the micro-BTB holds no entry,
 so a block that it predicts taken during the initialization ends at a transfer
 that it has learned since.
 
+Return stack
+------------
+
+The return stack is a committed stack of 32 addresses and a speculative queue
+of 32 entries. The committed stack is written only at commit: a committed taken
+call pushes its return address, and a committed taken return pops. Each
+prediction-time push takes the next queue entry, which holds the return address
+and a link to the entry below. A pop follows the link, and below the oldest
+live entry the committed stack gives the top at the speculative depth. Each FTQ
+entry keeps a 25-bit checkpoint of the pointers (top, below-top, write pointer,
+two live flags and the depth), and a restore loads it and re-reads the top in
+the next cycle, so every entry below the top comes back as well. The oldest
+live queue entry is the write pointer of the oldest FTQ entry's checkpoint, so
+committed pushes free their entries in order. A redirect on an entry the FTQ
+does not hold leaves the committed blocks' stack. The pointers carry a wrap bit,
+and a flagged pointer never lies more than 32 pushes from the oldest live
+entry, so the range compare is exact.
+
 Register port and control
 -------------------------
 
@@ -374,7 +413,10 @@ level crossing each way.
    own open and the synchronized acknowledge is 0. It loads the request fields
    into registers and raises ``request_level``.
 2. ``bpu_control`` synchronizes the level, captures the fields one cycle later
-   through a clock gate, and serves the access in the next cycle. It then raises
+   through a clock gate, and serves the access in the next cycle. It captures
+   only while the synchronized ``reg_rst_n`` is 1 or was 1 within the last two
+   cycles, because until ``reg_clk`` has sampled ``reg_rst_n`` at 0 the level
+   and the fields hold power-on values. It then raises
    ``acknowledge_level`` with the read data held in registers.
 3. The front end sees the synchronized acknowledge, captures the read data,
    raises ``reg_ack`` and lowers ``request_level``.
@@ -433,8 +475,8 @@ while the register port is used.
 Clock-domain crossings
 ----------------------
 
-Every crossing is between ``bpu_reg_port`` and ``bpu_control``. Each
-synchronizer is a ``bpu_sync`` in the receiving module.
+Every crossing ends in ``bpu_reg_port`` or ``bpu_control``. Each synchronizer
+is a ``bpu_sync`` in the receiving module.
 
 ======================================  ========================  ============  =============================
 from                                    to                        scheme        enable
@@ -443,6 +485,8 @@ from                                    to                        scheme        
                                                                                 on ``clk``
 ``u_control.acknowledge_level``         ``u_reg_port``            synchronizer  ``u_acknowledge_sync``, two
                                                                                 flops on ``reg_clk``
+``reg_rst_n`` (port)                    ``u_control``             synchronizer  ``u_port_reset_sync``, two
+                                                                                flops on ``clk``
 ``u_reg_port.request_write``,           ``u_control.held_*``      qualified     gate ``u_held_gate``, opened
 ``request_address``, ``request_wdata``                                          from the synchronized request
 ``u_control.read_data``                 ``u_reg_port.reg_rdata``  qualified     gate ``u_rdata_gate``, opened
@@ -452,7 +496,9 @@ from                                    to                        scheme        
 
 The request fields are stable at least two ``clk`` cycles before they are
 captured, and the read data at least one ``reg_clk`` cycle. The constraints bound
-each crossing to one ``clk`` period and skip hold on it.
+each crossing to one ``clk`` period and skip hold on it, except ``reg_rst_n``,
+whose arrival only delays the port's opening and closing and which is left
+unbounded.
 
 Scan and clock gating
 ---------------------
@@ -1439,6 +1485,13 @@ from a report, a review finding or a failing test, and its commit message names
 it. One change has followed, in commit 7f26227, for review findings R12 and R13
 (the redirect keep bit and the slot rule) and for a predecode correction in
 slot 15, which had been taken as naming no transfer.
+
+Release 2.3 carries five RTL repairs, as patches on the frozen RTL and the
+``stale_redirect`` patches (``eco/rtl_repairs``): the register port's wait for
+``reg_rst_n``, the ITTAGE slot, the BTB clearing, the micro-BTB's single entry
+per start address and the return stack's queue. Releases 1.0 to 2.2 keep the
+frozen RTL, with the ``stale_redirect`` patches from release 1.2 on, and "Sirente-BPU integration notes", section "Known limitations",
+gives what they lack.
 
 Size
 ----
