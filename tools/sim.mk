@@ -1,9 +1,12 @@
 # Simulator commands for the testbench
 
-BENCH_DIR := build/tb
+# BENCH_DESIGN names another design description, such as
+# design_compact_repaired.json for release 2.3's patched copy
+BENCH_DESIGN ?= design.json
+BENCH_DIR := build/tb$(if $(filter-out design.json,$(BENCH_DESIGN)),/$(basename $(BENCH_DESIGN)))
 BENCH_TOP := sirente_bpu_tb
 BENCH_SEED ?= 1
-BENCH_JSON := python3 -c 'import json, sys; bench = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_JSON := python3 -c 'import json, sys; bench = json.load(open("$(BENCH_DESIGN)")); print(eval(sys.argv[1]))'
 BENCH_RUNS := $(shell $(BENCH_JSON) '" ".join(run.split("=")[1].split()[0] for run in bench["bench"]["plusargs"])')
 BENCH_FILES := $(wildcard macros/*.v) tb/cells/icg_model.v $(shell $(BENCH_JSON) '" ".join(bench["files"] + bench["bench"]["files"])')
 BENCH_PASSED = test "$$(tail -n 1 $(1))" = "BENCH PASS"
@@ -12,7 +15,7 @@ VERILATOR_BENCH := $(BENCH_DIR)/verilator/bench
 
 .PHONY: bench bench-verilator bench-depth24
 
-$(BENCH_DIR)/files.f: design.json $(BENCH_FILES)
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_FILES) > $@
 
