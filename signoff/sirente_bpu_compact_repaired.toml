@@ -70,3 +70,10 @@ fails = "bench:run/test=commit_flood,update_whole,btb_removal"
 patch = "tests/faults/stale_redirect_guard_removed.patch"
 build = "make eco-src ECO=rtl_repairs OUTLINE="
 fails = "bench:run/test=ftq_full_redirect,redirect_keep,stale_redirect"
+
+# Register-side reset into clk, only in the repaired RTL
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_control.u_port_reset_sync.first_stage"]
+reason = "reg_rst_n is synchronous to reg_clk and enters clk only through a two-flop synchronizer, whose output opens the register port once the reg_clk side has left reset"
