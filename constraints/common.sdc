@@ -86,13 +86,15 @@ set_max_delay -ignore_clock_latency $clk_period -from $acknowledge_level -to $ac
 # Skip hold on the acknowledge level, since clk and reg_clk are unrelated
 set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 
-# Leave the register-side reset unbounded into its clk synchronizer, where the
-# RTL repairs have one. The port only opens once it has been seen high and
-# closes two cycles after it is seen low, so a later arrival only delays that,
-# and at power-up it is low from the start.
+# Bound the register-side reset to one reg_clk period from the reg_clk edge
+# that launches it, outside budget included, where the RTL repairs synchronize
+# it into clk. The front end takes no request for three reg_clk cycles after
+# reg_rst_n rises, so the clk side always sees it high first.
 set port_reset_sync [get_cells -quiet u_control.u_port_reset_sync.first_stage*]
 if {[llength $port_reset_sync] > 0} {
-    set_false_path -from [get_ports reg_rst_n] -to $port_reset_sync
+    set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n] -to $port_reset_sync
+    # Skip hold on the reset, since reg_clk and clk are unrelated
+    set_false_path -hold -from [get_ports reg_rst_n] -to $port_reset_sync
 }
 
 # Bound the read data to one clk period. It is held from the acknowledge and

@@ -478,13 +478,16 @@ proc pin_buffered_ports {{with_scan_enable 1}} {
 # buffer that takes every load of its port from the nearest free site to the
 # pin, placed before the logic, keeps the pin's load to its input and a few um
 # of wire. Its net and the buffer are kept from repair, which works behind it.
-proc place_port_buffers {cell reach} {
+proc place_port_buffers {default_cell reach} {
   set rows [spare_rows]
-  set master [[ord::get_db] findMaster $cell]
-  set width [$master getWidth]
   set farthest 0.0
   set count 0
   foreach bterm [pin_buffered_ports 0] {
+    set cell $default_cell
+    if {[dict exists $::port_buffer_sizes [$bterm getName]]} {
+      set cell [dict get $::port_buffer_sizes [$bterm getName]]
+    }
+    set width [[[ord::get_db] findMaster $cell] getWidth]
     set net [$bterm getNet]
     lassign [$bterm getFirstPinLocation] ok pin_x pin_y
     set best ""

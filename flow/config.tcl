@@ -179,6 +179,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_SL
 # Farthest reach in um of an input port's one buffer, kept from repair from
 # the clock tree on, or 0 to let repair take port buffers out
 set port_buffer_reach 0
+# Ports whose own buffer is of another cell, as a list of port and cell
+set port_buffer_sizes {}
 
 # Routing
 set route_seed 1

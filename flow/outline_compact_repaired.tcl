@@ -8,3 +8,10 @@ source [file join [file dirname [info script]] outline_compact_1ghz.tcl]
 # core takes at 61.9% instead of 60.2%.
 set core_rows 477
 set core_sites 3597
+
+# Port buffers
+# rst_n reaches about 900 flops through a tree that its pin buffer drives, and
+# its paths into the early ungated registers were the worst at 1 GHz (-16.2 ps
+# at sign-off with a BUFx2). A BUFx8 drives that tree with 0.85 fF on the pin,
+# inside release 1.0's 1.3146 fF.
+set port_buffer_sizes {rst_n BUFx8_ASAP7_75t_SL}

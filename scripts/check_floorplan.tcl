@@ -9,6 +9,12 @@ set target_utilization 0.52
 if {[info exists ::env(FLOW_OUTLINE)] && [string match compact* $::env(FLOW_OUTLINE)]} {
   set target_utilization 0.60
 }
+# Release 2.3 keeps release 2.2's core of 477 rows of 3,597 sites, so its
+# starting utilization follows from its cells
+set target_core {}
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "compact_repaired"} {
+  set target_core {477 3597}
+}
 set target_aspect 1.5
 set target_chains 12
 set target_signal_top 7
@@ -93,7 +99,17 @@ while {[gets $handle line] >= 0} {
 close $handle
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$synthesized_area / $core_area}]
-if {abs($utilization - $target_utilization) > 0.01} {
+set core_site [[lindex [$block getRows] 0] getSite]
+set core_rows [expr {[$core dy] / [$core_site getHeight]}]
+set core_sites [expr {[$core dx] / [$core_site getWidth]}]
+if {[llength $target_core] > 0} {
+  if {[list $core_rows $core_sites] ne $target_core} {
+    fail_check "core of $core_rows rows of $core_sites sites, target [lindex $target_core 0] rows of [lindex $target_core 1] sites"
+  } else {
+    pass_check [format "core of %d rows of %d sites kept, starting utilization %.1f%% of a %.0f um2 core (%.0f um2 synthesized cells and macros)" \
+      $core_rows $core_sites [expr {100 * $utilization}] $core_area $synthesized_area]
+  }
+} elseif {abs($utilization - $target_utilization) > 0.01} {
   fail_check [format "starting utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 } else {
   pass_check [format "starting utilization %.1f%% of a %.0f um2 core (%.0f um2 synthesized cells and macros)" [expr {100 * $utilization}] $core_area $synthesized_area]

@@ -1,6 +1,6 @@
 # Core cut short by its top rows
 
-set expected_failure "starting utilization"
+set expected_failure "starting utilization\|core of"
 
 source flow/config.tcl
 read_lef $tech_lef
