@@ -497,8 +497,8 @@ from                                    to                        scheme        
 The request fields are stable at least two ``clk`` cycles before they are
 captured, and the read data at least one ``reg_clk`` cycle. The constraints bound
 each crossing to one ``clk`` period and skip hold on it, except ``reg_rst_n``,
-whose arrival only delays the port's opening and closing and which is left
-unbounded.
+which is bounded to one ``reg_clk`` period from its launching edge, its
+outside budget included.
 
 Scan and clock gating
 ---------------------
@@ -1456,6 +1456,22 @@ run and by the byte-for-byte rebuild, not by CI. CI also checks that every
 released configuration resolves the new settings (``macro_clock_sizes``,
 ``port_buffer_reach``, ``placement_density_caps``) to off and release 2.2 to
 on, and it fails if it runs over 1,200 s.
+
+Release 2.3: the RTL repairs on release 2.2's outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.3 lays out the repaired RTL (see "RTL freeze") with release 2.2's
+settings and keeps release 2.2's core of 477 rows of 3,597 sites, so its
+abstract, pins and spare plan are release 2.2's. The repairs add about
+500 um2 of synthesized cells, which raises the starting utilization from
+60.2% to 62.3%. Sized from its cells at 60% instead, the die would grow to
+199.3 x 132.8 um, past the compact outline's 26,100 um2. The floorplan check
+holds the core to those rows and sites. ``rst_n``'s own buffer at its pin is a
+BUFx8 instead of a BUFx2, because its tree reaches about 900 flops and its
+paths into the early, ungated history registers were the worst at 1 GHz
+(-16.2 ps at sign-off with a BUFx2). The BUFx8 loads the pin with 0.85 fF,
+inside release 1.0's 1.3146 fF. CI's compact slot runs release 2.3 in place
+of release 2.2.
 
 Manufacturability rules
 -----------------------
