@@ -32,4 +32,19 @@ foreach {outline wanted} $cases {
     incr failures
   }
 }
+# Released configurations keep their port buffers' cell, release 2.3 sizes rst_n's
+foreach {outline wanted} {"" 0 compact 0 compact_spares 0 compact_rehearsal 0 compact_1ghz 0 compact_repaired 1} {
+  set ::env(FLOW_OUTLINE) $outline
+  set sizes [apply {{root} {
+    source $root/flow/config.tcl
+    return [dict size $port_buffer_sizes]
+  }} $root]
+  set name [expr {$outline eq "" ? "released outline" : $outline}]
+  if {$sizes == $wanted} {
+    puts "pass: settings: $name sizes $sizes port buffers apart"
+  } else {
+    puts "FAIL: settings: $name sizes $sizes port buffers apart, should be $wanted"
+    incr failures
+  }
+}
 exit [expr {$failures > 0}]
