@@ -1022,3 +1022,53 @@ current in the drop analysis rises by more than 6.1%, so the static drop stays
 at most 1.50% (10.5 mV) on VDD and 1.74% (12.2 mV) on VSS, under the 2% limit.
 The bound was worked out from the sign-off figures of runs/29, and no drop
 analysis ran with the scaled figures.
+
+Release 2.3: the RTL repairs
+----------------------------
+
+Release 2.3 is ``sirente_bpu_compact_repaired``, release 2.2 with the five RTL
+repairs ("Sirente-BPU specification", section "RTL freeze"): the register port
+waits for ``reg_rst_n``, each ITTAGE entry serves one slot, a mispredicted
+block's update clears the BTB entries it passed without their transfer, the
+micro-BTB never holds two entries for one start address, and a redirect or
+correction restores the whole return stack. Its ports, port budgets, outline,
+pins, abstract, spares and scan chains are release 2.2's, and everything in
+the release 2.2 section holds for it except what this section gives. Its views
+are committed under ``views/compact_repaired/``, and ``make layout
+OUTLINE=compact_repaired`` builds all of them, with the spare map, into
+``build/compact_repaired/flow/views/``. Its figures come from the clean-checkout
+sign-off of runs/31 and the own checks on the same database.
+
+What differs at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``scripts/compare_port_views.py`` on the committed views, each port
+group's worst arc at 20 ps of transition and 5 fF of load, against release 2.2:
+
+- The LEF abstract is release 2.2's, byte for byte, and so is every spare's
+  place.
+- ``reg_rst_n`` has setup and hold arcs to ``clk``, because it now also
+  reaches a two-flop synchronizer on ``clk``. The constraints bound that path
+  to one ``reg_clk`` period from the ``reg_clk`` edge that launches it, so
+  time ``reg_rst_n`` against ``reg_clk`` only and treat it as asynchronous to
+  ``clk``.
+- The ``clk`` minimum period at SS is 940.3 ps, against 922.0 ps.
+- Clock to output at SS: ``fetch_taken_slot`` comes up to 83.8 ps later
+  (542.9 ps), ``fetch_ftq_index``, ``fetch_start`` and ``fetch_taken`` 57 to
+  72 ps later, and ``fetch_next`` 31.4 ps earlier. ``reg_rdata`` comes 22 ps
+  earlier.
+- Hold at the inputs grows by up to 37.5 ps on ``be_commit_mispredict``
+  (170.4 ps at SS) and by 15 to 22 ps on ``be_redirect_taken``,
+  ``be_redirect_valid`` and ``fetch_pd_*``. Keep these margins at the
+  drivers.
+- ``rst_n``'s buffer at its pin is a BUFx8, so ``rst_n`` loads the pin more
+  than in release 2.2, still within 1.3146 fF (``make check-pin-loads``).
+- The cells' area in the view grows to 17,655.0 um2, from 16,993.1 um2.
+
+Power-up
+~~~~~~~~
+
+Both resets may rise in any order, as "Clocks and resets" gives. The ``clk``
+side takes no register request until it has seen ``reg_rst_n`` at 1 through
+its synchronizer, and for two cycles after it sees ``reg_rst_n`` at 0 it still
+takes one that the front end had already taken.

@@ -553,6 +553,11 @@ The 253 flops of the correction, redirect and return-stack registers and the
 top of the return stack load only on a valid cycle and could be gated by their
 valid bits. They were left ungated at RTL freeze.
 
+Release 2.3's repairs bring the flops to 16,599, of which 15,630 (94.16%) are
+gated. Its ungated additions are the return stack's pointers, live flags and
+queue write stage and the register port's reset synchronizer and trail, which
+the check lists for that outline with their reasons.
+
 Floorplan
 ---------
 
