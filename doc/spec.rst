@@ -335,11 +335,12 @@ The tables learn only from committed blocks, so the predictor's accuracy is
 stated for a loop that has run long enough for its updates to be written. An
 update is written when the engine finds the ports idle or the buffer reaches
 three rows. The guarantees below hold as long as no update is dropped and the
-loop's transfers share no table row or corrector counter with other code. A
-transfer with a fixed behaviour is a direct jump or call, a return (with the
-return stack on, or of a function called from one site), an indirect jump with
-one target, or a conditional branch that is always taken or, after
-some runs, never taken.
+loop's transfers share no table row or corrector counter with other code, and no
+more than four of them lie in windows of one BTB set (set index: start address
+bits 12 to 5 XOR bits 20 to 13). A transfer with a fixed behaviour is a direct
+jump or call, a return (with the return stack on, or of a function called from
+one site), an indirect jump with one target, or a conditional branch that is
+always taken or, after some runs, never taken.
 
 =======================  ======================================================
 enables                  guarantee after training
