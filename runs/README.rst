@@ -344,8 +344,8 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 52,756
      - 10,004.9
    * - `31 <31-release-2.3-signoff.rst>`_
-     - 61bdf27
-     - release 2.3 signed off from a clean checkout; releases 1.0 to 2.2 rebuilt byte for byte
+     - 61bdf27; release run on ea91e3a
+     - release 2.3 signed off from a clean checkout, and with the release bars on ea91e3a; releases 1.0 to 2.2 rebuilt byte for byte
      - +36.0
      - 0.0
      - +13.86

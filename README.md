@@ -71,7 +71,7 @@ earlier released databases byte for byte. The kit has no antenna rules.
 | 2.0 | 7cb63df | 850 MHz, compact outline | `stale_redirect` synthesized with the rest | 23, 24 |
 | 2.1 | 2685ced | 850 MHz, compact outline with spare cells | as 2.0 | 25, 26, 27 |
 | 2.2 | 5f57441 | 1ghz, compact outline with spare cells | as 2.0 | 28, 29 |
-| 2.3 | the commit that records run 31 | as 2.2 | as 2.0, with the RTL repairs (`rtl_repairs`) | 30, 31 |
+| 2.3 | ea91e3a | as 2.2 | as 2.0, with the RTL repairs (`rtl_repairs`) | 30, 31 |
 
 Releases 1.2 and 1.3 add the `stale_redirect` ECO, which empties the FTQ on a
 redirect that names an entry the queue no longer holds, where 1.0 and 1.1 left
@@ -127,9 +127,8 @@ early sign-off, for the 850 MHz grade, the 1ghz grade and release 2.3
 (releases 2.0 to 2.2, which share its outline, floorplan and spares, are not
 in CI), the equivalence proof of the 850 MHz grade's stitched netlist, and the
 check that the settings added for releases 2.2 and 2.3 stay off for every
-released configuration. `.ci/run` fails if `make ci` takes over 1,200 s. CI was not
-run here on the commit that records run 31; the last measured `make ci`
-took 854 s on 6e5c3b5 (run 29), before release 2.3 took the compact slot.
+released configuration. `.ci/run` fails if `make ci` takes over 1,200 s; on a clean
+clone of ea91e3a it took 453 s (run 31).
 Routed layouts, the ECOs and whole sign-offs run only in `make signoff` and
 `make eco` (run 31). The database ECO scripts that release 2.3 does not use
 stay outside the build and CI: the `stale_redirect` netlist edit
