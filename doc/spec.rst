@@ -145,6 +145,13 @@ bits      table          history length  fold
 A fold of length *L* into *W* bits is the XOR of the *L* newest history bits cut
 into *W*-bit chunks, with the newest bit at bit 0 of the fold.
 
+The row of a TAGE, ITTAGE or corrector table is the BTB set index (start
+address bits 12 to 5 XOR bits 20 to 13) XOR the table's index fold, formed
+alike at the lookup and in the update engine. An ITTAGE row also takes the low
+8 bits of its table's tag fold: a history whose period divides 8 has an 8-bit
+fold of 0 in every phase, and the 12-bit fold sends each phase to a row of its
+own.
+
 Direction prediction
 --------------------
 
@@ -1508,12 +1515,13 @@ it. One change has followed, in commit 7f26227, for review findings R12 and R13
 (the redirect keep bit and the slot rule) and for a predecode correction in
 slot 15, which had been taken as naming no transfer.
 
-Release 2.3 carries five RTL repairs, as patches on the frozen RTL and the
+Release 2.4 carries six RTL repairs, as patches on the frozen RTL and the
 ``stale_redirect`` patches (``eco/rtl_repairs``): the register port's wait for
 ``reg_rst_n``, the ITTAGE slot, the BTB clearing, the micro-BTB's single entry
-per start address and the return stack's queue. Releases 1.0 to 2.2 keep the
-frozen RTL, with the ``stale_redirect`` patches from release 1.2 on, and "Sirente-BPU integration notes", section "Known limitations",
-gives what they lack.
+per start address, the return stack's queue and the ITTAGE row's tag-fold
+bits. Release 2.3 has the first five. Releases 1.0 to 2.2 keep the frozen RTL,
+with the ``stale_redirect`` patches from release 1.2 on, and "Sirente-BPU
+integration notes", section "Known limitations", gives what each lacks.
 
 Size
 ----

@@ -1,5 +1,5 @@
 diff --git a/tb/sirente_bpu_tb.sv b/tb/sirente_bpu_tb.sv
-index 87bb7d9..b8f7bc5 100644
+index 87bb7d9..c1507d9 100644
 --- a/tb/sirente_bpu_tb.sv
 +++ b/tb/sirente_bpu_tb.sv
 @@ -2435,6 +2435,89 @@ module sirente_bpu_tb;
@@ -180,7 +180,7 @@ index 87bb7d9..b8f7bc5 100644
    // Set up a stale redirect and wait until its new block is due
    task automatic play_stale(int pick, int offset, bit keep, bit commit, int lead = LEAD_NONE, int distance = 0);
      longint judged = stale_outcomes_judged;
-@@ -3542,6 +3706,238 @@ module sirente_bpu_tb;
+@@ -3542,6 +3706,260 @@ module sirente_bpu_tb;
      register_write(REG_CTRL, 32'h3F);
    endtask
  
@@ -256,6 +256,28 @@ index 87bb7d9..b8f7bc5 100644
 +    judge_pairs(head, 200, "trained history pair");
 +    expect_errors(jump, 0, "indirect jump whose target follows the history");
 +    expect_errors(call, 0, "indirect call whose target follows the history");
++    commit_latency = 10;
++  endtask
++
++  // Indirect jump whose target follows a branch of period 8
++  // The jump's seven histories of 16 bits each repeat one byte, so their
++  // 8-bit folds are equal. Each history must still reach an ITTAGE entry of
++  // its own, and once trained the jump is predicted without error. Fetch
++  // stalls now and then, and the back end commits each block 2 to 4 cycles
++  // after fetch takes it.
++  task automatic run_ittage_period();
++    address_t jump;
++    int head;
++    note("every unit on: an indirect jump whose target follows the two newest bits of a period-8 history");
++    jump = period_place(0, 12);
++    start_traffic(1, 300, 12, LAYOUT_INDIRECT_PERIOD);
++    head = model.id_at(jump);
++    ready_percent = 98;
++    wait_runs_near(head, 2000);
++    judge_pairs(head, 400, "trained period-8 jump");
++    expect_errors(jump, 0, "indirect jump whose target follows a period-8 history");
++    if (accuracy_errors != 0) fail($sformatf("%0d prediction errors in the loop, expected none", accuracy_errors));
++    ready_percent = 100;
 +    commit_latency = 10;
 +  endtask
 +
@@ -419,7 +441,7 @@ index 87bb7d9..b8f7bc5 100644
    // Accuracy windows over the loop of the accuracy program
    task automatic wait_iterations(int count);
      int head = model.id_at(accuracy_place(0, 0));
-@@ -3800,6 +4196,105 @@ module sirente_bpu_tb;
+@@ -3800,6 +4218,105 @@ module sirente_bpu_tb;
      wait_iterations(4);
    endtask
  
@@ -525,7 +547,7 @@ index 87bb7d9..b8f7bc5 100644
    // Print the figures and the verdict
    task automatic finish_run();
      if (measured_redirects > 0) $display("FIGURE redirect_cycles %0d", worst_redirect_cycles);
-@@ -3847,8 +4342,15 @@ module sirente_bpu_tb;
+@@ -3847,8 +4364,15 @@ module sirente_bpu_tb;
      note($sformatf("seed %0d, clk %0.3f ns, reg_clk %0.1f ns", seed, clk_period_ns, reg_period_ns));
  
      // Both resets at power-up
@@ -543,12 +565,13 @@ index 87bb7d9..b8f7bc5 100644
      reg_rst_n <= 1'b1;
      while (reset_hold > 0) wait_cycles(1);
      wait_cycles(2);
-@@ -3876,6 +4378,12 @@ module sirente_bpu_tb;
+@@ -3876,6 +4400,13 @@ module sirente_bpu_tb;
        "corrector_history": run_corrector_history();
        "corrector_way3": run_corrector_way3();
        "new_entry": run_new_entry();
 +      "btb_removal": run_btb_removal();
 +      "ittage_slots": run_ittage_slots();
++      "ittage_period": run_ittage_period();
 +      "power_up": run_power_up();
 +      "ras_restore": run_ras_restore();
 +      "ubtb_enable": run_ubtb_enable();
