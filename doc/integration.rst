@@ -371,11 +371,17 @@ Estimates and checks left out
   because the timing repair moved their port buffers away from the pins (see
   "What differs at the boundary"). This is left for a later release.
 
-Releases 1.0 to 2.2
+Releases 1.0 to 2.3
 ~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 2.2 keep their layouts and the frozen RTL, so they lack the
-repairs of release 2.3 and keep these faults:
+Releases 1.0 to 2.3 keep their layouts. In all of them an ITTAGE row is the
+BTB set index XOR the table's 8-bit index fold alone, so every phase of a
+history whose period divides 8 meets in one row of each table, and an indirect
+jump whose target follows such a history is mispredicted on most runs (300 of
+400 in the bench's ``ittage_period`` case). Release 2.4 mends it.
+
+Releases 1.0 to 2.2 also keep the frozen RTL, so they lack the repairs of
+release 2.3 and keep these faults:
 
 - The register port can serve a request made of power-on values when ``rst_n``
   rises before ``reg_clk`` has sampled ``reg_rst_n`` at 0, so in about 4% of
@@ -1072,3 +1078,42 @@ Both resets may rise in any order, as "Clocks and resets" gives. The ``clk``
 side takes no register request until it has seen ``reg_rst_n`` at 1 through
 its synchronizer, and for two cycles after it sees ``reg_rst_n`` at 0 it still
 takes one that the front end had already taken.
+
+Release 2.4: the ITTAGE index
+-----------------------------
+
+Release 2.4 is ``sirente_bpu_compact_repaired`` with a sixth RTL repair: each
+ITTAGE row also takes the low 8 bits of its table's tag fold ("Sirente-BPU
+specification", section "Global history"), so the phases of a history whose
+period divides 8 reach rows of their own. It is laid out anew with release
+2.3's outline, settings and spares. Its ports, port budgets, outline, pins,
+abstract, spares' places and scan chains are release 2.3's, and everything in
+the release 2.3 section holds for it except what this section gives. Its views
+replace release 2.3's under ``views/compact_repaired/`` (release 2.3's stay at
+its commit), and ``make layout OUTLINE=compact_repaired`` builds them, with
+the spare map. Its figures come from runs/32.
+
+What differs at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``scripts/compare_port_views.py`` on the committed views, each port
+group's worst arc at 20 ps of transition and 5 fF of load, against release 2.3:
+
+- The LEF abstract is release 2.3's, byte for byte, and so is every spare's
+  place. The spare map gives the spare registers' new clock leaves and scan
+  neighbours.
+- The ``clk`` minimum period at SS is 950.6 ps, against 940.3 ps.
+- Clock to output at SS comes 50 to 80 ps earlier on every ``fetch_*`` output
+  (``fetch_start`` at 495.9 ps, the latest). ``reg_rdata`` comes up to 63.5 ps
+  later (318.8 ps) and ``reg_ack`` 25 ps later.
+- Setup at the inputs grows at SS by up to 42.2 ps on ``reg_rst_n`` (to
+  -151.9 ps), 37.3 ps on ``be_commit_valid`` (to -44.3 ps), 30.7 ps on
+  ``be_redirect_taken``, 25.5 ps on ``be_redirect_kind``, 10 to 21 ps on
+  ``fetch_pd_*``, 16.1 ps on ``rst_n`` (to 17.2 ps) and 15.3 ps on
+  ``be_redirect_valid`` (to 20.1 ps, the largest of any input).
+- Hold at the inputs grows at SS by up to 32.2 ps on ``be_commit_taken``
+  (189.0 ps), by 12 to 30 ps on the other ``be_commit_*`` groups but
+  ``be_commit_valid`` (``be_commit_branch_mask`` the largest, at 199.0 ps) and
+  by 16.9 ps on ``be_redirect_ftq_index``; at FF by up to 13.4 ps, on
+  ``be_redirect_ftq_index`` (122.8 ps). Keep these margins at the drivers.
+- The cells' area in the view grows to 17,704.9 um2, from 17,655.0 um2.

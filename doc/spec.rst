@@ -561,10 +561,11 @@ The 253 flops of the correction, redirect and return-stack registers and the
 top of the return stack load only on a valid cycle and could be gated by their
 valid bits. They were left ungated at RTL freeze.
 
-Release 2.3's repairs bring the flops to 16,599, of which 15,630 (94.16%) are
-gated. Its ungated additions are the return stack's pointers, live flags and
-queue write stage and the register port's reset synchronizer and trail, which
-the check lists for that outline with their reasons.
+The repairs of releases 2.3 and 2.4 bring the flops to 16,599, of which
+15,630 (94.16%) are gated. Their ungated additions are the return stack's
+pointers, live flags and queue write stage and the register port's reset
+synchronizer and trail, which the check lists for that outline with their
+reasons.
 
 Floorplan
 ---------
@@ -1485,6 +1486,14 @@ paths into the early, ungated history registers were the worst at 1 GHz
 (-16.2 ps at sign-off with a BUFx2). The BUFx8 loads the pin with 0.85 fF,
 inside release 1.0's 1.3146 fF. CI's compact slot runs release 2.3 in place
 of release 2.2.
+
+Release 2.4: the ITTAGE index on release 2.3's outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.4 lays out the RTL with its sixth repair (see "RTL freeze") with
+release 2.3's settings, core and spares, so its abstract, pins and spare plan
+are release 2.3's. The repair adds XOR gates on the ITTAGE row indices and no
+flop. CI's compact slot runs release 2.4 in place of release 2.3.
 
 Manufacturability rules
 -----------------------

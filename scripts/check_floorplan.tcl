@@ -9,8 +9,8 @@ set target_utilization 0.52
 if {[info exists ::env(FLOW_OUTLINE)] && [string match compact* $::env(FLOW_OUTLINE)]} {
   set target_utilization 0.60
 }
-# Release 2.3 keeps release 2.2's core of 477 rows of 3,597 sites, so its
-# starting utilization follows from its cells
+# Releases 2.3 and 2.4 keep release 2.2's core of 477 rows of 3,597 sites, so their
+# starting utilization follows from their cells
 set target_core {}
 if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "compact_repaired"} {
   set target_core {477 3597}

@@ -6,7 +6,7 @@ if {[info exists ::env(SETTINGS_ROOT)]} {
 }
 set failures 0
 
-# Released configurations keep every later setting off, releases 2.2 and 2.3 have them on
+# Released configurations keep every later setting off, releases 2.2 to 2.4 have them on
 set cases {
   "" off
   compact off
@@ -32,7 +32,7 @@ foreach {outline wanted} $cases {
     incr failures
   }
 }
-# Released configurations keep their port buffers' cell, release 2.3 sizes rst_n's
+# Released configurations keep their port buffers' cell, releases 2.3 and 2.4 size rst_n's
 foreach {outline wanted} {"" 0 compact 0 compact_spares 0 compact_rehearsal 0 compact_1ghz 0 compact_repaired 1} {
   set ::env(FLOW_OUTLINE) $outline
   set sizes [apply {{root} {
