@@ -176,3 +176,48 @@ routed hold buffers                     1,965                 2,025
 coverage, lines / branches              \-                    722 of 722 /
                                                               360 of 360
 ======================================  ====================  ====================
+
+Clean checkout
+--------------
+
+A clean checkout of 442592f under ``/work``, with ``build/`` a link to an
+empty folder under ``/var/cache``, an empty ``HOME`` and only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment, ran at the
+default of 8 threads:
+
+.. code-block:: text
+
+   make signoff OUTLINE=compact_repaired SIGNOFF_ARGS=--record
+
+Its ``final.odb`` has the hash of the working checkout's
+(``e25f922694275f68...``), and its sign-off ended SIGNOFF PASS, 30 passed,
+with the same 16 figures, so ``runs/signoff.csv`` did not change. The own
+checks ran after it in the same ``make signoff``, this time with the
+sign-off report in its default folder. Every own check and bad-input case
+passed, the constraints views' check and its two cases among them, and ``make
+signoff`` ended with exit 0 after 45 minutes:
+
+.. code-block:: text
+
+   sdc views check: PASS
+   sdc_views cases: 2 passed, 0 failed
+   pin_loads cases: 1 passed, 0 failed
+
+Release run
+-----------
+
+On the same build, ``signoff run signoff/sirente_bpu_compact_repaired.toml
+--release`` took 957 s:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 158 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_compact_repaired: 31 passed; not applicable: frozen, antenna, levels
+
+CI
+--
+
+``.ci/run`` on a clean clone of 442592f, with the same environment, passed;
+``make ci`` took 617 s, with the clean-checkout build above running beside it
+on the same machine.

@@ -354,8 +354,8 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 52,756
      - 10,004.9
    * - `32 <32-release-2.4-ittage-index.rst>`_
-     - c25dee7
-     - release 2.4: the ITTAGE index mended, laid out on release 2.3's outline and signed off
+     - c25dee7; clean checkout and release run on 442592f
+     - release 2.4: the ITTAGE index mended, laid out on release 2.3's outline, signed off, and signed off again from a clean checkout with the release bars
      - +23.5 on the router; +32.1
      - 0.0
      - +11.82
