@@ -1,5 +1,5 @@
 Run 32: release 2.4, the ITTAGE index mended and laid out on release 2.3's outline
-=================================================================================
+==================================================================================
 
 An ITTAGE row was the BTB set index XOR the table's 8-bit index fold, so every
 phase of a history whose period divides 8, whose 8-bit fold is 0, met in one
