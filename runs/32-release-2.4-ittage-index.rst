@@ -20,7 +20,7 @@ histories of 16 bits (0x0F0F, 0x1E1E, 0x3C3C, 0x7878, 0xE1E1, 0xC3C3 and
 of cycles and the back end commits each block 2 to 4 cycles after fetch takes
 it. After 2,000 runs of the jump the test judges the next 400 and expects no
 error. In the simulator at seed 1, on the patched copy of c25dee7 with and
-without the two changed lines of ``bpu_ittage`` and ``bpu_update``:
+without the changed index lines of ``bpu_ittage`` and ``bpu_update``:
 
 .. code-block:: text
 
@@ -32,12 +32,13 @@ without the two changed lines of ``bpu_ittage`` and ``bpu_update``:
    [10379] ittage_period: trained period-8 jump: 0 prediction errors
    BENCH PASS
 
-The test joins the accuracy run of release 2.3's bench
+The test joins the accuracy run of the patched bench
 (``+test=accuracy,ittage_slots,ittage_period``), so the bench keeps twelve
 runs. With the mend all twelve pass in the simulator, and sign-off's Verilator
-bench below passed all of them. The issue's other two cases (two indirect
-jumps in one window after a branch of period 4, and a period-2 history after
-``CTRL`` turned ITTAGE off and on) were not made into tests.
+bench below passed all of them. The case without the mend was run in the
+simulator only. Two other cases of the same cause (two indirect jumps in one
+window after a branch of period 4, and a period-2 history after ``CTRL``
+turned ITTAGE off and on) were not made into tests.
 
 Why the phases now reach rows of their own: for a 16-bit history of one
 repeated byte *b*, table 1's 8-bit fold is 0 and the low 8 bits of its 12-bit
