@@ -1040,10 +1040,11 @@ micro-BTB never holds two entries for one start address, and a redirect or
 correction restores the whole return stack. Its ports, port budgets, outline,
 pins, abstract, spares and scan chains are release 2.2's, and everything in
 the release 2.2 section holds for it except what this section gives. Its views
-are committed under ``views/compact_repaired/``, and ``make layout
-OUTLINE=compact_repaired`` builds all of them, with the spare map, into
-``build/compact_repaired/flow/views/``. Its figures come from the clean-checkout
-sign-off of runs/31 and the own checks on the same database.
+are those under ``views/compact_repaired/`` at its commit, which ``make layout
+OUTLINE=compact_repaired`` builds there, with the spare map, into
+``build/compact_repaired/flow/views/``; at later commits that folder holds
+release 2.4's. Its figures come from the clean-checkout sign-off of runs/31
+and the own checks on the same database.
 
 What differs at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
