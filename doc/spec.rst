@@ -147,10 +147,18 @@ into *W*-bit chunks, with the newest bit at bit 0 of the fold.
 
 The row of a TAGE, ITTAGE or corrector table is the BTB set index (start
 address bits 12 to 5 XOR bits 20 to 13) XOR the table's index fold, formed
-alike at the lookup and in the update engine. An ITTAGE row also takes the low
-8 bits of its table's tag fold: a history whose period divides 8 has an 8-bit
-fold of 0 in every phase, and the 12-bit fold sends each phase to a row of its
-own.
+alike at the lookup and in the update engine. An ITTAGE row also takes bits 8
+to 1 of its table's 12-bit tag fold. A history whose period divides 8 has an
+8-bit fold of 0 in every phase, and the tag fold sends each phase of a history
+of period 2 to 8 to a row of its own. Shifted down by one bit, the tag fold
+puts no history bit on the row bit where the index fold puts it, so each of the
+8 newest bits changes the row of both tables. An ITTAGE tag is start address
+bits 22 to 17 XOR bits 32 to 27, over bits 16 to 5 XOR the table's tag fold.
+Table 2's folds of 64 bits put bits *i*, *i* + 24 and *i* + 48 on one fold bit,
+so its tag also takes table 1's index fold (the 16 newest bits in 8) on bits 11
+to 4 of those 12: two histories that differ only in a bit of the last 16 and in
+the bit 24 or 48 older get different table 2 tags. ``scripts/ittage_rows.py``
+checks these three properties over every case.
 
 Direction prediction
 --------------------
@@ -1524,13 +1532,16 @@ it. One change has followed, in commit 7f26227, for review findings R12 and R13
 (the redirect keep bit and the slot rule) and for a predecode correction in
 slot 15, which had been taken as naming no transfer.
 
-Release 2.4 carries six RTL repairs, as patches on the frozen RTL and the
+Release 2.5 carries six RTL repairs, as patches on the frozen RTL and the
 ``stale_redirect`` patches (``eco/rtl_repairs``): the register port's wait for
 ``reg_rst_n``, the ITTAGE slot, the BTB clearing, the micro-BTB's single entry
-per start address, the return stack's queue and the ITTAGE row's tag-fold
-bits. Release 2.3 has the first five. Releases 1.0 to 2.2 keep the frozen RTL,
-with the ``stale_redirect`` patches from release 1.2 on, and "Sirente-BPU
-integration notes", section "Known limitations", gives what each lacks.
+per start address, the return stack's queue, and the ITTAGE rows and table 2's
+tag as "Global history" gives them. Release 2.4 has the sixth in an earlier
+form, whose rows take the low 8 bits of the tag fold and so lose the 8 newest
+history bits, and release 2.3 has the first five. Releases 1.0 to 2.2 keep the
+frozen RTL, with the ``stale_redirect`` patches from release 1.2 on, and
+"Sirente-BPU integration notes", section "Known limitations", gives what each
+lacks.
 
 Size
 ----

@@ -28,7 +28,7 @@ ECO_RUNS = {
         "+test=commit_flood,update_whole": "+test=commit_flood,update_whole,btb_removal",
         "+test=correction_race,slot_crossing": "+test=correction_race,slot_crossing,ras_restore",
         "+test=init_traffic,corrector_way3": "+test=init_traffic,corrector_way3,ubtb_enable",
-        "+test=accuracy": "+test=accuracy,ittage_slots,ittage_period",
+        "+test=accuracy": "+test=accuracy,ittage_slots,ittage_period,ittage_loop24,ittage_loop48",
     },
 }
 

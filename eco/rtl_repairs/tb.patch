@@ -1,5 +1,5 @@
 diff --git a/tb/sirente_bpu_tb.sv b/tb/sirente_bpu_tb.sv
-index 87bb7d9..c1507d9 100644
+index 87bb7d9..f66426d 100644
 --- a/tb/sirente_bpu_tb.sv
 +++ b/tb/sirente_bpu_tb.sv
 @@ -2435,6 +2435,89 @@ module sirente_bpu_tb;
@@ -180,28 +180,29 @@ index 87bb7d9..c1507d9 100644
    // Set up a stale redirect and wait until its new block is due
    task automatic play_stale(int pick, int offset, bit keep, bit commit, int lead = LEAD_NONE, int distance = 0);
      longint judged = stale_outcomes_judged;
-@@ -3542,6 +3706,260 @@ module sirente_bpu_tb;
+@@ -3542,6 +3706,312 @@ module sirente_bpu_tb;
      register_write(REG_CTRL, 32'h3F);
    endtask
  
-+  // Wait for runs of a transfer while commits follow fetch by 2 to 4 cycles
-+  task automatic wait_runs_near(int id, int count);
++  // Wait for runs of a transfer while commits follow fetch by 2 to latest
++  // cycles, giving each run up to run_cycles cycles
++  task automatic wait_runs_near(int id, int count, int latest = 4, int run_cycles = 40);
 +    int target = model.state.count[id] + count;
-+    longint deadline = cycle + 40 * count + 2000;
++    longint deadline = cycle + run_cycles * count + 2000;
 +    while (model.state.count[id] < target && error_count < 40 && cycle < deadline) begin
-+      commit_latency = random_source.range(2, 4);
++      commit_latency = random_source.range(2, latest);
 +      wait_cycles(1);
 +    end
 +    if (cycle >= deadline) fail($sformatf("the transfer at %h did not run %0d times", model.transfers[id].address, count));
 +  endtask
 +
 +  // Judge a window of loop runs, unless an update was dropped in it
-+  task automatic judge_pairs(int head, int runs, string setting);
++  task automatic judge_pairs(int head, int runs, string setting, int latest = 4, int run_cycles = 40);
 +    logic [31:0] drops_before;
 +    logic [31:0] drops_after;
 +    register_read(REG_DROP, drops_before);
 +    open_accuracy_window();
-+    wait_runs_near(head, runs);
++    wait_runs_near(head, runs, latest, run_cycles);
 +    close_accuracy_window(setting);
 +    register_read(REG_DROP, drops_after);
 +    if (drops_after != drops_before)
@@ -276,6 +277,57 @@ index 87bb7d9..c1507d9 100644
 +    wait_runs_near(head, 2000);
 +    judge_pairs(head, 400, "trained period-8 jump");
 +    expect_errors(jump, 0, "indirect jump whose target follows a period-8 history");
++    if (accuracy_errors != 0) fail($sformatf("%0d prediction errors in the loop, expected none", accuracy_errors));
++    ready_percent = 100;
++    commit_latency = 10;
++  endtask
++
++  // Indirect jump whose target follows the two newest history bits, after a
++  // chain of always-taken branches
++  // The jump's four histories differ in bits 0 and 1 of the last 16, and
++  // its histories one run apart differ in the bits a run's length older.
++  // Each history must reach an ITTAGE entry of its own, and once trained the
++  // jump is predicted without error. The back end commits each block 2 to 6
++  // cycles after fetch takes it.
++  // First fetch stalls now and then, and the jump is judged after 2,000
++  // runs. Table 1 tells the histories apart from their first runs, so table
++  // 2 takes no entry for them. Then fetch is ready on 30% of cycles, so
++  // prediction waits on a full queue and the update engine writes each
++  // run's update before the next run's lookup. For 200 runs the jump takes
++  // the target of the next run's outcome pair, and table 1 learns those
++  // targets. When the layout's own targets return, each history misses in
++  // table 1 and is given a table 2 entry, which from then on provides it,
++  // and after 200 more runs the jump is judged again.
++  task automatic run_ittage_loop(int layout, int bits);
++    address_t jump = loop_jump(layout);
++    address_t wanted[4];
++    transfer item;
++    int head;
++    note($sformatf("every unit on: an indirect jump whose target follows the two newest history bits, in a loop of %0d bits", bits));
++    start_traffic(1, 300, 12, layout);
++    head = model.id_at(jump);
++    item = model.transfers[head];
++    if (item.target_count != 4) fail($sformatf("the jump at %h has %0d targets, expected 4", jump, item.target_count));
++    // A run takes about 3 cycles for each of its windows at full rate; the
++    // waits and the watchdog allow 4 for each history bit that a run adds,
++    // and 8 while fetch is ready on 30% of cycles.
++    cycle_limit = cycle + 4 * bits * 2400 + 8 * bits * 800 + 20000;
++    ready_percent = 98;
++    wait_runs_near(head, 2000, 6, 4 * bits);
++    judge_pairs(head, 400, $sformatf("trained jump in the %0d-bit loop", bits), 6, 4 * bits);
++    expect_errors(jump, 0, $sformatf("indirect jump whose target follows the newest bits of a %0d-bit loop", bits));
++    if (accuracy_errors != 0) fail($sformatf("%0d prediction errors in the loop, expected none", accuracy_errors));
++
++    note("fetch ready on 30% of cycles; the jump takes the next outcome pair's target for 200 runs");
++    ready_percent = 30;
++    foreach (wanted[k]) wanted[k] = item.targets[k];
++    foreach (wanted[k]) item.targets[k] = wanted[(k + 1) % 4];
++    wait_runs_near(head, 200, 6, 8 * bits);
++    note("the jump's targets follow the layout's outcome pairs again");
++    foreach (wanted[k]) item.targets[k] = wanted[k];
++    wait_runs_near(head, 200, 6, 8 * bits);
++    judge_pairs(head, 400, $sformatf("jump in the %0d-bit loop retrained, fetch ready on 30%% of cycles", bits), 6, 8 * bits);
++    expect_errors(jump, 0, $sformatf("retrained indirect jump whose target follows the newest bits of a %0d-bit loop", bits));
 +    if (accuracy_errors != 0) fail($sformatf("%0d prediction errors in the loop, expected none", accuracy_errors));
 +    ready_percent = 100;
 +    commit_latency = 10;
@@ -441,7 +493,7 @@ index 87bb7d9..c1507d9 100644
    // Accuracy windows over the loop of the accuracy program
    task automatic wait_iterations(int count);
      int head = model.id_at(accuracy_place(0, 0));
-@@ -3800,6 +4218,105 @@ module sirente_bpu_tb;
+@@ -3800,6 +4270,105 @@ module sirente_bpu_tb;
      wait_iterations(4);
    endtask
  
@@ -547,7 +599,7 @@ index 87bb7d9..c1507d9 100644
    // Print the figures and the verdict
    task automatic finish_run();
      if (measured_redirects > 0) $display("FIGURE redirect_cycles %0d", worst_redirect_cycles);
-@@ -3847,8 +4364,15 @@ module sirente_bpu_tb;
+@@ -3847,8 +4416,15 @@ module sirente_bpu_tb;
      note($sformatf("seed %0d, clk %0.3f ns, reg_clk %0.1f ns", seed, clk_period_ns, reg_period_ns));
  
      // Both resets at power-up
@@ -565,13 +617,15 @@ index 87bb7d9..c1507d9 100644
      reg_rst_n <= 1'b1;
      while (reset_hold > 0) wait_cycles(1);
      wait_cycles(2);
-@@ -3876,6 +4400,13 @@ module sirente_bpu_tb;
+@@ -3876,6 +4452,15 @@ module sirente_bpu_tb;
        "corrector_history": run_corrector_history();
        "corrector_way3": run_corrector_way3();
        "new_entry": run_new_entry();
 +      "btb_removal": run_btb_removal();
 +      "ittage_slots": run_ittage_slots();
 +      "ittage_period": run_ittage_period();
++      "ittage_loop24": run_ittage_loop(LAYOUT_INDIRECT_LOOP24, 24);
++      "ittage_loop48": run_ittage_loop(LAYOUT_INDIRECT_LOOP48, 48);
 +      "power_up": run_power_up();
 +      "ras_restore": run_ras_restore();
 +      "ubtb_enable": run_ubtb_enable();
