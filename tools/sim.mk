@@ -1,7 +1,7 @@
 # Simulator commands for the testbench
 
 # BENCH_DESIGN names another design description, such as
-# design_compact_repaired.json for release 2.4's patched copy
+# design_compact_repaired.json for release 2.5's patched copy
 BENCH_DESIGN ?= design.json
 BENCH_DIR := build/tb$(if $(filter-out design.json,$(BENCH_DESIGN)),/$(basename $(BENCH_DESIGN)))
 BENCH_TOP := sirente_bpu_tb
