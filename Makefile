@@ -24,7 +24,7 @@ endif
 # function and takes its ECO metal-only. An outline variant may set a speed
 # grade of its own (OUTLINE_GRADE_NAME) and sources of its own
 # (OUTLINE_ECO_NAME); release 2.2, compact_1ghz, is release 2.1 at the 1ghz
-# grade, and release 2.4, compact_repaired, is release 2.2 with the RTL repairs.
+# grade, and release 2.5, compact_repaired, is release 2.2 with the RTL repairs.
 OUTLINE ?=
 OUTLINE_PARENTS_compact_spares := compact
 OUTLINE_PARENTS_compact_rehearsal := compact compact_spares
@@ -271,14 +271,14 @@ ci-early: $(FLOW_BUILD)/6_stitch.odb
 ci-grade:
 	$(MAKE) --no-print-directory ci-flow ci-early GRADE=1ghz
 
-# Release 2.4, the compact derivative with spares at 1 GHz and the RTL
+# Release 2.5, the compact derivative with spares at 1 GHz and the RTL
 # repairs, through scan stitching, with its floorplan check and early
-# sign-off. Releases 2.0 to 2.3 share its outline, floorplan and spares
+# sign-off. Releases 2.0 to 2.4 share its outline, floorplan and spares
 # scripts.
 ci-compact:
 	$(MAKE) --no-print-directory ci-flow ci-early OUTLINE=compact_repaired
 
-# Release 1.0's early sign-off, the 1ghz grade and release 2.4 side by side,
+# Release 1.0's early sign-off, the 1ghz grade and release 2.5 side by side,
 # each with a log of its own that is shown when all have ended. The early
 # sign-offs run their timing sessions one thread each, so together they
 # keep CI within 20 minutes.
@@ -295,14 +295,14 @@ ci-early-grade:
 	cat $(CI_LOGS)/early.log $(CI_LOGS)/grade.log $(CI_LOGS)/compact.log; \
 	exit $$status
 
-# Release 2.4's sources, the RTL repairs on the stale_redirect patches: lock,
+# Release 2.5's sources, the RTL repairs on the stale_redirect patches: lock,
 # design description, bench and mutants, and the design descriptions in step
 ci-eco:
 	$(MAKE) --no-print-directory check-design-variants
 	$(MAKE) --no-print-directory eco-src ECO=rtl_repairs
 	signoff run signoff/sirente_bpu_compact_repaired.toml --only lock,design,bench,mutants
 
-# Release 1.0's source checks and release 2.4's side by side, each with a log of
+# Release 1.0's source checks and release 2.5's side by side, each with a log of
 # its own that is shown when both have ended
 ci-sources:
 	@mkdir -p $(CI_LOGS)

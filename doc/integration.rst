@@ -371,14 +371,28 @@ Estimates and checks left out
   because the timing repair moved their port buffers away from the pins (see
   "What differs at the boundary"). This is left for a later release.
 
-Releases 1.0 to 2.3
+Releases 1.0 to 2.4
 ~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 2.3 keep their layouts. In all of them an ITTAGE row is the
-BTB set index XOR the table's 8-bit index fold alone, so every phase of a
-history whose period divides 8 meets in one row of each table, and an indirect
-jump whose target follows such a history is mispredicted on most runs (300 of
-400 in the bench's ``ittage_period`` case). Release 2.4 mends it.
+Releases 1.0 to 2.4 keep their layouts, and with them these ITTAGE faults,
+which release 2.5 mends:
+
+- In all of them, table 2's index and tag folds of 64 bits put history bits
+  *i*, *i* + 24 and *i* + 48 on one fold bit, so two histories that differ only
+  in a bit of the last 16 and in the bit 24 or 48 older share table 2's entry.
+  Once table 2 provides for both, an indirect jump whose target follows the
+  newer bit is mispredicted on many runs (181 of 400 in the bench's
+  ``ittage_loop48`` case with release 2.3's rows).
+- In releases 1.0 to 2.3 an ITTAGE row is the BTB set index XOR the table's
+  8-bit index fold alone, so every phase of a history whose period divides 8
+  meets in one row of each table, and an indirect jump whose target follows
+  such a history is mispredicted on most runs (300 of 400 in the bench's
+  ``ittage_period`` case).
+- In release 2.4 an ITTAGE row also takes the low 8 bits of its table's tag
+  fold, which cancel the 8 newest history bits, so histories that differ only
+  in those bits meet in one row of each table, and an indirect jump whose
+  target follows them is mispredicted on nearly every run (400 of 400 in the
+  bench's ``ittage_loop24`` and ``ittage_loop48`` cases).
 
 Releases 1.0 to 2.2 also keep the frozen RTL, so they lack the repairs of
 release 2.3 and keep these faults:
@@ -1043,7 +1057,7 @@ the release 2.2 section holds for it except what this section gives. Its views
 are those under ``views/compact_repaired/`` at its commit, which ``make layout
 OUTLINE=compact_repaired`` builds there, with the spare map, into
 ``build/compact_repaired/flow/views/``; at later commits that folder holds
-release 2.4's. Its figures come from the clean-checkout sign-off of runs/31
+a later release's. Its figures come from the clean-checkout sign-off of runs/31
 and the own checks on the same database.
 
 What differs at the boundary
@@ -1090,9 +1104,9 @@ period divides 8 reach rows of their own. It is laid out anew with release
 2.3's outline, settings and spares. Its ports, port budgets, outline, pins,
 abstract, spares' places and scan chains are release 2.3's, and everything in
 the release 2.3 section holds for it except what this section gives. Its views
-replace release 2.3's under ``views/compact_repaired/`` (release 2.3's stay at
-its commit), and ``make layout OUTLINE=compact_repaired`` builds them, with
-the spare map. Its figures come from runs/32.
+are those under ``views/compact_repaired/`` at its commit, which ``make layout
+OUTLINE=compact_repaired`` builds there, with the spare map; at later commits
+that folder holds a later release's. Its figures come from runs/32.
 
 What differs at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1118,3 +1132,48 @@ group's worst arc at 20 ps of transition and 5 fF of load, against release 2.3:
   by 16.9 ps on ``be_redirect_ftq_index``; at FF by up to 13.4 ps, on
   ``be_redirect_ftq_index`` (122.8 ps). Keep these margins at the drivers.
 - The cells' area in the view grows to 17,704.9 um2, from 17,655.0 um2.
+
+Release 2.5: the ITTAGE rows and table 2's tag
+----------------------------------------------
+
+Release 2.5 is ``sirente_bpu_compact_repaired`` with the sixth RTL repair in
+the form "Sirente-BPU specification", section "Global history", gives: each
+ITTAGE row takes bits 8 to 1 of its table's tag fold, so the 8 newest history
+bits reach both rows and the phases of a history of period 2 to 8 take rows of
+their own, and table 2's tag also takes table 1's index fold, so histories
+that differ only in a bit of the last 16 and in the bit 24 or 48 older get
+different table 2 entries. It is laid out anew with release 2.4's outline,
+settings and spares. Its ports, port budgets, outline, pins, abstract, spares'
+places and scan chains are release 2.4's, and everything in the release 2.3
+and 2.4 sections holds for it except what this section gives. Its views
+replace release 2.4's under ``views/compact_repaired/`` (release 2.4's stay at
+its commit, 442592f), and ``make layout OUTLINE=compact_repaired`` builds
+them, with the spare map. Its figures come from runs/33.
+
+What differs at the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``scripts/compare_port_views.py`` on the committed views, each port
+group's worst arc at 20 ps of transition and 5 fF of load, against release 2.4:
+
+- The LEF abstract is release 2.4's, byte for byte, and so is every spare's
+  place. The spare map gives the spare registers' new clock leaves and scan
+  neighbours.
+- The ``clk`` minimum period at SS is 944.8 ps, against 950.6 ps.
+- Clock to output at SS comes later on every ``fetch_*`` output but
+  ``fetch_ftq_index``: by up to 145.2 ps on ``fetch_next`` (575.0 ps, the
+  latest), 59.8 ps on ``fetch_start`` (553.1 ps), 65.4 ps on ``fetch_taken``,
+  54.4 ps on ``fetch_epoch`` and 49.3 ps on ``fetch_valid``; ``scan_out`` 38.7
+  ps later (580.7 ps), ``reg_ack`` 31.8 ps and ``reg_rdata`` 27.9 ps later.
+  The clock insertion in the view grows by up to 24.7 ps. Sign-off meets every
+  output budget in both modes (runs/33).
+- Setup at the inputs grows at SS by up to 52.7 ps on ``be_commit_target`` (to
+  -53.8 ps), 48.3 ps on ``be_redirect_ftq_index`` (to 2.2 ps), 16 to 25 ps on
+  ``be_commit_slot``, ``be_commit_mispredict`` and ``be_commit_branch_mask``,
+  and 15.5 ps on ``be_redirect_slot``.
+- Hold at the inputs grows at SS by up to 38.6 ps on ``reg_rst_n`` (261.3 ps),
+  38.4 ps on ``be_commit_valid`` (179.4 ps), 30 to 35 ps on ``fetch_pd_kind``,
+  ``fetch_pd_slot``, ``fetch_ready``, ``rst_n`` and ``be_redirect_valid``
+  (207.3 ps), and 24.4 ps on ``be_redirect_target`` (210.3 ps); at FF by up
+  to 14.9 ps, on ``reg_rst_n`` (158.4 ps). Keep these margins at the drivers.
+- The cells' area in the view is 17,683.8 um2, against 17,704.9 um2.

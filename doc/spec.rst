@@ -1503,6 +1503,16 @@ release 2.3's settings, core and spares, so its abstract, pins and spare plan
 are release 2.3's. The repair adds XOR gates on the ITTAGE row indices and no
 flop. CI's compact slot runs release 2.4 in place of release 2.3.
 
+Release 2.5: the ITTAGE rows on release 2.4's outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.5 lays out the RTL with the sixth repair in its present form (see
+"Global history" and "RTL freeze") with release 2.4's settings, core and
+spares, so its abstract, pins and spare plan are release 2.4's. The repair
+changes which fold bits enter the ITTAGE row indices and adds XOR gates on
+table 2's tag, and no flop. CI's compact slot runs release 2.5 in place of
+release 2.4.
+
 Manufacturability rules
 -----------------------
 

@@ -1,4 +1,4 @@
-# Releases 2.3 and 2.4: release 2.2's outline, spares and settings for the repaired RTL
+# Releases 2.3 to 2.5: release 2.2's outline, spares and settings for the repaired RTL
 
 source [file join [file dirname [info script]] outline_compact_1ghz.tcl]
 

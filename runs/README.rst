@@ -363,17 +363,28 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 0
      - 53,079
      - 10,054.8
+   * - `33 <33-release-2.5-ittage-rows.rst>`_
+     - 17109a9
+     - release 2.5: the ITTAGE rows and table 2's tag mended, laid out on release 2.4's outline, signed off, and signed off again from a clean checkout with the release bars
+     - +25.3 on the router; +31.0
+     - 0.0
+     - +12.75
+     - 0
+     - 0
+     - 52,683
+     - 10,033.7
 
-Figures of releases 1.0, 1.1, 2.0, 2.1 and 2.3
------------------------------------------------
+Figures of releases 1.0, 1.1, 2.0, 2.1, 2.3 and 2.4
+----------------------------------------------------
 
-Releases 1.0, 1.1, 2.0, 2.1 and 2.3 keep their sign-off figures here, against
-the targets in `Sirente-BPU <../README.md>`_, "Targets and results". Figures
-come from runs 14 (cfa2686), 17 (4df53f2), 24 (c53ebf0), 25 (571ff9f) and 31
-(61bdf27), column by column, unless the runs column names another, and a dash
-marks a figure or limit that is not recorded or does not apply. Coverage of
-releases 1.0 and 1.1 is run 12's, on the RTL and bench they share. None of
-these releases was made by an ECO, so the two ECO rows do not apply.
+Releases 1.0, 1.1, 2.0, 2.1, 2.3 and 2.4 keep their sign-off figures here,
+against the targets in `Sirente-BPU <../README.md>`_, "Targets and results".
+Figures come from runs 14 (cfa2686), 17 (4df53f2), 24 (c53ebf0), 25 (571ff9f),
+31 (61bdf27) and 32 (442592f), column by column, unless the runs column names
+another, and a dash marks a figure or limit that is not recorded or does not
+apply. Coverage of releases 1.0 and 1.1 is run 12's, on the RTL and bench they
+share. None of these releases was made by an ECO, so the two ECO rows do not
+apply.
 
 Sign-off reports its ``antenna`` check as not applicable in every run, because
 the ASAP7 PDK has no antenna rules. The flow's own antenna check after global
@@ -389,6 +400,7 @@ routing can find nothing for the same reason.
      - release 2.0, compact, 850 MHz
      - release 2.1, compact with spares
      - release 2.3, 2.2 with the RTL repairs
+     - release 2.4, 2.3 with the ITTAGE index mended
      - check
      - runs
    * - core clock period
@@ -398,8 +410,9 @@ routing can find nothing for the same reason.
      - 1,176 ps
      - 1,176 ps
      - 1,000 ps
+     - 1,000 ps
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - setup at SS, 5% OCV, ``func`` / ``shift``
      - slack >= 0
      - +115.6 / +1,049.5 ps
@@ -407,8 +420,9 @@ routing can find nothing for the same reason.
      - +106.9 / +1,052.1 ps
      - +124.1 / +1,056.3 ps
      - +36.0 / +878.2 ps
+     - +32.1 / +884.6 ps
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - hold at FF, TT, SS
      - slack >= 0
      - +6.40, +16.4, +23.1 ps
@@ -416,8 +430,9 @@ routing can find nothing for the same reason.
      - +5.13, +7.27, +7.30 ps
      - +11.13, +17.34, +29.16 ps
      - +13.9, +23.1, +31.3 ps
+     - +11.8, +17.6, +21.5 ps
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - ECO cells added, removed, moved, resized, and nets rerouted
      - \-
      - \-
@@ -425,8 +440,9 @@ routing can find nothing for the same reason.
      - \-
      - \-
      - \-
+     - \-
      - sign-off
-     - \-, \-, 24, \-, \-
+     - \-, \-, 24, \-, \-, \-
    * - frozen ports, pins, pin order, outline, clock tree and placement
      - \-
      - \-
@@ -434,8 +450,9 @@ routing can find nothing for the same reason.
      - \-
      - \-
      - \-
+     - \-
      - sign-off
-     - \-, \-, 24, \-, \-
+     - \-, \-, 24, \-, \-, \-
    * - clock insertion delay at SS, TT, FF, SRAM clock pins included
      - <= 350 ps
      - 307.6, 230.9, 187.5 ps
@@ -443,8 +460,9 @@ routing can find nothing for the same reason.
      - 287.0, 215.2, 175.0 ps
      - 285.5, 212.5, 171.8 ps
      - 303.6, 225.6, 183.5 ps
+     - 295.7, 220.7, 180.4 ps
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - clock skew at SS, TT, FF, SRAM clock pins included
      - <= 80 ps
      - 55.8, 45.0, 39.8 ps
@@ -452,8 +470,9 @@ routing can find nothing for the same reason.
      - 49.3, 40.1, 37.9 ps
      - 78.2, 59.5, 49.9 ps
      - 58.2, 48.9, 45.4 ps
+     - 54.0, 47.6, 46.1 ps
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - port budgets (fetch 470 ps, back end 640 ps, register port 4.5 ns)
      - sdc, constrained, slack
      - pass in both modes
@@ -461,8 +480,9 @@ routing can find nothing for the same reason.
      - pass in both modes
      - pass in both modes
      - pass in both modes
+     - pass in both modes
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - SLVT share
      - <= 35% of cells
      - 0.33% (146 of 44,112)
@@ -470,8 +490,9 @@ routing can find nothing for the same reason.
      - 0.47% (205 of 43,892)
      - 3.63% (1,664 of 45,892)
      - 12.32% (6,501 of 52,756)
+     - 13.46% (7,142 of 53,079)
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - static IR drop
      - <= 2% per rail
      - 1.23% (8.61 mV)
@@ -479,8 +500,9 @@ routing can find nothing for the same reason.
      - 1.23% (8.61 mV)
      - 1.23% (8.61 mV)
      - 1.42% (9.92 mV)
+     - 1.53% (10.7 mV)
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - trunk-layer, padding and reserved-track violations, supply shapes on reserved tracks
      - 0
      - 0
@@ -488,8 +510,9 @@ routing can find nothing for the same reason.
      - 0
      - 0
      - 0
+     - 0
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - whole reserved tracks, M5 / M6
      - every fourth track
      - 1,097 of 1,097 / 548 of 548
@@ -497,8 +520,9 @@ routing can find nothing for the same reason.
      - 1,023 of 1,023 / 511 of 511
      - 1,023 of 1,023 / 511 of 511
      - 1,023 of 1,023 / 511 of 511
+     - 1,023 of 1,023 / 511 of 511
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - clock gating
      - throughout
      - 94.06% of flops
@@ -506,8 +530,9 @@ routing can find nothing for the same reason.
      - 94.06% of flops
      - 94.06% of flops, 93.84% with the 36 spares
      - 94.16% of flops, 93.96% with the 36 spares
+     - 94.16% of flops, 93.96% with the 36 spares
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - outline
      - 29,270 to 29,870 um2; compact 25,300 to 26,100 um2
      - 29,568 um2 (210.6 x 140.4 um)
@@ -515,8 +540,9 @@ routing can find nothing for the same reason.
      - 25,718 um2 (196.4 x 130.95 um)
      - 25,718 um2 (196.4 x 130.95 um)
      - 25,718 um2 (196.4 x 130.95 um)
+     - 25,718 um2 (196.4 x 130.95 um)
      - sign-off goal
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - cells, synthesized / placed
      - about 50,000 (ceiling 100,000)
      - 38,204 / 44,112
@@ -524,8 +550,9 @@ routing can find nothing for the same reason.
      - 38,547 / 43,892
      - 38,547 / 45,892
      - 41,864 / 52,756
+     - 41,923 / 53,079
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - scan
      - 12 chains
      - 12 chains of 1,306 flops, all shift
@@ -533,8 +560,9 @@ routing can find nothing for the same reason.
      - 12 chains of 1,306 flops, all shift
      - 12 chains of 1,309 flops, all shift
      - 12 chains of 1,386 or 1,387 flops, all shift
+     - 12 chains of 1,386 or 1,387 flops, all shift
      - own check
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - DRC, LVS, routing
      - clean
      - clean
@@ -542,8 +570,9 @@ routing can find nothing for the same reason.
      - clean
      - clean
      - clean
+     - clean
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - antennas
      - clean
      - not applicable
@@ -551,8 +580,9 @@ routing can find nothing for the same reason.
      - not applicable
      - not applicable
      - not applicable
+     - not applicable
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - throughput, sustained workload
      - 100 blocks per 100 cycles
      - 100
@@ -560,8 +590,9 @@ routing can find nothing for the same reason.
      - 100
      - 100
      - 100
+     - 100
      - sign-off bench
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - worst override bubbles
      - <= 3
      - \-
@@ -569,8 +600,9 @@ routing can find nothing for the same reason.
      - 2
      - 2
      - 2
+     - 2
      - sign-off bench
-     - \-, \-, 24, 25, 31
+     - \-, \-, 24, 25, 31, 32
    * - worst redirect latency
      - <= 4 cycles
      - 4
@@ -578,8 +610,9 @@ routing can find nothing for the same reason.
      - 4
      - 4
      - 4
+     - 4
      - sign-off bench
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - mutants caught, all / control
      - >= 85% / >= 70%
      - 100% (30 of 30) / 95% (19 of 20)
@@ -587,8 +620,9 @@ routing can find nothing for the same reason.
      - 100% (30 of 30) / 95% (19 of 20)
      - 100% (30 of 30) / 95% (19 of 20)
      - 100% (30 of 30) / 95% (19 of 20)
+     - 100% (30 of 30) / 95% (19 of 20)
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - coverage, lines / branches
      - >= 90%
      - 100% / 99.7%
@@ -596,8 +630,9 @@ routing can find nothing for the same reason.
      - 100% / 99.7%
      - 100% / 99.7%
      - 100% / 99.7%
+     - 100% / 100%
      - sign-off
-     - 12, 12, 24, 25, 31
+     - 12, 12, 24, 25, 31, 32
    * - design faults caught
      - every one
      - 4 of 4
@@ -605,8 +640,9 @@ routing can find nothing for the same reason.
      - 5 of 5
      - 5 of 5
      - 5 of 5
+     - 5 of 5
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - power, sustained workload at TT
      - \-
      - 58.24 mW
@@ -614,8 +650,9 @@ routing can find nothing for the same reason.
      - 58.35 mW
      - 58.21 mW
      - 65.626 mW
+     - 65.556 mW
      - sign-off
-     - 14, 17, 24, 25, 31
+     - 14, 17, 24, 25, 31, 32
    * - data input pin load at SS, clocks and ``scan_in`` aside
      - releases 2.2 to 2.4: <= 1.3146 fF, release 1.0's largest ``be_redirect_target`` pin
      - \-
@@ -623,8 +660,9 @@ routing can find nothing for the same reason.
      - \-
      - \-
      - 1.07 fF (``scan_en``), none over
+     - 1.10 fF (``scan_en``), none over
      - own check
-     - \-, \-, \-, \-, 31
+     - \-, \-, \-, \-, 31, 32
    * - update engine takes the table ports
      - when prediction leaves them idle or the buffer of four is full
      - from three entries (listed miss)
@@ -632,5 +670,6 @@ routing can find nothing for the same reason.
      - from three entries (listed miss)
      - from three entries (listed miss)
      - from three entries (listed miss): ``CNT_STALL`` +2 and two one-cycle gaps in the ``update_stall`` test
+     - from three entries (listed miss): ``CNT_STALL`` +2 and two one-cycle gaps in the ``update_stall`` test
      - bench test, not in sign-off
-     - \-, \-, \-, \-, 30
+     - \-, \-, \-, \-, 30, 32

@@ -98,19 +98,19 @@ sirente_bpu_compact_rehearsal,wire_length_um,507704
 sirente_bpu_compact_repaired,bench_override_bubbles,0
 sirente_bpu_compact_repaired,bench_redirect_cycles,4
 sirente_bpu_compact_repaired,bench_throughput_pct,100
-sirente_bpu_compact_repaired,cell_area_um2,10054.8
+sirente_bpu_compact_repaired,cell_area_um2,10033.7
 sirente_bpu_compact_repaired,core_area_um2,25015.9
 sirente_bpu_compact_repaired,die_area_um2,25718.3
 sirente_bpu_compact_repaired,excepted_endpoints,300
 sirente_bpu_compact_repaired,exceptions,14
-sirente_bpu_compact_repaired,hold_slack_ns,0.011818
+sirente_bpu_compact_repaired,hold_slack_ns,0.012749
 sirente_bpu_compact_repaired,max_delays_ns,11
 sirente_bpu_compact_repaired,period_ns,1
-sirente_bpu_compact_repaired,power_mw,65.5557
-sirente_bpu_compact_repaired,setup_slack_ns,0.032083
-sirente_bpu_compact_repaired,synth_cells,41923
+sirente_bpu_compact_repaired,power_mw,65.7589
+sirente_bpu_compact_repaired,setup_slack_ns,0.030975
+sirente_bpu_compact_repaired,synth_cells,41725
 sirente_bpu_compact_repaired,timed_endpoints,68772
-sirente_bpu_compact_repaired,wire_length_um,542661
+sirente_bpu_compact_repaired,wire_length_um,543981
 sirente_bpu_compact_spares,bench_override_bubbles,0
 sirente_bpu_compact_spares,bench_redirect_cycles,4
 sirente_bpu_compact_spares,bench_throughput_pct,100

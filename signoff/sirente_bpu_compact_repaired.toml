@@ -1,4 +1,4 @@
-# Sirente-BPU release 2.4 sign-off configuration: release 2.2 with the RTL repairs
+# Sirente-BPU release 2.5 sign-off configuration: release 2.2 with the RTL repairs
 include = ["signoff/sirente_bpu_compact.limits.toml", "signoff/sirente_bpu.shared.toml"]
 design = "design_compact_repaired.json"
 
@@ -28,7 +28,7 @@ vars = { CLOCK_GRADE = "1ghz" }
 figure = "period_ns"
 max = 1.0
 
-# Hand-off views of release 2.4, committed for integration
+# Hand-off views of release 2.5, committed for integration
 [[rebuilt]]
 committed = "views/compact_repaired/sirente_bpu.lef"
 built = "build/compact_repaired/flow/views/sirente_bpu.lef"

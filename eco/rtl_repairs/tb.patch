@@ -1,5 +1,5 @@
 diff --git a/tb/sirente_bpu_tb.sv b/tb/sirente_bpu_tb.sv
-index 87bb7d9..f66426d 100644
+index 87bb7d9..dc5f113 100644
 --- a/tb/sirente_bpu_tb.sv
 +++ b/tb/sirente_bpu_tb.sv
 @@ -2435,6 +2435,89 @@ module sirente_bpu_tb;
@@ -292,8 +292,8 @@ index 87bb7d9..f66426d 100644
 +  // First fetch stalls now and then, and the jump is judged after 2,000
 +  // runs. Table 1 tells the histories apart from their first runs, so table
 +  // 2 takes no entry for them. Then fetch is ready on 30% of cycles, so
-+  // prediction waits on a full queue and the update engine writes each
-+  // run's update before the next run's lookup. For 200 runs the jump takes
++  // prediction waits on a full queue and leaves the update engine idle
++  // table ports, and updates are written sooner. For 200 runs the jump takes
 +  // the target of the next run's outcome pair, and table 1 learns those
 +  // targets. When the layout's own targets return, each history misses in
 +  // table 1 and is given a table 2 entry, which from then on provides it,
