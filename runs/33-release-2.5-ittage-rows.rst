@@ -37,22 +37,24 @@ read the RTL, whose lines the tests below exercise.
 The tests
 ---------
 
-``ittage_loop24`` and ``ittage_loop48`` run the two loops of the issue: a chain
-of 22 or 46 windows, each ending at an always-taken branch to the next, then X1
-(taken on every other run), X2 (taken on two runs and not on two) and an
-indirect jump J whose target, one of four windows that each jump back, follows
-this run's X1 and X2 outcomes. The 24-bit loop starts at 0xF617F7960, with X1
-at 0xF617F7C2E, X2 at 0xF617F7C58 and J at 0xF617F7C7A; the 48-bit loop starts
-at 0x21F1969860, with X1 at 0x21F1969E24, X2 at 0x21F1969E50 and J at
-0x21F1969E7C. The chain branches not named in the issue sit at slot 6 and land
-at slot 2 of the next window. ``CTRL`` is 0x3F, and the back end commits each
-block 2 to 6 cycles after fetch takes it. Each test has two judged windows:
+``ittage_loop24`` and ``ittage_loop48`` each run one loop: a chain of 22 or 46
+windows, each ending at an always-taken branch to the next, then X1 (taken on
+every other run), X2 (taken on two runs and not on two) and an indirect jump J
+whose target, one of four windows that each jump back, follows this run's X1
+and X2 outcomes. The 24-bit loop starts at 0xF617F7960, with X1 at 0xF617F7C2E,
+X2 at 0xF617F7C58 and J at 0xF617F7C7A; the 48-bit loop starts at 0x21F1969860,
+with X1 at 0x21F1969E24, X2 at 0x21F1969E50 and J at 0x21F1969E7C. The first
+chain branch of each loop sits at slot 3, the others at slot 6, and each lands
+at slot 2 of the next window, the last at slot 0 of X1's. ``CTRL`` is 0x3F, and
+the back end commits each block 2 to 6 cycles after fetch takes it. Each test
+has two judged windows:
 
 1. Fetch ready on 98% of cycles: 2,000 runs of J, then 400 judged, no error
    allowed.
 2. Fetch ready on 30% of cycles, so that prediction waits on a full queue and
-   leaves the update engine idle table ports: for 200 runs J takes the next outcome pair's target, then the layout's
-   targets return, and after 200 more runs 400 are judged, no error allowed.
+   leaves the update engine idle table ports: for 200 runs J takes the next
+   outcome pair's target, then the layout's targets return, and after 200 more
+   runs 400 are judged, no error allowed.
 
 The second window is there because the first cannot show table 2's fault in
 this bench. Table 1 tells J's four histories apart from their first runs, so
@@ -70,7 +72,7 @@ updates was not traced.
 In the simulator at seed 1 on the patched copy of 17109a9, with release 2.3's
 and release 2.4's row and tag lines put back in ``bpu_ittage`` and
 ``bpu_update``, and with the mended rows but without table 2's tag change,
-errors in the two judged windows:
+errors in the two judged windows (a dash: not run):
 
 ====================================  =================  =================
 rows                                  ``ittage_loop24``  ``ittage_loop48``
@@ -92,15 +94,15 @@ release 2.5                           0, 0               0, 0
    BENCH FAIL cycle 498834: retrained indirect jump whose target follows the newest bits of a 48-bit loop at 21f1969e7c: 181 prediction errors in 400 runs, expected 0
 
 So ``ittage_loop24`` fails with release 2.4's rows and ``ittage_loop48`` with
-release 2.3's and release 2.4's, as the issue asks; ``ittage_loop24`` passes
-with release 2.3's rows, whose fault it does not reach. The cases without the
-mend ran in the simulator only. Both tests join the accuracy run
+release 2.3's and release 2.4's; ``ittage_loop24`` passes with release 2.3's
+rows, whose fault it does not reach. The cases without the mend ran in the
+simulator only. Both tests join the accuracy run
 (``+test=accuracy,ittage_slots,ittage_period,ittage_loop24,ittage_loop48``),
 which keeps ``ittage_period`` and the bench at twelve runs. With the mend all
 twelve pass in the simulator, and sign-off's Verilator bench below passed all
 of them; its twelve runs took 11.4 s together (the accuracy run 7.2 s alone).
-The issue's loops with other placements, and its 66-bit loop, were not made
-into tests.
+Loops of these shapes with other placements, and a loop of 66 history bits,
+were not made into tests.
 
 Layout
 ------
@@ -233,3 +235,48 @@ routed hold buffers                     2,025                 1,955
 coverage, lines / branches              722 of 722 /          722 of 722 /
                                         360 of 360            360 of 360
 ======================================  ====================  ====================
+
+Clean checkout
+--------------
+
+A clean checkout of 8499640 under ``/work``, with ``build/`` a link to an
+empty folder under ``/var/cache``, an empty ``HOME`` and only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in the environment, ran at the
+default of 8 threads:
+
+.. code-block:: text
+
+   make signoff OUTLINE=compact_repaired SIGNOFF_ARGS=--record
+
+Its ``final.odb`` has the hash of the working checkout's
+(``4b2ae0f76582e9b8...``), and its sign-off ended SIGNOFF PASS, 30 passed,
+with the same 16 figures, so ``runs/signoff.csv`` did not change. Every own
+check and bad-input case passed, and ``make signoff`` ended with exit 0 after
+48 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sirente_bpu_compact_repaired: 30 passed; not applicable: frozen, antenna, levels, record
+   sdc views check: PASS
+   sdc_views cases: 2 passed, 0 failed
+   pin_loads cases: 1 passed, 0 failed
+
+Release run
+-----------
+
+On the same build, ``signoff run signoff/sirente_bpu_compact_repaired.toml
+--release`` took 1,336 s:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1181 s
+   PASS  faults       5 of 5 items passed, 142 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sirente_bpu_compact_repaired: 31 passed; not applicable: frozen, antenna, levels
+
+CI
+--
+
+``.ci/run`` on a clean clone of 8499640, with the same environment, passed;
+``make ci`` took 600 s, with the clean-checkout build above running beside it
+on the same machine.

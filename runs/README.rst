@@ -364,7 +364,7 @@ tree is with ideal clocks. A dash means the stage was not reached.
      - 53,079
      - 10,054.8
    * - `33 <33-release-2.5-ittage-rows.rst>`_
-     - 17109a9
+     - 17109a9; clean checkout and release run on 8499640
      - release 2.5: the ITTAGE rows and table 2's tag mended, laid out on release 2.4's outline, signed off, and signed off again from a clean checkout with the release bars
      - +25.3 on the router; +31.0
      - 0.0

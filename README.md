@@ -54,7 +54,7 @@ compact derivative the same arrangement on a 13% smaller die
 
 The columns of releases 1.0, 1.1, 2.0, 2.1, 2.3 and 2.4 are in [Runs](runs/README.rst),
 "Figures of releases 1.0, 1.1, 2.0, 2.1, 2.3 and 2.4". Figures come from runs 20
-(c91159e), 22 (955726a), 29 (4b3ac72), 33 (17109a9) and 27 (2569abf), column by
+(c91159e), 22 (955726a), 29 (4b3ac72), 33 (8499640) and 27 (2569abf), column by
 column, unless the runs column names another; a dash marks a figure that is
 not recorded or does not apply. Each release commit leaves the build inputs of
 its run's commit unchanged, and runs 20, 22, 24, 25, 29 and 31 rebuilt the
@@ -73,7 +73,7 @@ earlier released databases byte for byte. The kit has no antenna rules.
 | 2.2 | 5f57441 | 1ghz, compact outline with spare cells | as 2.0 | 28, 29 |
 | 2.3 | ea91e3a | as 2.2 | as 2.0, with the RTL repairs (`rtl_repairs`) | 30, 31 |
 | 2.4 | 442592f | as 2.2 | as 2.3, with the ITTAGE index mended among the RTL repairs | 32 |
-| 2.5 | named after its release run | as 2.2 | as 2.3, with the ITTAGE rows and table 2's tag mended among the RTL repairs | 33 |
+| 2.5 | 8499640 | as 2.2 | as 2.3, with the ITTAGE rows and table 2's tag mended among the RTL repairs | 33 |
 
 Releases 1.2 and 1.3 add the `stale_redirect` ECO, which empties the FTQ on a
 redirect that names an entry the queue no longer holds, where 1.0 and 1.1 left
@@ -138,7 +138,7 @@ early sign-off, for the 850 MHz grade, the 1ghz grade and release 2.5
 in CI), the equivalence proof of the 850 MHz grade's stitched netlist, and the
 check that the settings added for releases 2.2 to 2.5 stay off for every
 released configuration. `.ci/run` fails if `make ci` takes over 1,200 s; on a clean
-clone of 442592f it took 617 s (run 32).
+clone of 8499640 it took 600 s (run 33).
 Routed layouts, the ECOs and whole sign-offs run only in `make signoff` and
 `make eco` (run 33). The database ECO scripts that release 2.5 does not use
 stay outside the build and CI: the `stale_redirect` netlist edit
